@@ -64,9 +64,13 @@ def microns(value):
 
 
 # OUTLINE
-aspect = die.dy() / die.dx()
-if abs(aspect - float(settings['die_aspect'])) > 0.002:
-    fault(f'die is {microns(die.dx()):.3f} x {microns(die.dy()):.3f} um, aspect {aspect:.4f}')
+# The outline is fixed in the settings as numbers.
+planned_die = [0, 0, round(float(settings['die_width']) * dbu), round(float(settings['die_height']) * dbu)]
+planned_core = [round(float(value) * dbu) for value in words(settings['core_box'])]
+if [die.xMin(), die.yMin(), die.xMax(), die.yMax()] != planned_die:
+    fault(f'die is {microns(die.dx()):.3f} x {microns(die.dy()):.3f} um, planned {settings["die_width"]} x {settings["die_height"]}')
+if [core.xMin(), core.yMin(), core.xMax(), core.yMax()] != planned_core:
+    fault(f'core is {[microns(v) for v in (core.xMin(), core.yMin(), core.xMax(), core.yMax())]}, planned {settings["core_box"]}')
 print(f'die {microns(die.dx()):.3f} x {microns(die.dy()):.3f} um, core {microns(core.dx()):.3f} x {microns(core.dy()):.3f} um')
 
 # UTILIZATION
@@ -84,10 +88,9 @@ for inst in block.getInsts():
         cell_area += area
         cells.append(inst)
 utilization = (cell_area + macro_area) / (core.dx() * core.dy())
-target = float(settings['core_utilization'])
+# With the outline fixed, utilization after placement is a result: it is reported, and checks/utilization.py
+# judges the starting utilization of the floorplan.
 print(f'utilization {100 * utilization:.2f}%')
-if abs(utilization - target) > float(settings['utilization_tolerance']):
-    fault(f'utilization {100 * utilization:.2f}% is not near {100 * target:.0f}%')
 
 # MACROS
 halo = round(float(settings['macro_halo']) * dbu)

@@ -76,22 +76,7 @@ finish: $(OUT_DIR)/6_final.odb $(OUT_DIR)/6_final.gds
 
 gds: $(OUT_DIR)/6_final.gds
 
-# HAND-OFF VIEWS
-$(HANDOFF_DIR)/binner.lef $(HANDOFF_DIR)/binner_slow.spef $(HANDOFF_DIR)/binner_fast.spef &: $(OUT_DIR)/6_final.odb $(FLOW_DIR)/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR) $(OUT_DIR)/logs
-	set -o pipefail; HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -no_init -exit $(FLOW_DIR)/handoff.tcl 2>&1 | tee $(OUT_DIR)/logs/handoff.log
-
-$(HANDOFF_DIR)/binner_%.lib: $(HANDOFF_DIR)/binner_%.spef $(FLOW_DIR)/timing_model.tcl
-	set -o pipefail; HANDOFF_DIR=$(HANDOFF_DIR) MODEL_CORNER=$* $(OPENROAD) -no_init -exit $(FLOW_DIR)/timing_model.tcl 2>&1 \
-	  | tee $(OUT_DIR)/logs/timing_model_$*.log
-
-$(HANDOFF_DIR)/binner.%: $(OUT_DIR)/6_final.%
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-handoff: $(HANDOFF_DIR)/binner.lef $(HANDOFF_DIR)/binner_slow.lib $(HANDOFF_DIR)/binner_fast.lib \
-  $(HANDOFF_DIR)/binner_slow.spef $(HANDOFF_DIR)/binner_fast.spef $(HANDOFF_DIR)/binner.v \
-  $(HANDOFF_DIR)/binner.sdc $(HANDOFF_DIR)/binner.gds
+include $(FLOW_DIR)/handoff.mk
 
 # MANUFACTURABILITY RULES
 RULES_ODB ?= $(OUT_DIR)/6_final.odb

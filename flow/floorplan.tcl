@@ -34,19 +34,10 @@ foreach inst [$block getInsts] {
 puts [format "Cell area with scan flops %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
 # OUTLINE
-# The die is 1.4 times as tall as wide. The core keeps core_margin north and south, so that the core edges
-# fall on both the row grid and the M4 track grid, and takes the rest of the width.
-proc core_outline {area} {
-  global die_aspect core_margin row_height site_width
-  set grid [expr {8 * $row_height}]
-  set aspect_width [expr {sqrt($area / $die_aspect)}]
-  set core_height [expr {$grid * round(($aspect_width * $die_aspect) / $grid)}]
-  set core_width [expr {$site_width * round($area / $core_height / $site_width)}]
-  set die_height [expr {$core_height + 2 * $core_margin}]
-  set die_width [expr {round(1000 * $die_height / $die_aspect) / 1000.0}]
-  set side_margin [expr {$site_width * floor(($die_width - $core_width) / 2 / $site_width)}]
-  return [list $die_width $die_height $side_margin $core_margin \
-    [expr {$side_margin + $core_width}] [expr {$core_margin + $core_height}]]
+# The die and core come from the settings as numbers, so that an RTL change does not move the outline.
+proc core_outline {} {
+  global die_width die_height core_box
+  return [list $die_width $die_height {*}$core_box]
 }
 
 proc make_floorplan {outline} {
@@ -117,25 +108,8 @@ proc place_macros {} {
   place_row $south_row south
 }
 
-# TRIAL FOR TAPS
-# Tap cells count towards utilization, so a first outline without them sets the rows that they are counted on.
-set trial [core_outline [expr {($cell_area + $macro_area) / $core_utilization}]]
-make_floorplan $trial
-place_macros
-tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
-set tap_area 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
-    set master [$inst getMaster]
-    set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    odb::dbInst_destroy $inst
-  }
-}
-puts [format "Tap area %.1f um2" $tap_area]
-
 # FLOORPLAN
-set outline [core_outline [expr {($cell_area + $macro_area + $tap_area) / $core_utilization}]]
+set outline [core_outline]
 make_floorplan $outline
 lassign $outline die_width die_height core_x0 core_y0 core_x1 core_y1
 puts [format "Die %.3f x %.3f um, core %.3f x %.3f um at %.3f %.3f" $die_width $die_height \

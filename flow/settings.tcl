@@ -7,10 +7,13 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load 3.898                      ;# fF, four BUFx2 inputs
 
 # FLOORPLAN
-set core_utilization 0.56
-set utilization_tolerance 0.02
-set die_aspect 1.4                      ;# height over width
-set core_margin 6.48                    ;# um north and south, three periods of 2.16 um where rows and M4 tracks meet
+# The outline is fixed in numbers: 56% starting utilization of the frozen RTL at a 1.4:1 aspect gave this
+# die, whose area the specification's die_area_um2 limit bounds. The core keeps core_margin north and south,
+# three periods of 2.16 um where rows and M4 tracks meet, and a whole number of sites east and west.
+set die_width 177.429                   ;# um
+set die_height 248.400                  ;# um
+set core_box {4.320 6.480 173.070 241.920} ;# um, 168.750 x 235.440
+set core_utilization 0.56               ;# the starting utilization that sized the outline, reported only
 set row_height 0.27
 set site_width 0.054
 set macro_master fakeram_256x128

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
-set_thread_count 8
+# Runs repeat exactly at a fixed thread count: 8 unless FLOW_THREADS says otherwise.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(OUT_DIR)

@@ -80,3 +80,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_patch_cycles"   # workload run: 16-point patches, footprints up to 3x4 tiles
 max = 5.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"         # 1.4:1 outline at 56% starting utilization of the frozen RTL: 177.429 x 248.400 um
+max = 44074.0
