@@ -78,17 +78,6 @@ gds: $(OUT_DIR)/6_final.gds
 
 include $(FLOW_DIR)/handoff.mk
 
-# MANUFACTURABILITY RULES
-RULES_ODB ?= $(OUT_DIR)/6_final.odb
-
-rules: $(RULES_ODB)
-	set -o pipefail; $(OPENROAD) -no_init -python -exit checks/rules.py $(RULES_ODB) | tee $(OUT_DIR)/rules.txt
-
-# Each damage must raise the count of its own rule.
-rules-selftest: $(RULES_ODB)
-	@rm -rf $(OUT_DIR)/rules_selftest && mkdir -p $(OUT_DIR)/rules_selftest
-	$(OPENROAD) -no_init -python -exit tests/cases/rules/damage.py $(RULES_ODB) $(OUT_DIR)/rules_selftest
-
 # PROJECT CHECKS
 SKEW_LIMIT ?= 80
 LITE_WINDOW ?= 40

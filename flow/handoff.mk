@@ -14,3 +14,14 @@ $(HANDOFF_DIR)/binner.%: $(OUT_DIR)/6_final.%
 handoff: $(HANDOFF_DIR)/binner.lef $(HANDOFF_DIR)/binner_slow.lib $(HANDOFF_DIR)/binner_fast.lib \
   $(HANDOFF_DIR)/binner_slow.spef $(HANDOFF_DIR)/binner_fast.spef $(HANDOFF_DIR)/binner.v \
   $(HANDOFF_DIR)/binner.sdc $(HANDOFF_DIR)/binner.gds
+
+# MANUFACTURABILITY RULES
+RULES_ODB ?= $(OUT_DIR)/6_final.odb
+
+rules: $(RULES_ODB)
+	set -o pipefail; $(OPENROAD) -no_init -python -exit checks/rules.py $(RULES_ODB) | tee $(OUT_DIR)/rules.txt
+
+# Each damage must raise the count of its own rule.
+rules-selftest: $(RULES_ODB)
+	@rm -rf $(OUT_DIR)/rules_selftest && mkdir -p $(OUT_DIR)/rules_selftest
+	$(OPENROAD) -no_init -python -exit tests/cases/rules/damage.py $(RULES_ODB) $(OUT_DIR)/rules_selftest
