@@ -8,8 +8,9 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
-# Shift mode holds the scan enable high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is a tester input like the others, so its tree to the SE pins and to the clock gates' test
+# enables is timed at the tester budget. No case value is set, and the clocks reach the registers through
+# the gates.
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/backend_settings.tcl
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(OUT_DIR)
@@ -37,10 +37,9 @@ proc resume {stage {sdc ""}} {
   }
   read_constraints [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}]
 
-  # Shift paths are timed too, so that hold repair covers the chains. Setup from scan_en is left out here,
-  # since the functional mode holds it at 0 and the shift mode times it at the 10 ns shift period.
+  # scan_en is left free, so that the chains and its own tree are timed for setup and hold at the
+  # functional port budget, which is tighter than the shift mode's.
   unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
 }

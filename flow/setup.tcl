@@ -49,11 +49,10 @@ proc restart {stage} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-# The flow leaves scan_en free, so that hold repair covers the shift paths. Its setup paths are left to the
-# shift mode of sign-off, because scan_en changes only at the 100 MHz shift rate and never at 1176 ps.
+# The flow leaves scan_en free, so that its tree to the SE pins and the clock gates is timed for setup and
+# hold with the functional port budget, which is tighter than the shift mode's tester budget.
 proc after_sdc {} {
   unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
 }
 
 proc write_stage {stage} {
