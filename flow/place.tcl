@@ -8,6 +8,28 @@ file mkdir $reports
 estimate_parasitics -placement
 pad_cells
 
+# PORT BUFFERS
+# Every data port meets a buffer of its own at the pin. Outputs that a buffer already drives keep it, and
+# scan_en is left to the fanout repair below, which builds its tree from the port.
+set kept {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    }
+  }
+  if {[$bterm getName] eq "scan_en" || ($driver ne "" && [string match BUF* [$driver getName]])} {
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach net $kept {
+  $net setDoNotTouch 0
+}
+
 # REPAIR
 # A fanout limit on scan_en makes the resizer build a tree for its 17,000 loads. Slew repair alone strings
 # about 40 buffers in series, 2.3 ns deep.

@@ -155,14 +155,38 @@ proc stitch_chains {file} {
     puts "WARNING SCAN: $core_chains chains of $length clk flops exceed the limit of $chain_limit"
   }
 
-  set sorted [lmap entry [lsort -integer -index 0 [lmap flop $core {list [lindex [$flop getLocation] 0] $flop}]] {lindex $entry 1}]
+  # Each chain keeps to the north or the south half of the core, the halves taking chains in proportion to
+  # their flops, so that no shift hop crosses between the two macro rows' clock branches. Strips of both
+  # halves are numbered west to east, in the order of the scan ports along the south edge.
+  set core_area [$block getCoreArea]
+  set middle [expr {([$core_area yMin] + [$core_area yMax]) / 2}]
+  set halves [dict create north {} south {}]
+  foreach flop $core {
+    dict lappend halves [expr {[lindex [$flop getLocation] 1] >= $middle ? "north" : "south"}] $flop
+  }
+  set north_chains [expr {round($core_chains * double([llength [dict get $halves north]]) / [llength $core])}]
+  set strips {}
+  foreach half {north south} count [list $north_chains [expr {$core_chains - $north_chains}]] {
+    set flops [dict get $halves $half]
+    set sorted [lmap entry [lsort -integer -index 0 [lmap flop $flops {list [lindex [$flop getLocation] 0] $flop}]] {lindex $entry 1}]
+    for {set strip 0} {$strip < $count} {incr strip} {
+      set first [expr {$strip * [llength $sorted] / $count}]
+      set last [expr {($strip + 1) * [llength $sorted] / $count - 1}]
+      set members [lrange $sorted $first $last]
+      set centre [lindex [[lindex $members [expr {[llength $members] / 2}]] getLocation] 0]
+      lappend strips [list $centre $members]
+      if {[llength $members] > $chain_limit} {
+        puts "WARNING SCAN: a $half chain of [llength $members] clk flops exceeds the limit of $chain_limit"
+      }
+    }
+  }
   set channel [open $file w]
-  for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * [llength $sorted] / $core_chains}]
-    set last [expr {($chain + 1) * [llength $sorted] / $core_chains - 1}]
-    set flops [order_strip [lrange $sorted $first $last]]
+  set chain 0
+  foreach strip [lsort -integer -index 0 $strips] {
+    set flops [order_strip [lindex $strip 1]]
     connect_chain $block $chain $flops
     puts $channel "chain $chain clk [llength $flops] [lmap flop $flops {$flop getName}]"
+    incr chain
   }
   set flops [order_strip $lite]
   connect_chain $block $core_chains $flops

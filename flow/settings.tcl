@@ -73,6 +73,7 @@ set ready_resets {
   {s_axil_arready lite_rst_n}
 }
 set ready_buffer BUFx6f_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_L
 set chain_limit 400
 set padding_sites 1
 set padding_min_pins 5
