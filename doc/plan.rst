@@ -182,8 +182,12 @@ The block has full scan. Synthesis maps only to flops that have a scan twin,
 and a placement script swaps in SDFH cells and stitches chains by location.
 Chains hold at most 400 flops, and ``lite_clk`` flops get chains of their
 own, so no chain mixes clocks. The scan flops have only QN, so chains invert.
-Shift runs at 100 MHz in mode ``shift``, where ``scan_en`` is held at 1 and
-every clock gate passes the clock.
+Shift runs at 100 MHz in mode ``shift``. There ``scan_en`` is a tester input
+with the same 30% budget as the other ports, so its tree to the SE pins and to
+the clock gates' test enables is timed for setup at SS and hold at FF. The
+flow times it at the functional budget of ``clk``, which is tighter. Each
+chain keeps to the north or the south half of the core, so that no shift hop
+crosses between the clock branches of the two macro rows.
 
 The first synthesis gave about 17,700 flops, against the 10,000 that the
 first estimate assumed, because every lane keeps a queue of 189-bit entries.
@@ -202,6 +206,12 @@ Each macro (``fakeram_256x128``) is 16.72 um wide and 84 um high, 1,404 um2,
 so the nine take 12,640 um2. With an estimated 9,900 um2 of cells, the core
 needs (9,900 + 12,640) / 0.56 = 40,250 um2, about 170 x 238 um. Two rows of
 84 um macros leave a spine of about 70 um between them.
+
+At RTL freeze the scan-replaced netlist had 9,440 um2 of cells and 170 um2 of
+taps, which gave a die of 177.429 x 248.400 um (44,074 um2) and a core of
+168.750 x 235.440 um. The outline is now fixed at those numbers in the flow's
+settings, and the specification bounds the die area at 44,074 um2, so a later
+RTL change moves the utilization and not the outline.
 
 * Banks 0 to 3 (even tile rows) stand along the north edge in two pairs, with
   a gap at the centre for the clock entry and ``lite_regs``.
