@@ -113,8 +113,16 @@ backend-checks-fault:
 	! $(MAKE) --no-print-directory slvt SLVT_LIMIT=0
 	! $(MAKE) --no-print-directory utilization UTILIZATION_TOLERANCE=0.001
 
-# PICTURE
+# PICTURES
 ROUTE_IMAGE ?= runs/binner_route.png
+TRUNK_IMAGE ?= runs/binner_trunks.png
+
+.PHONY: trunk-image
+
+trunk-image: $(OUT_DIR)/6_final.odb
+	$(call run_openroad,trunk_image)
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/trunk_image.py -rd def=$(OUT_DIR)/trunk_image.def -rd lefs="$(IMAGE_LEFS)" \
+	  -rd image=$(TRUNK_IMAGE) -rd width=420
 
 route-image: $(OUT_DIR)/6_final.gds
 	$(KLAYOUT) -zz -rd in_file=$< -rd layer_props=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
