@@ -59,7 +59,7 @@ reorder_chains $out/scan_chains.txt
 # PORT BUDGETS
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-after_sdc
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_latencies "after the tree"
 
