@@ -164,7 +164,66 @@ def padding_faults(block, values):
 
 
 # RULE 3: RESERVED TRACKS
-def reserved_faults(block, tech, values, dbu):
+def placed_via_boxes(via, x, y, layer):
+    """The boxes of a via on one layer, placed at its origin."""
+    return [Box(odb.Rect(x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+            for box in via.getBoxes() if box.getTechLayer() == layer]
+
+
+def layer_wires(net, layer):
+    """Boxes of a routed net on one layer, each via by its own pad on that layer."""
+    wire = net.getWire()
+    if wire is None:
+        return []
+    boxes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                boxes += placed_via_boxes(via, item.point.x(), item.point.y(), layer)
+            elif item.layer == layer:
+                boxes.append(Box(shape))
+    return boxes
+
+
+def abstract_shapes(path, layer_name, dbu):
+    """(owner, box) of every pin shape and obstruction on one layer of a LEF abstract."""
+    shapes = []
+    owner = None
+    layer = None
+    ended = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "PIN":
+                owner = f"abstract pin {words[1]}"
+            elif words[0] == "OBS":
+                owner = "abstract obstruction"
+            elif words[0] == "END" and len(words) == 1 and owner == "abstract obstruction":
+                owner = None
+            elif words[0] == "END" and len(words) == 2 and words[1] == "LIBRARY":
+                ended = True
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] in ("RECT", "POLYGON") and owner is not None and layer == layer_name:
+                numbers = [round(float(word) * dbu) for word in words[1:] if word != "MASK"]
+                if words[1] == "MASK":
+                    numbers = numbers[1:]
+                xs, ys = numbers[0::2], numbers[1::2]
+                shapes.append((owner, Box(odb.Rect(min(xs), min(ys), max(xs), max(ys)))))
+    if not ended:
+        raise ValueError(f"{path} ends before END LIBRARY")
+    return shapes
+
+
+def reserved_faults(block, tech, values, dbu, abstract=None):
     layer = tech.findLayer(values["reserved_layer"])
     period = int(values["reserved_period"])
     phase = int(values["reserved_phase"])
@@ -182,15 +241,15 @@ def reserved_faults(block, tech, values, dbu):
 
     name = layer.getName()
     for net in block.getNets():
-        for shape_layer, box in wire_shapes(net):
-            if shape_layer == name:
-                judge(f"wire of {net.getName()}", box)
+        for box in layer_wires(net, layer):
+            judge(f"wire of {net.getName()}", box)
         for swire in net.getSWires():
             for box in swire.getWires():
                 if box.isVia():
                     via = box.getTechVia() or box.getBlockVia()
-                    if layer in (via.getBottomLayer(), via.getTopLayer()):
-                        judge(f"supply via of {net.getName()}", Box(box))
+                    x, y = box.getViaXY()
+                    for pad in placed_via_boxes(via, x, y, layer):
+                        judge(f"supply via of {net.getName()}", pad)
                 elif box.getTechLayer() == layer:
                     judge(f"supply wire of {net.getName()}", Box(box))
     for bterm in block.getBTerms():
@@ -223,10 +282,14 @@ def reserved_faults(block, tech, values, dbu):
                 rect = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
                 transform.apply(rect)
                 judge(f"obstruction of {inst.getName()}", Box(rect))
+    # The abstract is what the chip router sees, so its own shapes must leave every track open too.
+    if abstract is not None:
+        for owner, box in abstract_shapes(abstract, name, dbu):
+            judge(owner, box)
     return len(tracks), faults
 
 
-def check(path):
+def check(path, abstract=None):
     """The settings, and for each rule its title, its violations and what it covered."""
     values = settings()
     db = odb.dbDatabase.create()
@@ -236,18 +299,20 @@ def check(path):
     dbu = tech.getDbUnitsPerMicron()
     trunks, trunk_list = trunk_faults(block, values, dbu)
     padded, padding_list = padding_faults(block, values)
-    tracks, track_list = reserved_faults(block, tech, values, dbu)
+    tracks, track_list = reserved_faults(block, tech, values, dbu, abstract)
+    scope = f"{tracks} reserved tracks" + (f", database and {abstract}" if abstract else ", database only")
     return [
         ("clock trunks on " + " and ".join(values["trunk_layers"].split()), trunk_list, f"{trunks} trunk nets"),
         ("padding beside scan flops and cells of five or more pins", padding_list, f"{padded} padded cells"),
-        (f"reserved {values['reserved_layer']} tracks", track_list, f"{tracks} reserved tracks"),
+        (f"reserved {values['reserved_layer']} tracks", track_list, scope),
     ]
 
 
 def main():
     path = sys.argv[1]
-    results = check(path)
-    print(f"Manufacturability rules on {path}")
+    abstract = sys.argv[2] if len(sys.argv) > 2 else None
+    results = check(path, abstract)
+    print(f"Manufacturability rules on {path}" + (f" and {abstract}" if abstract else ""))
     for number, (title, faults, scope) in enumerate(results, 1):
         print(f"rule {number}: {len(faults)} violations ({title}; {scope})")
         for fault in faults[:SHOWN]:
