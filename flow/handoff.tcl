@@ -92,4 +92,6 @@ incr bands
 puts "Abstract: $bands $reserved_layer bands, [llength $notches] pin notches"
 
 # ABSTRACT
+# The writer's default bloat merges shapes across narrow gaps and closed every channel into one M7
+# obstruction, so the shapes are written as they are.
 write_abstract_lef -bloat_factor 0 $handoff/binner.lef

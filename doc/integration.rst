@@ -1,0 +1,426 @@
+Binner integration notes
+========================
+
+The binner is a flat hard block on ASAP7 that sits at the GPU front end,
+behind the hull-shader stage. It takes patches on a 256-bit AXI4-Stream from
+the west, writes tile lists and bound records to the GPU L2 on a 128-bit AXI4
+write master to the east, and is programmed over AXI4-Lite from the north. It
+runs at 850 MHz on ``clk`` and 425 MHz on ``lite_clk``, holds nine
+``fakeram_256x128`` SRAM macros and about 65,000 placed cells (r13), and routes its
+signals on M1 to M7. These notes give what the chip team needs to place,
+power, clock and time the block. The ports and their behaviour are specified
+in the interface note, and the floorplan and clocking in the plan.
+
+The design is not signed off yet. Every figure below names the run that made
+it, and the figures are kept in a few tables, so that they can be refreshed
+from the final run.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/binner/handoff`` from the
+routed database ``6_final.odb``, and ``make handoff-check`` reads each one
+back in the tool that consumes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Read back by
+   * - ``binner.gds``
+     - routed block with fill cells, the stream that sign-off reads (the
+       SRAM cell is empty)
+     - KLayout: one top cell, inside the outline
+   * - ``binner.lef``
+     - abstract: outline, pins, M9 supply pins and obstructions
+     - OpenROAD: ``read_lef`` with the kit, pins against the netlist's ports
+   * - ``binner.v``
+     - final netlist, as LVS and sign-off read it
+     - OpenROAD and OpenSTA: ``link_design`` with the kit
+   * - ``binner_slow.spef``, ``binner_fast.spef``
+     - parasitics extracted from the routed block
+     - OpenSTA: ``read_spef`` on the netlist, timed against sign-off
+   * - ``binner_func.sdc``, ``binner_shift.sdc``
+     - constraints of the functional and the scan shift mode
+     - OpenSTA, with the netlist and SPEF
+   * - ``binner_func_slow.lib``, ``binner_func_fast.lib``,
+       ``binner_shift_slow.lib``, ``binner_shift_fast.lib``
+     - timing models of each mode at SS and FF
+     - OpenSTA: ``read_liberty`` and a top that instantiates the model
+   * - ``rules.txt``
+     - manufacturability rule report of the routed database and the abstract
+     - written by ``checks/rules.py``
+
+The kit has one set of extraction rules, so the two SPEF files are the same.
+Each timing model is written in an OpenROAD session of its own, with only its
+corner's libraries loaded, from the routed block and the SPEF of that corner.
+The models are written from a copy of the mode's constraints without
+``set_driving_cell``, since the writer would otherwise count the input driver
+into every arc, the clock ports' too. The chip applies its own drivers.
+
+Both SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
+counts each port budget from the mean clock arrival at the block's registers.
+They must be read after the SPEF, with ``clock_tree_built`` set to 1, and the
+SPEF read again afterwards.
+
+Placement and orientation
+-------------------------
+
+The die is 177.429 x 248.400 um, with its long side north-south. The block is
+placed in R0 only, since a mirror about either axis would move one pair of
+pin edges to the opposite sides.
+
+The block's M7 tracks lie at x = 0.016 + 0.064 k um from its origin. The
+block's origin must therefore sit at an x where the chip's own M7 tracks meet
+those positions, so that the reserved tracks below are chip tracks.
+
+Pins
+----
+
+The pin sides and layers come from the flow's settings and the floorplan
+script. Every pin touches the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``s_axis_*``
+     - 259
+     - west
+     - M4 (200), M6 (59)
+     - y 113.3 to 240.4
+   * - ``m_axi_*``
+     - 221
+     - east
+     - M4 (204), M6 (17)
+     - y 0.7 to 240.4
+   * - ``s_axil_*``, ``irq``, ``lite_rst_n``
+     - 108
+     - north
+     - M5
+     - x 82.3 to 93.6
+   * - ``rst_n``
+     - 1
+     - north, east end
+     - M5
+     - x 169.5
+   * - ``clk``, ``lite_clk``
+     - 2
+     - north centre
+     - M7
+     - x 88.72 and 85.904 (centres)
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 97
+     - south
+     - M5
+     - x 5.5 to 171.9
+
+Each reset pin stands beside the ready outputs that it gates, and ``rst_n``
+beside ``m_axi_bready``, whose path from ``rst_n`` is a port-to-port path. The
+clock pins are 0.032 x 0.128 um M7 pins on tracks that are not reserved. The
+scan pins stand in pairs along the south edge, one pair for each strip of
+flops that a chain covers.
+
+Reserved M7 tracks
+------------------
+
+Every fourth M7 track across the whole block belongs to chip routing. These
+are the tracks at x = 0.016 + 0.256 j um from the block's origin (phase 0,
+period 4 in the flow's settings), 693 tracks in all. The block puts no metal
+within one half wire width plus one spacing (0.048 um) of their centres.
+
+Inside the flow, the floorplan puts a narrow obstruction over each reserved
+track, and the power stage closes the two tracks beside each of them, so that
+the block's own via pads keep off. The M7 power straps stand on the middle
+track between two reserved tracks.
+
+The abstract shows the chip router the same picture. M1 to M6 are closed over
+the core, and the ring between core and die edge keeps its real shapes, so the
+pins stay reachable. M7 is closed by bands between the reserved tracks, and
+each band stops 0.048 um short of the track on each side, which leaves a
+channel of one wire width and two spacings over every reserved track from the
+south edge to the north edge. The clock pins keep a notch of one spacing. M8
+and M9 show the block's real shapes. ``make rules`` runs rule 3 on the
+abstract as well as on the database, and any abstract shape within 0.048 um of
+a reserved track counts.
+
+Supply
+------
+
+The supply pins are eight VDD and eight VSS straps on M9, 1.6 um wide, on a
+21.6 um pitch, from y 6.471 to 241.929 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Strap x positions (um)
+   * - VSS
+     - M9
+     - 5.52 + 21.6 n, n = 0 to 7
+   * - VDD
+     - M9
+     - 8.72 + 21.6 n, n = 0 to 7
+
+The grid inside the block has M1 and M2 rails, M5 straps (0.12 um on 5.4 um),
+M6 straps (0.288 um on 5.4 um), M7 straps (0.032 um on 10.24 um, off the
+reserved tracks), and an M8 and M9 mesh on 21.6 um. The SRAMs take an M5 grid
+onto their M4 supply bars. The chip connects with M9 straps over our M9 pins,
+at the same positions, and keeps its M8 off the block, where our M8 straps
+stand.
+
+The specification allows 3% of static IR drop on each supply, and the drops of
+the chip grid and the block add. The block's own drop is measured with ideal
+supplies at its M9 pins, so the chip grid must keep its drop to those pins
+within the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Block drop
+     - Left for the chip grid
+     - Run
+   * - VDD
+     - 1.25% (8.73 mV)
+     - 1.75%
+     - r13 sign-off
+   * - VSS
+     - 1.62% (11.3 mV)
+     - 1.38%
+     - r13 sign-off
+
+The drop analysis takes 3 mW for each SRAM macro, the specification's figure
+at full load. On the workload run at TT the block draws 59.7 mW, of which the
+typical SRAM model gives 48.9 mW to the macros (r13 sign-off).
+
+SRAM model
+----------
+
+The SRAM macro has only a typical Liberty view, which serves both corners.
+The constraints derate it by 10% early and late instead of the 5% of the other
+cells. The SRAM's power, and the IR drop above that rests on it, are
+estimates.
+
+Clocks
+------
+
+``lite_clk`` is a synchronous divide-by-two of ``clk`` made in the SoC, and
+both arrive at their own ports. Their rising edges must be aligned at the
+pins, every other ``clk`` edge with a ``lite_clk`` edge. The constraints time
+every transfer between the two as a single-cycle path at the ``clk`` period,
+and the block has no synchronizer. The constraints take both clocks as ideal
+at the ports, so any skew between the two ports comes out of the margin of
+those transfers and must be held by the chip's clock tree.
+
+Inside the block the ``lite_clk`` tree is balanced to the ``clk`` tree's
+insertion delay within 40 ps. The figures are the mean clock arrival at the
+block's registers, which is the reference of every port budget, and the
+farthest of the registers on port paths from that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion
+     - ``lite_clk`` insertion
+     - ``lite_clk`` after ``clk``
+     - Farthest port register from the mean, ``clk`` and ``lite_clk``
+     - Run
+   * - SS
+     - 373.2 ps
+     - 387.1 ps
+     - 13.9 ps
+     - 28.8 ps, 26.4 ps
+     - r13 sign-off
+   * - TT
+     - 277.9 ps
+     - 291.9 ps
+     - 14.0 ps
+     - 22.9 ps, 23.6 ps
+     - r13 sign-off
+   * - FF
+     - 225.3 ps
+     - 237.3 ps
+     - 12.0 ps
+     - 18.8 ps, 21.7 ps
+     - r13 sign-off
+
+Core skew was 55.2 ps against the 80 ps target, and the worst clock slew at a
+register 54.9 ps at TT (r13 sign-off).
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock, so each must
+be timed at the port against that clock like any other input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Budget at the port
+   * - ``rst_n``
+     - ``clk``
+     - 2 ``clk`` cycles
+     - 250 ps
+   * - ``lite_rst_n``
+     - ``lite_clk``
+     - 1 ``lite_clk`` cycle (2 ``clk`` cycles)
+     - 500 ps
+
+Either reset may be asserted alone, and the two may be released in either
+order. The effect of each alone is given in the interface note. After
+``rst_n`` ends, the core clears every tile-state bank for 256 cycles before it
+goes idle, and ``STATUS`` reads state 1 (CLEAR) until then. No port
+accepts a transfer in the first cycle of its domain's reset, because each
+ready output is its register ANDed with the reset input.
+
+Port budgets
+------------
+
+The functional constraints give each interface an external delay, counted from
+the mean clock arrival at the block's registers. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output sees 4 fF. Clock uncertainty is 35 ps
+for setup and 10 ps for hold, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - Patch stream
+     - ``s_axis_*``
+     - ``clk``
+     - 470
+     - 470
+   * - L2 write master
+     - ``m_axi_*``
+     - ``clk``
+     - 590
+     - 650
+   * - Core reset
+     - ``rst_n``
+     - ``clk``
+     - 250
+     -
+   * - Registers
+     - ``s_axil_*``, ``irq``
+     - ``lite_clk``
+     - 1060
+     - 1060
+   * - Register reset
+     - ``lite_rst_n``
+     - ``lite_clk``
+     - 500
+     -
+   * - Scan, ``clk`` chains
+     - ``scan_in[0]`` to ``[46]``, ``scan_en``, ``scan_out[0]`` to ``[46]``
+     - ``clk``
+     - 352.8
+     - 352.8
+   * - Scan, ``lite_clk`` chain
+     - ``scan_in[47]``, ``scan_out[47]``
+     - ``lite_clk``
+     - 705.6
+     - 705.6
+
+Scan
+----
+
+The block has full scan with 48 chains from ``scan_in[i]`` to
+``scan_out[i]``: 47 chains of ``clk`` flops of at most 353 flops and one chain
+of 186 ``lite_clk`` flops (r13). The chains invert, because the scan flops
+have only an inverted output. ``scan_en`` high shifts and opens every clock
+gate. In the functional mode ``scan_en`` must be held low.
+
+Shift runs at 100 MHz on both clocks, with rising edges aligned. The shift
+constraints give every port, ``scan_en`` included, 3000 ps of input and
+output delay on its own clock, 30% of the 10 ns period.
+
+Timing
+------
+
+We time the hand-off netlist with its SPEF and SDC in OpenSTA, one session
+for each mode and corner, and compare the worst slacks with sign-off's on the
+same database. The two agree within 0.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, sign-off
+     - Setup, hand-off views
+     - Hold, sign-off
+     - Hold, hand-off views
+     - Run
+   * - func, SS
+     - +1.8 ps
+     - +1.8 ps
+     - +15.1 ps
+     - +15.1 ps
+     - r13
+   * - func, FF
+     - +210.6 ps
+     - +210.6 ps
+     - -0.9 ps
+     - -0.9 ps
+     - r13
+   * - shift, SS
+     - +3570.9 ps
+     - +3570.9 ps
+     - +15.1 ps
+     - +14.8 ps
+     - r13
+   * - shift, FF
+     - +3750.4 ps
+     - +3750.4 ps
+     - -0.9 ps
+     - -0.9 ps
+     - r13
+
+The timing models carry the block's clock insertion delay inside their arcs,
+and the chip's timer adds its own clock arrival at our clock pins. The model writer lists VDD and VSS as plain inputs without
+arcs. They carry no timing and can be left unconnected in a netlist without
+supplies.
+
+What is not signed off
+----------------------
+
+The r13 sign-off ended in SIGNOFF FAIL. These misses stand open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Hold at FF, func and shift
+     - -0.9 ps on one scan SI hop of 34,834 endpoints
+     - r13 sign-off
+   * - Slew at SS
+     - 93 pins over the 320 ps Liberty limit, worst 380 ps
+     - r13 sign-off
+   * - Port buffers
+     - 115 ports meet logic with no buffer between
+     - r13 sign-off
+   * - Rule 1, clock trunks on M6 and M7
+     - 3,459 trunk shapes on M2 to M5
+     - r13 database
+   * - Rule 3, reserved M7 tracks
+     - 0 on the database and on the abstract
+     - r13 database and abstract
+
+Rule 2, the padding rule, is clean on r13. The chip team should take the
+timing models and the IR figures above as those of an unsigned block.
