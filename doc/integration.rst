@@ -391,9 +391,9 @@ same database. The two agree within 0.3 ps.
      - r13
 
 The timing models carry the block's clock insertion delay inside their arcs,
-and the chip's timer adds its own clock arrival at our clock pins. The model writer lists VDD and VSS as plain inputs without
-arcs. They carry no timing and can be left unconnected in a netlist without
-supplies.
+and the chip's timer adds its own clock arrival at our clock pins. The model
+writer lists VDD and VSS as plain inputs without arcs. They carry no timing
+and can be left unconnected in a netlist without supplies.
 
 What is not signed off
 ----------------------
@@ -418,9 +418,8 @@ The r13 sign-off ended in SIGNOFF FAIL. These misses stand open.
    * - Rule 1, clock trunks on M6 and M7
      - 3,459 trunk shapes on M2 to M5
      - r13 database
-   * - Rule 3, reserved M7 tracks
-     - 0 on the database and on the abstract
-     - r13 database and abstract
 
-Rule 2, the padding rule, is clean on r13. The chip team should take the
-timing models and the IR figures above as those of an unsigned block.
+Rule 2, the padding rule, is clean on r13. Rule 3 is clean on the r13
+database and on its abstract, with each via judged by its own M7 pad. The
+chip team should take the timing models and the IR figures above as those of
+an unsigned block.
