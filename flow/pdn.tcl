@@ -54,26 +54,6 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
-# BESIDE THE RESERVED TRACKS
-# A via pad on the M7 track next to a reserved one reaches within the spacing of that track, so both
-# neighbours of each reserved track are closed to the router. This comes after the grid, which would
-# otherwise drop the M7 straps between them.
-set layer [$tech findLayer $reserved_layer]
-set width [$layer getWidth]
-set die_top [[$block getDieArea] yMax]
-set tracks [$track_grid getGridX]
-set closed 0
-for {set index 0} {$index < [llength $tracks]} {incr index} {
-  if {$index % $reserved_period != $reserved_phase} continue
-  foreach beside [list [expr {$index - 1}] [expr {$index + 1}]] {
-    if {$beside < 0 || $beside >= [llength $tracks]} continue
-    set x [lindex $tracks $beside]
-    odb::dbObstruction_create $block $layer [expr {$x - $width / 2}] 0 [expr {$x + $width / 2}] $die_top
-    incr closed
-  }
-}
-puts "Closed $closed $reserved_layer tracks beside the reserved ones"
-
 # CHECKS
 check_supplies floorplan
 check_reserved_power
