@@ -2,15 +2,18 @@
 
 .PHONY: signoff signoff-run signoff-own
 
-signoff: signoff-run signoff-own
+signoff: signoff-own
+	@test ! -e build/signoff/binner/FAILED || { echo "signoff run failed: build/signoff/binner/report.json"; exit 1; }
 
+# The tool's verdict is kept, and the own checks run whatever it was, so that one run shows every miss.
 signoff-run: finish handoff
-	signoff run signoff/binner.toml -j 8 --out build/signoff/binner
+	signoff run signoff/binner.toml -j 8 --out build/signoff/binner || touch build/signoff/binner/FAILED
 
-# Every own check runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_OWN := scan-flush xcheck latency slvt skew utilization rules clock-slew floorplan-check
+# Every own check runs even when an earlier one fails, and the target fails if any did. The hand-off
+# read-back compares the views with the sign-off report of the same database, so it follows the tool's run.
+SIGNOFF_OWN := scan-flush xcheck latency slvt skew utilization rules clock-slew floorplan-check handoff-check
 
-signoff-own: finish handoff
+signoff-own: finish handoff signoff-run
 	@failed=""; \
 	for check in $(SIGNOFF_OWN); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
