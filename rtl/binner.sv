@@ -63,6 +63,13 @@ module binner #(
   output logic [47:0]  scan_out
 );
 
+  // LANE COUNT
+  // The four-lane variant, with two banks a lane and 2x2 groups, is not
+  // implemented, so any other count stops elaboration.
+  if (LANES != 8) begin : g_lanes_unsupported
+    $fatal(1, "binner: LANES = %0d is not implemented, only LANES = 8", LANES);
+  end
+
   // CONFIGURATION
   logic [10:0] reg_origin_x;
   logic [10:0] reg_origin_y;
@@ -78,7 +85,7 @@ module binner #(
   logic [4:0]  cfg_height_m1;
   logic [35:0] cfg_list_base;
   logic [35:0] cfg_record_base;
-  logic [2:0]  cfg_chunk_log2;
+  logic [LANES-1:0][2:0] cfg_chunk_log2;
   logic [23:0] pool_end;
 
   // COMMANDS, STATUS AND EVENTS
@@ -347,7 +354,7 @@ module binner #(
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_en         (scan_en),
-      .cfg_chunk_log2  (cfg_chunk_log2),
+      .cfg_chunk_log2  (cfg_chunk_log2[lane]),
       .clear_valid     (clear_valid),
       .clear_addr      (clear_addr),
       .group_valid     (group_valid),
@@ -428,7 +435,9 @@ module binner #(
   // PASS CONTROL
   assign back_idle = walker_idle & (&lane_idle) & write_idle;
 
-  pass_control u_pass (
+  pass_control #(
+    .LANES (LANES)
+  ) u_pass (
     .clk                 (clk),
     .rst_n               (rst_n),
     .lite_rst_n          (lite_rst_n),

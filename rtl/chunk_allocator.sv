@@ -19,8 +19,10 @@ module chunk_allocator #(
   localparam logic [23:0] HEADROOM = 24'd32;    // eight chunks for each of four groups
 
   logic [LANES:0][COUNT_WIDTH-1:0] requests_below;
-  logic [23-COUNT_WIDTH:0]           high_next;
+  logic [23-COUNT_WIDTH:0]           high_next;    // high bits of pool_next, plus one
+  logic [23-COUNT_WIDTH:0]           high_after;
   logic [LANES:0][23:0]            bumped;
+  logic [LANES:0]                  carry;        // the count carries into the high bits
   logic                            grant_clk;
   logic [24:0]                     pool_room;
 
@@ -46,25 +48,33 @@ module chunk_allocator #(
   // POINTER PLUS COUNT
   // Only the low COUNT_WIDTH bits add the count, and they carry at most once.
   // The high bits choose between the pointer and its increment, which is
-  // ready from the register, so the loop holds one short add and a mux.
-  assign high_next = pool_next[23:COUNT_WIDTH] + 1'b1;
+  // a register of its own, so the loop holds one short add and a mux. A
+  // 20-bit increment from pool_next, fanned out to nine muxes, left the
+  // grants with too little margin at placement.
+  assign high_after = high_next + 1'b1;
 
   always_comb begin
     for (int lane = 0; lane <= LANES; lane++) begin
       logic [COUNT_WIDTH:0] low_sum;
       low_sum = {1'b0, pool_next[COUNT_WIDTH-1:0]} + (COUNT_WIDTH + 1)'(requests_below[lane]);
-      bumped[lane] = {low_sum[COUNT_WIDTH] ? high_next : pool_next[23:COUNT_WIDTH], low_sum[COUNT_WIDTH-1:0]};
+      carry[lane] = low_sum[COUNT_WIDTH];
+      bumped[lane] = {carry[lane] ? high_next : pool_next[23:COUNT_WIDTH], low_sum[COUNT_WIDTH-1:0]};
     end
   end
 
   // BUMP POINTER
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       pool_next <= '0;
-    else if (pass_start)
+      high_next <= (24-COUNT_WIDTH)'(1);
+    end else if (pass_start) begin
       pool_next <= POOL_FIRST;
-    else
+      high_next <= POOL_FIRST[23:COUNT_WIDTH] + 1'b1;
+    end else begin
       pool_next <= bumped[LANES];
+      if (carry[LANES])
+        high_next <= high_after;
+    end
   end
 
   // GRANTS

@@ -1,5 +1,7 @@
 // Runs each pass through clear, run, drain and wait, and takes the register commands.
-module pass_control (
+module pass_control #(
+  parameter int LANES = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        lite_rst_n,
@@ -30,7 +32,7 @@ module pass_control (
   output logic [4:0]  cfg_height_m1,
   output logic [35:0] cfg_list_base,
   output logic [35:0] cfg_record_base,
-  output logic [2:0]  cfg_chunk_log2,
+  output logic [LANES-1:0][2:0] cfg_chunk_log2,    // one copy for each lane
   output logic [23:0] pool_end,
 
   // PASS
@@ -143,7 +145,6 @@ module pass_control (
     cfg_height_m1   <= reg_height_m1;
     cfg_list_base   <= reg_list_base;
     cfg_record_base <= reg_record_base;
-    cfg_chunk_log2  <= reg_chunk_log2;
   end
 
   clock_gate u_pool_gate (
@@ -195,8 +196,12 @@ module pass_control (
     endcase
   end
 
-  assign pass_done  = (state == WAIT) & (state_next == IDLE);
-  assign abort_done = (state == ABORT) & (state_next == IDLE);
+  // Both ends are decoded from the state and their own conditions, not from
+  // state_next, which carries lite_rst_n through abort_now. Events are
+  // recorded only while both resets are high, and there a pass ends in WAIT
+  // exactly when no abort is pending.
+  assign pass_done  = (state == WAIT) & back_idle & (abort_request == abort_ack);
+  assign abort_done = (state == ABORT) & settled & back_idle;
 
   // A reset leaves the banks unknown, so it starts a clear that ends in IDLE.
   always_ff @(posedge clk) begin
@@ -213,16 +218,31 @@ module pass_control (
   assign pass_state = state;
 
   // BANK CLEAR
+  // An abort leaves the address one step on for a cycle. The lanes read it
+  // only under clear_valid, and ABORT returns it to 0.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || state != CLEAR)
       clear_addr <= 8'd0;
-    else if (state == CLEAR && state_next == CLEAR)
-      clear_addr <= clear_addr + 8'd1;
     else
-      clear_addr <= 8'd0;
+      clear_addr <= clear_addr + 8'd1;
   end
 
   assign clear_valid = state == CLEAR;
+
+  // CHUNK SIZE COPIES
+  // Each lane takes the chunk size from a register of its own, which
+  // placement puts beside the bank. One shared register fanned out to the
+  // pointer shifts of all eight banks and set the margin at their write-data
+  // pins. keep stops synthesis from merging the copies.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_chunk_copy
+    logic [2:0] chunk_log2;
+
+    (* keep *)
+    always_ff @(posedge config_clk)
+      chunk_log2 <= reg_chunk_log2;
+
+    assign cfg_chunk_log2[lane] = chunk_log2;
+  end
 
   // PASS START
   always_ff @(posedge clk) begin
