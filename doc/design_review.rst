@@ -198,3 +198,32 @@ the requirements in the same way.
      - serious
      - 48 scan ports, and lane queues of six entries
      - floorplan and scan check in CI, scan flush
+
+Changes after RTL freeze
+------------------------
+
+This change came from the timing reports of the placed and routed block,
+after the RTL was frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Change
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CH4
+     - With a buffer at every port, placement left 2.5 ps of setup at SS on
+       the bank write data, fed from one shared ``cfg_chunk_log2``, and 8.5 to
+       38.9 ps on ``m_axi_bvalid``, ``lite_rst_n`` and the write master's
+       grant. After routing, the grant path from ``record_free`` to
+       ``stage_data`` missed by 64.2 ps (run r14)
+     - serious
+     - A chunk-size copy for each lane, a registered ``record_waiting``, a
+       grant for each 32-bit slice of the granule data, a registered
+       response and full flag for the outstanding count, a registered
+       increment in the allocator, and pass events decoded without the next
+       state. No stage, latency or port behaviour changes
+     - run r15, bench, unit tests, ``make latency``, ``make xcheck``

@@ -115,6 +115,15 @@ or 4.43 beats in five cycles, 89% of the W channel. The five-cycle figure
 therefore assumes an L2 that accepts every AW and W beat. The testbench
 measures it so, and a second run with back-pressure reports its own figure.
 
+Lane count
+----------
+
+The requirements accept four to eight lanes, and we build eight. ``LANES`` = 8
+is the only value that elaborates. The four-lane variant, with two banks a
+lane, 2x2 groups and one 16-point patch every eight cycles, is not
+implemented. For any other value ``binner`` stops elaboration with a message,
+so that no tool builds a different block by mistake.
+
 Clocks
 ------
 
@@ -157,6 +166,40 @@ Timing budget at the slow corner (SS, 0.63 V, 100 C):
      - about 80
    * - left for logic and wire
      - about 1010
+
+Setup margin
+------------
+
+We hold 5% of the period, about 59 ps, of setup slack at SS on the placed
+design with its port buffers, so that the clock tree, routing and the ECO
+have room. The paths below missed that at placement, or lost most after the
+clock tree, and were restructured in the RTL after the freeze (run r15).
+None of the changes moves a pipeline stage or changes the latency, the
+throughput or anything seen at the ports.
+
+* Lane write data. The chunk size shifts the link target and the cleared
+  pointer into each bank's write data. One shared register fanned out to all
+  eight banks, so ``pass_control`` now keeps a copy for each lane.
+* Write master grant. A compare on ``record_free`` stood at the head of the
+  grant, and one grant bit drove all 191 select bits of the stage through
+  three buffer levels. The record queue now keeps a registered
+  ``record_waiting`` flag, and each 32-bit slice of the granule data takes
+  its grant from a copy of the priority mask of its own. The stage data
+  register takes the selected granule with no mux behind it, and the link
+  granule is formed at the W queue input.
+* Outstanding writes. ``m_axi_bvalid`` sets only a register, and the count
+  takes the response off one cycle later. Every reader uses the count net of
+  that register, so the figure that it gives is unchanged. The full flag
+  ahead of the stage clock gate is a register too.
+* Chunk allocator. The high pointer bits plus one are a register, so no
+  20-bit increment lies between ``pool_next`` and the nine grant muxes.
+* Pass control. ``lite_rst_n`` has a 500 ps input budget. The clear address
+  now steps on the state alone, and the pass-done and abort-done events are
+  decoded without the next state, so ``lite_rst_n`` reaches neither through
+  the state logic.
+
+The ``rst_n`` and ``scan_en`` trees and the port-to-port path from ``rst_n``
+to ``s_axis_tready`` are left to the flow.
 
 Resets
 ------

@@ -9,7 +9,10 @@ Configuration copies
 --------------------
 
 ``pass_control`` holds the core's copy of the configuration, loaded at
-``START`` and stable for the whole pass.
+``START`` and stable for the whole pass. The chunk size has one register for
+each lane, all loaded together, and the top wires ``cfg_chunk_log2[l]`` to the
+``cfg_chunk_log2`` input of lane ``l``. The copies let placement put the
+chunk size beside each bank's pointer shifts.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +29,9 @@ Configuration copies
    * - ``cfg_list_base``, ``cfg_record_base``
      - 36, 36
      - byte address bits 39:4
-   * - ``cfg_chunk_log2``
-     - 3
-     - 3 to 6
+   * - ``cfg_chunk_log2[l]``
+     - 3 for each lane
+     - 3 to 6, one copy for each lane
    * - ``pool_end``
      - 24
      - live pool limit, loaded at ``START`` and at ``POOL_UPDATE``
@@ -56,7 +59,9 @@ Pass control
      - pulse, end-of-pass beat accepted (also while discarding)
    * - ``clear_valid``, ``clear_addr[7:0]``
      - pass_control, lanes
-     - bank clear, one address a cycle for 256 cycles
+     - bank clear, one address a cycle for 256 cycles. ``clear_addr`` is
+       defined only while ``clear_valid`` is high, and an abort leaves it one
+       step on for one cycle
    * - ``walk_stop``
      - pass_control, walker and FIFO
      - level in ABORT: no new group or record, FIFO emptied

@@ -68,6 +68,7 @@ report, a review or a failing test. At that commit:
 | Macros | 9 x 1,404.5 um2 = 12,640 um2 |
 | Core at 56% starting utilization | 168.750 x 235.440 um |
 | Die | 177.429 x 248.400 um (1.4:1) |
+| Setup change after the freeze (runs/r15_rtl.rst) | commit `6c1bc6c`, 50,735 synthesized cells (47,320 without buffers and ties) |
 
 ## Using it
 
