@@ -3,8 +3,10 @@ r15: RTL changes for setup margin at placement
 
 We want 5% of the period, about 59 ps, of setup slack at SS on the placed
 design with a buffer at every port, so that the clock tree, routing and the
-ECO have room. We placed the frozen RTL (commit ``535a6db``, port buffers in)
-with ``make place`` into ``build/rtl-dev/base``. It ended with
+ECO have room. We placed the frozen RTL with port buffers in, using
+``make place`` into ``build/rtl-dev/base``, once with the flow of commit
+``535a6db`` and again with that of ``6c1bc6c``. Both gave the same slack at
+each of the 1,913 worst endpoints. The run ended with
 ``setup slack 2.5 ps``, and ``report_checks -format end`` with ``scan_en`` held
 at 0 listed these endpoints first:
 
@@ -72,8 +74,10 @@ bits still left the stage data at 45.1 ps and then 53.9 ps.
 Results
 -------
 
-Placement of commit ``6c1bc6c`` into ``build/rtl-dev/final``, read with
-``scan_en`` held at 0. Slack in ps at SS, worst endpoint of each group:
+Placement of commit ``6c1bc6c`` into ``build/rtl-dev/final``, repeated from
+the checkout into ``build/rtl-dev/commit`` with the same slack at every listed
+endpoint, read with ``scan_en`` held at 0. Slack in ps at SS, worst endpoint
+of each group:
 
 .. list-table::
    :header-rows: 1
