@@ -15,3 +15,4 @@ r10_cts,2026-12-25,cts,9.5,0.0,-9.2,,,24504,bbb65b4
 r11_grt,2026-12-25,grt,9.8,0.0,5.0,0,,24530,29149ad
 r12_route,2026-12-25,route,,,,0,0,24530,8fa76cd
 r13_signoff,2026-12-25,signoff,1.8,0.0,-0.9,0,0,24530,579c185
+r15_rtl,2026-12-25,place,9.4,0.0,12.9,,,9726.3,6c1bc6c
