@@ -1,47 +1,138 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/clock_nets.tcl
 
+set started [clock seconds]
+proc lap {label} {
+  global started
+  puts [format "ECO time: %-28s %5d s" $label [expr {[clock seconds] - $started}]]
+}
+
 resume 5_route
 set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports
 
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_route.spef
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner $out/5_route.spef
-}
-report_stage 5_2_eco_before
-
-# REPAIR
-# Only new and resized cells may move, so every other cell is locked while the repairs are legalised.
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend fixed $inst
+# NET NAMES
+# A SPEF reader takes the nodes of a net that shares its name with a cell for that cell's pins, so such nets
+# are renamed here, as the finish stage would rename them.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
   }
 }
+puts "ECO: $renamed nets renamed off their cells' names"
+
+# PARASITICS
+# Extraction rewrites the wires of the database it reads, into pieces that the detailed router takes for
+# shorts and broken nets. Each extraction therefore runs in a session of its own, on a written database.
+proc extract {stage} {
+  global out corners
+  write_stage $stage
+  set ::env(EXTRACT_STAGE) $stage
+  exec openroad -no_init -exit $::env(FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $out/$stage.spef
+  }
+}
+
+proc report_slew {stage} {
+  global reports
+  report_check_types -max_slew -max_capacitance -violators > $reports/$stage.electrical.rpt
+  puts "$stage slew: [sta::max_slew_violation_count] pins over the limit"
+}
+
+# PORT DRIVERS
+# repair_design leaves alone a net that drives an output port, so a driver whose slew is still over the
+# limit steps up through the stronger cells of its own family.
+proc stronger_cells {master} {
+  if {![regexp {^([A-Z0-9]+)x(\w+)(_ASAP7_75t_\w+)$} $master -> family size flavour]} {
+    return {}
+  }
+  set drive [string map {p .} $size]
+  set cells {}
+  foreach cell [get_lib_cells -quiet */${family}x*$flavour] {
+    regexp {x(\w+)_ASAP7} [get_name $cell] -> other
+    set other [string map {p .} $other]
+    if {[string is double -strict $other] && $other > $drive} {
+      lappend cells [list $other [get_name $cell]]
+    }
+  }
+  return [lmap entry [lsort -real -index 0 -unique $cells] {lindex $entry 1}]
+}
+
+proc size_port_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set sized 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+([\d.]+)\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name limit]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [get_property $pin direction] ne "output"} continue
+    if {![llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} continue
+    set inst [get_cells -of_objects $pin]
+    foreach cell [stronger_cells [get_property $inst ref_name]] {
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+      if {[get_property $pin slew_max] <= $limit} break
+    }
+    incr sized
+  }
+  puts "ECO: $sized output port drivers sized up for slew"
+}
+
+# Nets that the repairs change are estimated from placement, which needs the estimate made once before the
+# extracted parasitics replace it. Without it they are timed with no wire at all (EST-0027). The global-route
+# estimate does not serve here, since some 500 nets of the routed database have guides that miss a pin, and
+# repair_design then stops (RSZ-0074).
+estimate_parasitics -placement
+extract 5_2_eco_input
+lap extraction
+report_stage 5_2_eco_before
+report_slew 5_2_eco_before
+
+# REPAIR
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 global_route -start_incremental
+repair_design
+size_port_drivers
+lap "slew repair"
 repair_timing -setup -setup_margin 0 -max_passes 50
+lap "setup repair"
 repair_timing -hold -hold_margin 0 -max_buffer_percent 5
-foreach inst $fixed {
-  $inst setPlacementStatus LOCKED
+lap "hold repair"
+
+# LEGALISATION
+# Only new and resized cells may move. Every other cell is locked while the repairs are legalised.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
 }
 pad_cells
 detailed_placement
-foreach inst $fixed {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+puts "ECO: [llength $changed] cells added or resized"
 
-# Nets whose pins were added, resized or moved lose their wires and are routed again.
-set touched {}
+# Nets on a pin of a changed cell lose their wires and are routed again. A cell that legalisation moved
+# counts as changed.
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
@@ -59,6 +150,35 @@ foreach net [dict values $touched] {
 }
 puts "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -droute_end_iter $drt_iterations -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+lap "global route"
 
-write_stage 5_2_eco
+set unguided {}
+foreach net [dict values $touched] {
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "ECO: [llength $unguided] rerouted nets have no guides: [join [lrange $unguided 0 9]]"
+}
+write_stage 5_2_eco_repair
+
+# DETAILED ROUTE
+# The same layers as the route stage, since the router stops at old guides outside its layer range.
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+detailed_route -droute_end_iter $drt_iterations -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+lap "detailed route"
+set markers 0
+if {[file exists $reports/5_2_eco_drc.rpt]} {
+  set channel [open $reports/5_2_eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts "Detailed route: $markers violations"
+
+# REPORTS
+extract 5_2_eco
+lap "final extraction"
+report_clock_latencies "eco"
+report_stage 5_2_eco
+report_slew 5_2_eco
