@@ -27,6 +27,7 @@ set hold_margin 5                       ;# ps
 
 # ROUTING
 set layer_adjustment 0.25
+set reserved_layer_adjustment 0.0
 set grt_iterations 20
 set drt_iterations 64
 

@@ -29,11 +29,12 @@ if {[llength $mixed]} {
 }
 
 # LAYERS
-# Obstructions over the reserved M7 tracks take them out of the router's capacity, and M7 is derated on
-# top of that like the layers below it.
+# The obstructions over the reserved M7 tracks and the tracks beside them, and the M7 straps, already leave
+# only the open track of each period in the router's capacity. A derate on top would count them twice, and
+# it rounds a gcell edge of two open tracks down to one.
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
-set_global_routing_layer_adjustment $reserved_layer $m7_adjustment
+set_global_routing_layer_adjustment $reserved_layer $reserved_layer_adjustment
 
 # GLOBAL ROUTE
 # Overflow that the router has not removed after grt_iterations rounds is left for detailed routing to
