@@ -6,8 +6,11 @@ signoff: signoff-own
 	@test ! -e build/signoff/binner/FAILED || { echo "signoff run failed: build/signoff/binner/report.json"; exit 1; }
 
 # The tool's verdict is kept, and the own checks run whatever it was, so that one run shows every miss.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
+
 signoff-run: finish handoff
-	signoff run signoff/binner.toml -j 8 --out build/signoff/binner || touch build/signoff/binner/FAILED
+	signoff run signoff/binner.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/binner || touch build/signoff/binner/FAILED
 
 # Every own check runs even when an earlier one fails, and the target fails if any did. The hand-off
 # read-back compares the views with the sign-off report of the same database, so it follows the tool's run.
