@@ -62,20 +62,26 @@ proc stronger_cells {master} {
   return [lmap entry [lsort -real -index 0 -unique $cells] {lindex $entry 1}]
 }
 
-proc size_port_drivers {} {
+proc size_port_drivers {margin} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  report_check_types -max_slew
   set text [sta::redirect_string_end]
+  if {![regexp {\n\S+\s+([\d.]+)\s+[\d.]+\s+-?[\d.]+} $text -> limit]} {
+    error "ECO: no slew limit found"
+  }
+  set target [expr {$limit * (1 - $margin / 100.0)}]
   set sized 0
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+([\d.]+)\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name limit]} continue
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || [get_property $pin direction] ne "output"} continue
-    if {![llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} continue
-    set inst [get_cells -of_objects $pin]
-    foreach cell [stronger_cells [get_property $inst ref_name]] {
-      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
-      if {[get_property $pin slew_max] <= $limit} break
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set pin [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]
+    if {[get_property $pin slew_max] <= $target} continue
+    foreach cell [stronger_cells [[$inst getMaster] getName]] {
+      replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */$cell] 0]
+      if {[get_property $pin slew_max] <= $target} break
     }
     incr sized
   }
@@ -99,8 +105,11 @@ foreach inst [$block getInsts] {
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 global_route -start_incremental
-repair_design
-size_port_drivers
+# Slews are repaired to 10% inside the limit, since routing the changed nets again moves the coupling of
+# their neighbours. Two port drivers that were sized to the limit itself ended 4 and 6 ps over it.
+set slew_margin 10
+repair_design -slew_margin $slew_margin
+size_port_drivers $slew_margin
 lap "slew repair"
 repair_timing -setup -setup_margin 0 -max_passes 50
 lap "setup repair"
