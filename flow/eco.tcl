@@ -66,9 +66,7 @@ proc size_port_drivers {margin} {
   sta::redirect_string_begin
   report_check_types -max_slew
   set text [sta::redirect_string_end]
-  if {![regexp {\n\S+\s+([\d.]+)\s+[\d.]+\s+-?[\d.]+} $text -> limit]} {
-    error "ECO: no slew limit found"
-  }
+  regexp {\n\S+\s+([\d.]+)\s+[\d.]+\s+-?[\d.]+} $text -> limit
   set target [expr {$limit * (1 - $margin / 100.0)}]
   set sized 0
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -106,7 +104,7 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 global_route -start_incremental
 # Slews are repaired to 10% inside the limit, since routing the changed nets again moves the coupling of
-# their neighbours. Two port drivers that were sized to the limit itself ended 4 and 6 ps over it.
+# their neighbours. Repaired to the limit itself, two port drivers just under it ended 4 and 6 ps over.
 set slew_margin 10
 repair_design -slew_margin $slew_margin
 size_port_drivers $slew_margin
