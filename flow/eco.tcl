@@ -25,8 +25,9 @@ foreach net [$block getNets] {
 puts "ECO: $renamed nets renamed off their cells' names"
 
 # PARASITICS
-# Extraction rewrites the wires of the database it reads, into pieces that the detailed router takes for
-# shorts and broken nets. Each extraction therefore runs in a session of its own, on a written database.
+# Extraction alters the wires of the database that it reads, and the detailed router then finds shorts and
+# broken nets all over the block. Each extraction therefore runs in a session of its own, on a written
+# database.
 proc extract {stage} {
   global out corners
   write_stage $stage
@@ -44,8 +45,8 @@ proc report_slew {stage} {
 }
 
 # PORT DRIVERS
-# repair_design leaves alone a net that drives an output port, so a driver whose slew is still over the
-# limit steps up through the stronger cells of its own family.
+# repair_design leaves alone a net that drives an output port, so a driver whose slew is over the target
+# steps up through the stronger cells of its own family.
 proc stronger_cells {master} {
   if {![regexp {^([A-Z0-9]+)x(\w+)(_ASAP7_75t_\w+)$} $master -> family size flavour]} {
     return {}
@@ -86,6 +87,7 @@ proc size_port_drivers {margin} {
   puts "ECO: $sized output port drivers sized up for slew"
 }
 
+# EXTRACTION
 # Nets that the repairs change are estimated from placement, which needs the estimate made once before the
 # extracted parasitics replace it. Without it they are timed with no wire at all (EST-0027). The global-route
 # estimate does not serve here, since some 500 nets of the routed database have guides that miss a pin, and
@@ -137,6 +139,7 @@ foreach inst $locked {
 check_placement -verbose
 puts "ECO: [llength $changed] cells added or resized"
 
+# CHANGED NETS
 # Nets on a pin of a changed cell lose their wires and are routed again. A cell that legalisation moved
 # counts as changed.
 set touched [dict create]
