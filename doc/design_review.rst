@@ -227,3 +227,108 @@ after the RTL was frozen.
        increment in the allocator, and pass events decoded without the next
        state. No stage, latency or port behaviour changes
      - run r15, bench, unit tests, ``make latency``, ``make xcheck``
+
+Review of CH4
+-------------
+
+The restructured RTL of CH4 was read against the interface note in the same
+way. Each case below is either checked by the bench or left open with the
+run that will decide it. Where the bench already covered a case, a mutant of
+the RTL was run to show that the named run fails without the behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 14 38
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - CH4.1
+     - Bank write data had 86.7 ps of setup at placement, which may not
+       cover the SRAM clock lead of 64 to 115 ps at SS once the tree is built
+     - medium
+     - open
+     - post-CTS timing run
+   * - CH4.2
+     - With the full flag registered, a slot freed by a response is used one
+       cycle late, or one write goes out past 255 outstanding
+     - medium
+     - holds in the RTL
+     - ``test=axi_errors``: with responses held, exactly 255 writes are
+       outstanding, and each released response lets exactly one AW and one W
+       out, two cycles after it. Writes past 255 fail in every cycle
+   * - CH4.3
+     - The last response of a pass and ``ABORT`` or ``lite_rst_n`` meet in
+       one cycle, and both completions or none are reported, or the next
+       ``START`` is lost
+     - medium
+     - holds in the RTL
+     - ``test=abort``: last response from five cycles before to three after
+       the ``ABORT`` write, exactly one completion (``PASS_DONE`` while the
+       response comes first, ``ABORT_DONE`` from the cycle of the write on),
+       ``STATUS``, ``irq`` and the next ``START``. ``test=resets``: ``lite_rst_n`` at every phase of the
+       end, with ``PASS_DONE`` kept exactly when the reset ended before it
+   * - CH4.4
+     - SLVERR on the last response, zero or one cycle after its write, is
+       lost or reported twice
+     - medium-low
+     - holds in the RTL for one error. Open for two error responses in
+       consecutive cycles, which lose ``AXI_ERR`` (also before CH4)
+     - ``test=axi_errors``, which also leaves ``m_axi_bresp`` at a non-OKAY
+       value whenever ``m_axi_bvalid`` is low. The pair fails in
+       ``+test=axi_errors +seed=5 +error_pair``, kept out of the default runs
+   * - CH4.5
+     - Synthesis merges the chunk-size copies or the priority-mask copies
+     - medium
+     - holds in the RTL
+     - synthesized netlist of the change: 24 ``cfg_chunk_log2`` flops and
+       36 slice mask flops with their own next-state logic. The unkept
+       ``priority_mask`` was merged into one slice copy
+   * - CH4.6
+     - The slice copies of the priority mask drift apart
+     - low-medium
+     - holds in the RTL
+     - every run's image check, since a slice with another mask takes its
+       32 bits from another source (``test=workload`` fails on such a
+       mutant). The bench judges only ports, so the copies are not compared
+       directly
+   * - CH4.7
+     - With ``record_waiting`` registered, a push and a pop in one cycle with
+       one entry held, or the last pop with no push, loses or repeats a record
+     - low-medium
+     - holds in the RTL
+     - every run's image check of the records at their sequence numbers
+       (``test=random`` fails on a flag one cycle late)
+   * - CH4.8
+     - The allocator's register of the high pointer bits plus one is stale
+       after a pass or after ``rst_n``, so grants across a 16-chunk boundary
+       go wrong
+     - low
+     - holds in the RTL
+     - ``test=pool`` (four passes in a row that take pool chunks) and
+       ``test=resets`` (``rst_n`` in mid-pass, then new passes)
+   * - CH4.9
+     - After an ``ABORT`` in CLEAR the next clear starts past address 0 and
+       leaves old tile state in the banks
+     - low
+     - holds in the RTL
+     - ``test=abort``: banks full from a 64x32 pass, ``ABORT`` in clear
+       cycles 1, 2, 128, 254 and 255 after ``rst_n`` and 7, 127 and 255 after
+       ``START``, each followed by a 64x32 pass with an exact image. Cycle 0
+       cannot be reached from the ports
+   * - CH4.10
+     - A lane keeps the chunk size of the previous pass
+     - low
+     - holds in the RTL
+     - ``test=passes``: chunk sizes 3, 4, 5, 6, 3 and 6 in a row, the last a
+       64x32 pass that writes the first granule of every tile in every lane
+   * - CH4.11
+     - ``write_idle`` is described without the stage register, and
+       ``LANES`` other than 8 may not stop every tool
+     - low
+     - fixed in the unit interfaces. Open for Verilator with ``-Wno-fatal``,
+       which exits 0
+     - ``make synth LANES=4`` and Icarus exit with an error, and Verilator
+       exits 1 without ``-Wno-fatal``
