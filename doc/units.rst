@@ -5,6 +5,12 @@ The top module ``binner`` wires the units below. Names are fixed so that the
 units can be written side by side. Widths are for ``LANES`` = 8. Every signal
 is on ``clk`` unless noted. A pulse is high for one cycle.
 
+Any other ``LANES`` stops elaboration of ``binner`` with ``$fatal``. Yosys
+(``read_slang``, as in ``make synth``) and Icarus exit with an error.
+Verilator reports it as the warning ``USERFATAL`` and stops only where
+warnings are fatal. With ``-Wno-fatal``, as in the bench and unit builds, it
+exits 0.
+
 Configuration copies
 --------------------
 
@@ -76,8 +82,9 @@ Pass control
      - no record held, and no group or record in the walker's output registers
    * - ``write_idle``
      - write master, top
-     - every lane queue head, the record queue, the AW and W queues empty and
-       no write outstanding
+     - every lane queue head, the record queue, the stage register and the AW
+       and W queues empty, and no write outstanding. A response taken at the
+       last edge already counts as returned
    * - ``count_patch``, ``count_error``, ``count_cull``, ``count_record``
      - units, pass_control
      - counter pulses (decoder, decoder, expand unit, walker)
