@@ -123,9 +123,11 @@ Runs
      - SLVERR and DECERR on one response in ten, responses with nothing
        outstanding, every response held until the pass is in WAIT and then
        released one at a time, a pass of more than 255 writes with responses
-       held
+       held, SLVERR on the last response at latencies 0 and 1, ``bresp``
+       non-OKAY whenever ``bvalid`` is low
      - ``AXI_ERR`` and completion, state WAIT while responses are held,
-       ``irq`` only after the last response
+       ``irq`` only after the last response, at the 255 limit each released
+       response lets exactly one write out two cycles later
      - LM5
    * - ``+test=pool +seed=6``
      - a pass with half the chunks it needs, then ``POOL_END`` written
@@ -138,12 +140,16 @@ Runs
    * - ``+test=abort +seed=7``
      - ``ABORT`` in IDLE, in CLEAR, in RUN with AW held while W runs ahead,
        and in WAIT with responses held; ``START`` during a pass;
-       ``ABORT`` and ``START`` in one write
+       ``ABORT`` and ``START`` in one write; the last response swept from 5
+       cycles before to 3 after an ``ABORT`` write; ``ABORT`` in clear cycles
+       1, 2, 128, 254 and 255 after ``rst_n`` and 7, 127 and 255 after
+       ``START``, over full banks
      - every AW paired with its W, writes a subset of the full pass, the
        rest of the stream taken through its end-of-pass beat, ``ABORT_DONE``
        only, a clean pass after, ``CMD_PENDING`` and a single run of a
-       pending ``START``
-     - LM5
+       pending ``START``, exactly one completion around a pass end, a clean
+       image after every aborted clear
+     - LM5, CH4.3, CH4.9
    * - ``+test=passes +seed=8``
      - six passes back to back with chunk sizes 3 to 6, origins at both ends
        of the 11-bit range, a list area that wraps at 2^40, a 64x32 pass, then
@@ -164,7 +170,8 @@ Runs
      - both resets at their minimum length from time 0, ``rst_n`` alone
        at random points of traffic, ``lite_rst_n`` alone mid-pass, both
        together, ``START`` at seven phases of ``rst_n`` and four of
-       ``lite_rst_n``, ``lite_rst_n`` at nine phases of ``PASS_DONE``
+       ``lite_rst_n``, ``lite_rst_n`` at nine phases of ``PASS_DONE`` at
+       both ``lite_clk`` phases
      - register values kept across ``rst_n``, core values cleared, a beat
        offered through the reset never taken, a stray B in the first cycle
        after it ignored, a write in the first cycle after ``lite_rst_n``
