@@ -7,16 +7,10 @@ set reports $out/reports
 file mkdir $reports
 
 # DETAILED ROUTE
-# The guides from global routing are kept in the database, trunk layers included.
+# The trunks arrive routed and fixed from the global-routing stage, so the router takes them as they are.
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 detailed_route -droute_end_iter $drt_iterations -output_drc $reports/5_route_drc.rpt -verbose 1
 
 # REPORTS
-set markers 0
-if {[file exists $reports/5_route_drc.rpt]} {
-  set channel [open $reports/5_route_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-}
-puts "Detailed route: $markers violations"
+puts "Detailed route: [count_markers $reports/5_route_drc.rpt] violations"
 write_stage 5_route
