@@ -29,9 +29,9 @@ if {[llength $mixed]} {
 }
 
 # LAYERS
-# The obstructions over the reserved M7 tracks and the tracks beside them, and the M7 straps, already leave
-# only the open track of each period in the router's capacity. A derate on top would count them twice, and
-# it rounds a gcell edge of two open tracks down to one.
+# The obstructions over the reserved M7 tracks and the M7 straps already take those tracks out of the
+# router's capacity, so M7 gets no derate on top. Where the tracks beside the reserved ones were closed too,
+# the derate rounded a gcell edge of two open tracks down to one.
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 set_global_routing_layer_adjustment $reserved_layer $reserved_layer_adjustment
