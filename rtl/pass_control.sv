@@ -97,6 +97,11 @@ module pass_control #(
   logic       cull_clk;
   logic       error_clk;
   logic       record_clk;
+  logic [3:0] event_now;
+  logic [3:0] event_request;
+  logic [3:0] event_flip;
+  logic [3:0] event_pending;
+  logic [3:0] event_flipped;
 
   // COMMAND TAKE
   // A command counts only while both domains run. ABORT and START taken in
@@ -347,6 +352,23 @@ module pass_control #(
   // cycle between two lite_clk edges. No level flips while lite_rst_n is low,
   // because the register side samples it only at every other clk edge and
   // would otherwise record an event from the last cycle of its reset.
+  // A level never flips in two consecutive cycles, since two flips between
+  // lite_clk edges cancel. An event in the cycle after a flip waits one cycle
+  // and merges with any other of its kind.
+  assign event_now     = {axi_error, count_error, abort_done, pass_done};
+  assign event_request = event_now | event_pending;
+  assign event_flip    = event_request & ~event_flipped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !lite_rst_n) begin
+      event_pending <= 4'd0;
+      event_flipped <= 4'd0;
+    end else begin
+      event_pending <= event_request & event_flipped;
+      event_flipped <= event_flip;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_done_toggle    <= 1'b0;
@@ -354,13 +376,13 @@ module pass_control #(
       decode_error_toggle <= 1'b0;
       axi_error_toggle    <= 1'b0;
     end else if (lite_rst_n) begin
-      if (pass_done)
+      if (event_flip[0])
         pass_done_toggle <= ~pass_done_toggle;
-      if (abort_done)
+      if (event_flip[1])
         abort_done_toggle <= ~abort_done_toggle;
-      if (count_error)
+      if (event_flip[2])
         decode_error_toggle <= ~decode_error_toggle;
-      if (axi_error)
+      if (event_flip[3])
         axi_error_toggle <= ~axi_error_toggle;
     end
   end

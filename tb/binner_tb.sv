@@ -1337,14 +1337,11 @@ module binner_tb;
     $display("%0d: SLVERR on the last response, zero and one cycle after the write", cycle);
     error_at_pass_end(0, 1, "SLVERR last, latency 0");
     error_at_pass_end(1, 1, "SLVERR last, latency 1");
-    // Two error responses in consecutive cycles flip the AXI_ERR level twice between two
-    // lite_clk edges, and the register block then sees no event. This fails with the RTL
-    // as it stands, so it runs only with +error_pair.
-    if ($test$plusargs("error_pair")) begin
-      $display("%0d: SLVERR on the last two responses, back to back", cycle);
-      for (int i = 0; i < 4; i++)
-        error_at_pass_end(0, 2, $sformatf("SLVERR on the last two, pass %0d", i));
-    end
+    // Two error responses in consecutive cycles must still raise AXI_ERR. Whether the
+    // pair falls between two lite_clk edges depends on the phase, so it runs four times.
+    $display("%0d: SLVERR on the last two responses, back to back", cycle);
+    for (int i = 0; i < 4; i++)
+      error_at_pass_end(0, 2, $sformatf("SLVERR on the last two, pass %0d", i));
 
     // responses with nothing outstanding are ignored
     $display("%0d: responses with nothing outstanding are ignored", cycle);
