@@ -285,6 +285,16 @@ them on the routed database.
   from the via stacks at its pins. A net is above the last buffer level when a
   clock buffer or inverter lies anywhere downstream of it, traced through
   clock gates.
+
+  A clock cell's pins are M1 strips 18 nm wide. A stack to M6 lands V1 on
+  the pin and then one via per layer on the nearest track of the layer
+  above. M3 shares the M1 grid, M4 and M5 have a 48 nm pitch and M6 a 64 nm
+  pitch, so the stack drifts at most 24, 24 and 32 nm from its access point.
+  The largest pad is the M4 or M5 pad at its minimum area of 0.002 um2, 83 nm
+  long at 24 nm width, which reaches 42 nm past its via. A nearest-track
+  stack therefore stays within about 0.12 um of the pin. The rule allows
+  0.5 um, which also covers a stack that lands two tracks further out on each
+  of M4, M5 and M6 (another 0.32 um) when the nearest tracks are taken.
 * Scan flops and cells with five or more pins keep one empty site on each
   side. Only filler cells may stand there.
 * Every fourth M7 track across the block carries no metal of the block.

@@ -84,4 +84,4 @@ set slvt_limit 0.25
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set power_layers {M8 M9}
-set m7_adjustment 0.25
+set m7_adjustment 0.0                   ;# the reserved-track obstructions and M7 straps already leave the capacity

@@ -18,3 +18,4 @@ r13_signoff,2026-12-25,signoff,1.8,0.0,-0.9,0,0,24530,579c185
 r15_rtl,2026-12-25,place,9.4,0.0,12.9,,,9726.3,6c1bc6c
 r15_grt,2026-12-25,grt,11.5,0.0,4.1,0,,24644,240ad6d
 r15_signoff,2026-12-25,signoff,-6.0,-10.6,-7.3,0,0,24644,240ad6d
+r15_trunks,2026-12-25,route,5.0,,-5.9,0,0,24648,c268da7
