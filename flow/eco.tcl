@@ -99,9 +99,15 @@ report_stage 5_2_eco_before
 report_slew 5_2_eco_before
 
 # REPAIR
+# A cell keeps its place and its wires when repair swaps it only for another threshold flavour, since the
+# flavours differ only in their implant layer.
+proc footprint {inst} {
+  return [list [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}] [$inst getLocation]]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+  dict set before [$inst getName] [footprint $inst]
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 global_route -start_incremental
@@ -122,7 +128,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -145,7 +151,7 @@ puts "ECO: [llength $changed] cells added or resized"
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
