@@ -245,7 +245,7 @@ On r13, run 4 swapped no cell this way (53 cells resized, 145 added), so its
 figures stand.
 
 With that change the r14 ECO changed 55 cells and routed 104 nets again (59
-and 119 before), and ended with no router markers after 17.7 minutes of
+and 119 before), and ended with no router markers after 15.3 minutes of
 detailed routing:
 
 .. list-table::
@@ -285,9 +285,9 @@ detailed routing:
      - 19.0
 
 The last endpoint, ``u_write.stage_data[20]``, still ends 7.7 ps below what
-repair read for it (+2.9 ps). Repair in the ECO works to a margin of 0, and the
-flow's own setup margin of 10 ps (``setup_margin``) would likely cover that
-difference. That was not run.
+repair read for it (+2.9 ps). The ECO repairs setup to a margin of 0. Repair to
+the flow's setup margin of 10 ps (``setup_margin``) is the next step to try. It
+was not run, and where the 7.7 ps went was not traced.
 
 Setup from global route to sign-off in r14
 ------------------------------------------
