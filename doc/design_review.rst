@@ -274,11 +274,14 @@ the RTL was run to show that the named run fails without the behaviour.
      - SLVERR on the last response, zero or one cycle after its write, is
        lost or reported twice
      - medium-low
-     - holds in the RTL for one error. Open for two error responses in
-       consecutive cycles, which lose ``AXI_ERR`` (also before CH4)
+     - fixed. Pass control no longer flips an event level in two
+       consecutive cycles. An event in the cycle after a flip is held and
+       flips the level one cycle later, merged with any other of its kind.
+       This covers all four events
      - ``test=axi_errors``, which also leaves ``m_axi_bresp`` at a non-OKAY
-       value whenever ``m_axi_bvalid`` is low. The pair fails in
-       ``+test=axi_errors +seed=5 +error_pair``, kept out of the default runs
+       value whenever ``m_axi_bvalid`` is low, and now runs the pair of
+       back-to-back SLVERR responses in four passes by default. The pair
+       loses ``AXI_ERR`` on the RTL before the fix
    * - CH4.5
      - Synthesis merges the chunk-size copies or the priority-mask copies
      - medium

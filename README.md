@@ -69,6 +69,7 @@ report, a review or a failing test. At that commit:
 | Core at 56% starting utilization | 168.750 x 235.440 um |
 | Die | 177.429 x 248.400 um (1.4:1) |
 | Setup change after the freeze (runs/r15_rtl.rst) | commit `6c1bc6c`, 50,735 synthesized cells (47,320 without buffers and ties) |
+| Event spacing after the freeze | commit `21d1923`, eight flops more in pass control, so that two events of one kind in consecutive cycles still reach the registers |
 
 ## Using it
 
