@@ -4,7 +4,7 @@ BACKEND_COMMON := $(OPENROAD_COMMON) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/backend
 KLAYOUT ?= klayout
 PYTHON ?= python3
 HANDOFF_DIR := $(OUT_DIR)/handoff
-FINISH_FROM ?= 5_route
+FINISH_FROM ?= 5_2_eco
 
 export FINISH_FROM
 
@@ -40,7 +40,7 @@ route: $(OUT_DIR)/5_route.odb
 
 # ECO
 $(OUT_DIR)/eco.stamp: $(OUT_DIR)/5_route.odb FORCE
-	$(call refresh_stamp,$(OUT_DIR)/5_route.odb $(BACKEND_COMMON) $(FLOW_DIR)/eco.tcl)
+	$(call refresh_stamp,$(OUT_DIR)/5_route.odb $(BACKEND_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl)
 
 $(OUT_DIR)/5_2_eco.odb: $(OUT_DIR)/eco.stamp
 	$(call run_openroad,eco)

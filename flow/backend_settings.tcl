@@ -25,6 +25,8 @@ set scan_late_penalty 30                ;# um of extra wire worth one hold-safe 
 # REPAIR
 set setup_margin 10                     ;# ps
 set hold_margin 5                       ;# ps
+set eco_setup_margin 5                  ;# ps, on extracted parasitics
+set eco_hold_margin 2                   ;# ps, on extracted parasitics
 
 # ROUTING
 set layer_adjustment 0.25

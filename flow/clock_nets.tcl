@@ -451,6 +451,42 @@ proc register_arrivals {} {
 }
 
 # Repeater output nets from a leaf net up to the root, the leaf first.
+proc clocks_registers {net} {
+  foreach iterm [net_loads $net] {
+    if {[is_sink $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The tree builder can leave a register on a net that also drives buffers. Each such register gets a leaf
+# buffer of its own, so that every trunk net drives repeaters and gates only.
+proc separate_trunk_sinks {} {
+  global clock_buffers
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+  set moved 0
+  foreach net [trunk_nets] {
+    foreach iterm [net_loads $net] {
+      if {![is_sink $iterm]} continue
+      set name "[[$iterm getInst] getName]_leaf"
+      set buffer [odb::dbInst_create $block $master $name]
+      set leaf [odb::dbNet_create $block $name]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      $iterm disconnect
+      $iterm connect $leaf
+      lassign [pin_centre $iterm] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "Clock: $moved registers on trunk nets moved onto a leaf buffer of their own"
+}
+
 proc tree_path {net} {
   set path {}
   while {$net ne "NULL"} {
@@ -541,7 +577,14 @@ proc clock_macros {macro_pins} {
   foreach {iterm net} $macro_pins {
     set macro [$iterm getInst]
     lassign [pin_centre $iterm] x y
-    set path [path_arrivals [tree_path [nearest_leaf $net $x $y]]]
+    # A feed hung on a net that also clocks registers would make that net a trunk with sinks.
+    set candidates {}
+    foreach candidate [tree_path [nearest_leaf $net $x $y]] {
+      if {![clocks_registers $candidate]} {
+        lappend candidates $candidate
+      }
+    }
+    set path [path_arrivals $candidates]
     set launchers [macro_launchers $macro]
     set target [expr {[mean_arrival $arrivals $launchers fast] - $macro_clock_lead}]
     lappend plans [list $iterm $path $launchers $target]

@@ -49,6 +49,7 @@ detailed_placement
 
 # SRAM CLOCKS
 set macros [clock_macros $macro_pins]
+separate_trunk_sinks
 detailed_placement
 report_macro_clocks $macros
 lock_clock_cells

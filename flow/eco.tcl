@@ -117,9 +117,10 @@ set slew_margin 10
 repair_design -slew_margin $slew_margin
 size_port_drivers $slew_margin
 lap "slew repair"
-repair_timing -setup -setup_margin 0 -max_passes 50
+# Setup and hold keep a few picoseconds in hand for the changed nets' new routes.
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50
 lap "setup repair"
-repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 lap "hold repair"
 
 # LEGALISATION

@@ -19,3 +19,4 @@ r15_rtl,2026-12-25,place,9.4,0.0,12.9,,,9726.3,6c1bc6c
 r15_grt,2026-12-25,grt,11.5,0.0,4.1,0,,24644,240ad6d
 r15_signoff,2026-12-25,signoff,-6.0,-10.6,-7.3,0,0,24644,240ad6d
 r15_trunks,2026-12-25,route,5.0,,-5.9,0,0,24648,c268da7
+r15_eco,2026-12-25,eco,16.1,0.0,0.6,,0,24547,b79a0ee
