@@ -40,7 +40,7 @@ route: $(OUT_DIR)/5_route.odb
 
 # ECO
 $(OUT_DIR)/eco.stamp: $(OUT_DIR)/5_route.odb FORCE
-	$(call refresh_stamp,$(OUT_DIR)/5_route.odb $(BACKEND_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl)
+	$(call refresh_stamp,$(OUT_DIR)/5_route.odb $(BACKEND_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_route.tcl)
 
 $(OUT_DIR)/5_2_eco.odb: $(OUT_DIR)/eco.stamp
 	$(call run_openroad,eco)

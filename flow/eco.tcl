@@ -181,21 +181,54 @@ if {[llength $unguided]} {
 write_stage 5_2_eco_repair
 
 # DETAILED ROUTE
-# The same layers as the route stage, since the router stops at old guides outside its layer range.
-set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
-detailed_route -droute_end_iter $drt_iterations -output_drc $reports/5_2_eco_drc.rpt -verbose 1
-lap "detailed route"
-set markers 0
-if {[file exists $reports/5_2_eco_drc.rpt]} {
-  set channel [open $reports/5_2_eco_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $channel]]
+# The router can stop on a pin that has lost its access points to the wires around it (DRT-1231), on a net
+# that the ECO did not touch. Each round routes in a session of its own, and after such a stop the nets on
+# the named pins' cells lose their wires and take another round.
+proc route_round {round} {
+  global out
+  set log $out/logs/eco_route_$round.log
+  set failed [catch {exec openroad -no_init -exit $::env(FLOW_DIR)/eco_route.tcl > $log 2>@1} message]
+  set channel [open $log]
+  set text [read $channel]
   close $channel
+  puts $text
+  if {!$failed} {
+    return {}
+  }
+  set pins {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  if {![llength $pins]} {
+    error "ECO: detailed route stopped: $message"
+  }
+  return $pins
 }
-puts "Detailed route: $markers violations"
 
-# REPORTS
-extract 5_2_eco
-lap "final extraction"
-report_clock_latencies "eco"
-report_stage 5_2_eco
-report_slew 5_2_eco
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  set pins [route_round $round]
+  lap "detailed route round $round"
+  if {![llength $pins]} break
+  global_route -start_incremental
+  set cleared [dict create]
+  foreach pin $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: no cell for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set cleared [$net getId] 1
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "ECO: [llength $pins] pins without access, [dict size $cleared] nets routed again"
+  write_stage 5_2_eco_repair
+}
+if {$round > $rounds} {
+  error "ECO: detailed route still stops on pins without access after $rounds rounds"
+}
