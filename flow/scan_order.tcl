@@ -31,24 +31,24 @@ proc si_below {net {depth 0}} {
   return NULL
 }
 
-proc reaches_port {net name {depth 0}} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $name} {
-      return 1
-    }
-  }
-  if {$depth > 4} {
+proc serves_port_only {net name {depth 0}} {
+  if {$net eq "NULL" || $depth > 4} {
     return 0
   }
-  foreach iterm [net_loads $net] {
-    if {[is_repeater [[$iterm getInst] getMaster]]} {
-      set below [output_net [$iterm getInst]]
-      if {$below ne "NULL" && [reaches_port $below $name [expr {$depth + 1}]]} {
-        return 1
-      }
+  set found 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] ne $name} {
+      return 0
     }
+    set found 1
   }
-  return 0
+  foreach iterm [net_loads $net] {
+    if {![is_repeater [[$iterm getInst] getMaster]] || ![serves_port_only [output_net [$iterm getInst]] $name [expr {$depth + 1}]]} {
+      return 0
+    }
+    set found 1
+  }
+  return $found
 }
 
 proc trace_chain {block chain} {
@@ -87,8 +87,10 @@ proc trace_chain {block chain} {
       set tail $bterm
     }
   }
+  # A repeater towards the port can also drive functional loads of the last flop, after slew repair. Such
+  # a chain keeps its order, since moving the repeater to another flop would change the logic.
   foreach iterm [net_loads $net] {
-    if {$tail eq "NULL" && [is_repeater [[$iterm getInst] getMaster]] && [reaches_port [output_net [$iterm getInst]] $port]} {
+    if {$tail eq "NULL" && [is_repeater [[$iterm getInst] getMaster]] && [serves_port_only [output_net [$iterm getInst]] $port]} {
       set tail $iterm
     }
   }
