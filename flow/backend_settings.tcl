@@ -11,6 +11,7 @@ set branch_step 20                      ;# ps, one branch buffer at the slow cor
 set lite_clock_target 10                ;# ps, aim inside the 40 ps window
 set skew_limit 80                       ;# ps, every corner and mode
 set trunk_pin_window 0.5                ;# um around a trunk pin where its via stack may use M2 to M5
+set trunk_first_route 0                 ;# route the trunks alone and fixed before the signals
 set lite_clock_window 40                ;# ps, lite_clk mean insertion against clk
 set macro_feed_buffer BUFx24_ASAP7_75t_L
 set macro_leaf_buffer BUFx12_ASAP7_75t_L

@@ -72,69 +72,73 @@ report_stage 5_1_grt
 # then fixed. The routing stage keeps them and routes the signals around them. Every other net is held out
 # as a special net without guides, since the router rejects guides on a special net, and global routing
 # afterwards gives them back.
-set trunks [trunk_nets]
-set trunk_names [dict create]
-foreach net $trunks {
-  dict set trunk_names [$net getName] 1
-}
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]]} {
-    continue
+# It stays off: fix_wire marks a wire FIXED by a copy of one of its vias placed in front of it, and sign-off's
+# routing check counts each such pair as a cut short (1,099 in the first full run, one on every trunk).
+if {$trunk_first_route} {
+  set trunks [trunk_nets]
+  set trunk_names [dict create]
+  foreach net $trunks {
+    dict set trunk_names [$net getName] 1
   }
-  $net setSpecial
-  $net clearGuides
-  lappend held $net
-}
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]]} {
+      continue
+    }
+    $net setSpecial
+    $net clearGuides
+    lappend held $net
+  }
 
-# PIN WINDOWS
-# A window is open to every trunk, not only to the net of its pin, so a trunk can still run on M5 where the
-# windows of clock cells standing close together overlap.
-set tech [ord::get_db_tech]
-set reach [expr {round($trunk_pin_window * [$tech getDbUnitsPerMicron])}]
-set windows {}
-foreach net $trunks {
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    lappend boxes [$iterm getBBox]
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      lappend boxes [$bpin getBBox]
+  # PIN WINDOWS
+  # A window is open to every trunk, not only to the net of its pin, so a trunk can still run on M5 where the
+  # windows of clock cells standing close together overlap.
+  set tech [ord::get_db_tech]
+  set reach [expr {round($trunk_pin_window * [$tech getDbUnitsPerMicron])}]
+  set windows {}
+  foreach net $trunks {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        lappend boxes [$bpin getBBox]
+      }
+    }
+    foreach box $boxes {
+      lappend windows [odb::newSetFromRect [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
   }
-  foreach box $boxes {
-    lappend windows [odb::newSetFromRect [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  set die [$block getDieArea]
+  set closed [odb::subtractSet [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+    [odb::orSets $windows]]
+  set lowest [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
+  set obstructions {}
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < 2 || $level >= $lowest} continue
+    foreach rect [odb::getRectangles $closed] {
+      lappend obstructions [odb::dbObstruction_create $block $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
   }
-}
-set die [$block getDieArea]
-set closed [odb::subtractSet [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
-  [odb::orSets $windows]]
-set lowest [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
-set obstructions {}
-foreach layer [$tech getLayers] {
-  set level [$layer getRoutingLevel]
-  if {$level < 2 || $level >= $lowest} continue
-  foreach rect [odb::getRectangles $closed] {
-    lappend obstructions [odb::dbObstruction_create $block $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-  }
-}
-puts "Trunks: [llength $obstructions] obstructions outside [llength $windows] pin windows"
+  puts "Trunks: [llength $obstructions] obstructions outside [llength $windows] pin windows"
 
-detailed_route -droute_end_iter $drt_iterations -output_drc $reports/5_1_trunks_drc.rpt -verbose 1
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
+  detailed_route -droute_end_iter $drt_iterations -output_drc $reports/5_1_trunks_drc.rpt -verbose 1
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach net $held {
+    $net clearSpecial
+  }
+  set fixed 0
+  foreach net $trunks {
+    incr fixed [fix_wire $net]
+  }
+  puts "Trunks: $fixed of [llength $trunks] routed alone and fixed,\
+    [count_markers $reports/5_1_trunks_drc.rpt] violations"
+  global_route -congestion_iterations $grt_iterations -allow_congestion \
+    -congestion_report_file $reports/congestion_trunks.rpt
 }
-foreach net $held {
-  $net clearSpecial
-}
-set fixed 0
-foreach net $trunks {
-  incr fixed [fix_wire $net]
-}
-puts "Trunks: $fixed of [llength $trunks] routed alone and fixed,\
-  [count_markers $reports/5_1_trunks_drc.rpt] violations"
-global_route -congestion_iterations $grt_iterations -allow_congestion \
-  -congestion_report_file $reports/congestion_trunks.rpt
 write_stage 5_1_grt
