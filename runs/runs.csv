@@ -20,3 +20,6 @@ r15_grt,2026-12-25,grt,11.5,0.0,4.1,0,,24644,240ad6d
 r15_signoff,2026-12-25,signoff,-6.0,-10.6,-7.3,0,0,24644,240ad6d
 r15_trunks,2026-12-25,route,5.0,,-5.9,0,0,24648,c268da7
 r15_eco,2026-12-25,eco,16.1,0.0,0.6,,0,24547,b79a0ee
+r16_grt,2026-12-25,grt,15.3,0.0,4.7,0,,24564,4eb29f7
+r16_eco,2026-12-25,eco,46.1,0.0,2.3,,0,24628,082921f
+r16_signoff,2026-12-25,signoff,44.0,0.0,0.1,0,1099,24628,082921f
