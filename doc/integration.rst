@@ -6,7 +6,7 @@ behind the hull-shader stage. It takes patches on a 256-bit AXI4-Stream from
 the west, writes tile lists and bound records to the GPU L2 on a 128-bit AXI4
 write master to the east, and is programmed over AXI4-Lite from the north. It
 runs at 850 MHz on ``clk`` and 425 MHz on ``lite_clk``, holds nine
-``fakeram_256x128`` SRAM macros and about 65,000 placed cells (r13), and routes its
+``fakeram_256x128`` SRAM macros and about 66,000 placed cells (r17), and routes its
 signals on M1 to M7. These notes give what the chip team needs to place,
 power, clock and time the block. The ports and their behaviour are specified
 in the interface note, and the floorplan and clocking in the plan.
@@ -188,17 +188,17 @@ within the rest.
      - Left for the chip grid
      - Run
    * - VDD
-     - 1.25% (8.73 mV)
-     - 1.75%
-     - r13 sign-off
+     - 1.18% (8.26 mV)
+     - 1.82%
+     - r17 sign-off
    * - VSS
-     - 1.62% (11.3 mV)
-     - 1.38%
-     - r13 sign-off
+     - 1.44% (10.1 mV)
+     - 1.56%
+     - r17 sign-off
 
 The drop analysis takes 3 mW for each SRAM macro, the specification's figure
-at full load. On the workload run at TT the block draws 59.7 mW, of which the
-typical SRAM model gives 48.9 mW to the macros (r13 sign-off).
+at full load. On the workload run at TT the block draws 59.65 mW (r17
+sign-off). The macros' share of it rests on the typical SRAM model.
 
 SRAM model
 ----------
@@ -234,26 +234,27 @@ farthest of the registers on port paths from that mean.
      - Farthest port register from the mean, ``clk`` and ``lite_clk``
      - Run
    * - SS
-     - 373.2 ps
-     - 387.1 ps
-     - 13.9 ps
-     - 28.8 ps, 26.4 ps
-     - r13 sign-off
+     - 353.2 ps
+     - 369.5 ps
+     - 16.3 ps
+     - 23.5 ps, 16.9 ps
+     - r17 sign-off and ``make skew``
    * - TT
-     - 277.9 ps
-     - 291.9 ps
-     - 14.0 ps
-     - 22.9 ps, 23.6 ps
-     - r13 sign-off
+     - not measured
+     - not measured
+     - not measured
+     - 17.7 ps, 11.1 ps
+     - r17 sign-off
    * - FF
-     - 225.3 ps
-     - 237.3 ps
-     - 12.0 ps
-     - 18.8 ps, 21.7 ps
-     - r13 sign-off
+     - 210.2 ps
+     - 219.1 ps
+     - 8.9 ps
+     - 14.3 ps, 8.5 ps
+     - r17 sign-off and ``make skew``
 
-Core skew was 55.2 ps against the 80 ps target, and the worst clock slew at a
-register 54.9 ps at TT (r13 sign-off).
+Core skew was 45.9 ps at SS and 29.5 ps at FF against the 80 ps target, and
+the worst clock slew at a register 56.4 ps at TT (r17 sign-off and
+``make skew``).
 
 Resets
 ------
@@ -340,8 +341,8 @@ Scan
 ----
 
 The block has full scan with 48 chains from ``scan_in[i]`` to
-``scan_out[i]``: 47 chains of ``clk`` flops of at most 353 flops and one chain
-of 186 ``lite_clk`` flops (r13). The chains invert, because the scan flops
+``scan_out[i]``: 47 chains of 353 or 354 ``clk`` flops and one chain of 186
+``lite_clk`` flops (r17). The chains invert, because the scan flops
 have only an inverted output. ``scan_en`` high shifts and opens every clock
 gate. In the functional mode ``scan_en`` must be held low.
 
@@ -354,7 +355,7 @@ Timing
 
 We time the hand-off netlist with its SPEF and SDC in OpenSTA, one session
 for each mode and corner, and compare the worst slacks with sign-off's on the
-same database. The two agree within 0.3 ps.
+same database.
 
 .. list-table::
    :header-rows: 1
@@ -366,29 +367,32 @@ same database. The two agree within 0.3 ps.
      - Hold, hand-off views
      - Run
    * - func, SS
-     - +1.8 ps
-     - +1.8 ps
-     - +15.1 ps
-     - +15.1 ps
-     - r13
+     - +21.9 ps
+     - +21.9 ps
+     - -0.045 ps
+     - +1.9 ps
+     - r17
    * - func, FF
-     - +210.6 ps
-     - +210.6 ps
-     - -0.9 ps
-     - -0.9 ps
-     - r13
+     - +210.0 ps
+     - +210.0 ps
+     - +2.0 ps
+     - +2.0 ps
+     - r17
    * - shift, SS
-     - +3570.9 ps
-     - +3570.9 ps
-     - +15.1 ps
-     - +14.8 ps
-     - r13
+     - +3642.0 ps
+     - +3642.0 ps
+     - -0.045 ps
+     - +1.9 ps
+     - r17
    * - shift, FF
-     - +3750.4 ps
-     - +3750.4 ps
-     - -0.9 ps
-     - -0.9 ps
-     - r13
+     - +3773.8 ps
+     - +3773.9 ps
+     - +2.0 ps
+     - +2.0 ps
+     - r17
+
+The hold figures at SS differ by 1.9 ps on the ``scan_in[43]`` port path,
+within the check's 5 ps tolerance. The cause is not yet traced.
 
 The timing models carry the block's clock insertion delay inside their arcs,
 and the chip's timer adds its own clock arrival at our clock pins. The model
@@ -398,7 +402,8 @@ and can be left unconnected in a netlist without supplies.
 What is not signed off
 ----------------------
 
-The r13 sign-off ended in SIGNOFF FAIL. These misses stand open.
+The r17 sign-off ended in SIGNOFF FAIL. These misses stand open, each a row
+of the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -406,20 +411,17 @@ The r13 sign-off ended in SIGNOFF FAIL. These misses stand open.
    * - Item
      - Figure
      - Run
-   * - Hold at FF, func and shift
-     - -0.9 ps on one scan SI hop of 34,834 endpoints
-     - r13 sign-off
-   * - Slew at SS
-     - 93 pins over the 320 ps Liberty limit, worst 380 ps
-     - r13 sign-off
-   * - Port buffers
-     - 115 ports meet logic with no buffer between
-     - r13 sign-off
+   * - Slew at SS, func and shift
+     - 2 pins over the 320 ps Liberty limit, worst 337.9 ps
+     - r17 sign-off
+   * - Hold at SS, func and shift
+     - -0.045 ps from ``scan_in[43]`` to its first SI pin, 1 of 34,994
+       endpoints
+     - r17 sign-off
    * - Rule 1, clock trunks on M6 and M7
-     - 3,459 trunk shapes on M2 to M5
-     - r13 database
+     - 3,183 trunk shapes on M2 to M5
+     - r17 database
 
-Rule 2, the padding rule, is clean on r13. Rule 3 is clean on the r13
-database and on its abstract, with each via judged by its own M7 pad. The
-chip team should take the timing models and the IR figures above as those of
-an unsigned block.
+Rules 2 and 3 are clean on the r17 database, and rule 3 on its abstract too,
+with each via judged by its own M7 pad. The chip team should take the timing
+models and the IR figures above as those of an unsigned block.

@@ -23,3 +23,6 @@ r15_eco,2026-12-25,eco,16.1,0.0,0.6,,0,24547,b79a0ee
 r16_grt,2026-12-25,grt,15.3,0.0,4.7,0,,24564,4eb29f7
 r16_eco,2026-12-25,eco,46.1,0.0,2.3,,0,24628,082921f
 r16_signoff,2026-12-25,signoff,44.0,0.0,0.1,0,1099,24628,082921f
+r17_grt,2026-12-25,grt,11.9,0.0,4.5,0,,24564,6bffab8
+r17_eco,2026-12-25,eco,23.5,0.0,2.0,,0,24628,6bffab8
+r17_signoff,2026-12-25,signoff,21.9,0.0,-0.045,0,0,24628,6bd65c5

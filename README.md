@@ -7,57 +7,75 @@ list of every 32x32-pixel tile that the box touches. Lists and one bound record
 per binned patch go to the GPU L2 on a 128-bit AXI4 write master. Software
 drives it through AXI4-Lite registers. The block is flat on ASAP7 at 850 MHz,
 with eight append lanes, nine `fakeram_256x128` SRAM macros (eight tile-state
-banks and the bound FIFO) and about 51,000 cells.
+banks and the bound FIFO) and about 51,000 synthesized cells. Only the
+eight-lane build exists: the four-lane variant (two banks a lane, 2x2 groups,
+one patch in eight cycles) is not implemented, and any other `LANES` stops
+elaboration.
 
-<img src="runs/binner_route.png" width="240" alt="routed layout">
+<img src="runs/binner_trunks.png" width="240" alt="macros, cell area and the M6 and M7 clock trunks of the routed block">
+
+The picture shows the macros (dark), the cell area (grey) and the clock trunk
+wires on M6 (blue) and M7 (red) of the routed database of run r17.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen, and the first full pass
-from the frozen RTL to a routed GDS and a whole `signoff run` in both modes
-(`func` and `shift`) ended in SIGNOFF FAIL with 26 checks passed. The misses
-stand in `signoff/pending`:
+The design is **not signed off**. The last full run, r17 (runs/r17_signoff.rst),
+is `make signoff` from a clean checkout, with the clock tree, routing, the ECO,
+the views and the tool's run rebuilt at commit `6bffab8` (synthesis to
+placement came from r16 at `4eb29f7`, whose inputs are the same) and the
+sign-off read at `6bd65c5`, which changes only the pending list and the run
+records. It ended:
 
-- one hold path misses by 0.9 ps at the fast corner (a scan SI hop),
-- 93 pins exceed the 320 ps slew limit at the slow corner,
-- 115 ports meet logic without a port buffer,
-- the rule report counts 3,459 trunk shapes below M6 and 2,992 via pads on
-  reserved M7 tracks (the padding rule is clean).
+    SIGNOFF FAIL binner (not signed off): 26 passed; failed: slack, electrical
 
-The design is flat, so no flat timing across levels applies. Power and IR
-drop rest on the typical-only SRAM model with 3 mW per macro, so they are
+All 26 other groups pass, equivalence, DRC, LVS, routing, bench, coverage,
+mutants, power and IR among them. The misses, each a row of `signoff/pending`
+with its cause:
+
+- slew at SS on two pins, 337.9 and 334.7 ps against 320 ps, left after the
+  ECO's three routing rounds,
+- hold at SS of -0.045 ps on one endpoint, `scan_in[43]` to its first SI pin,
+- manufacturability rule 1: 3,183 clock trunk shapes on M2 to M5. Three
+  attempts missed it (runs/r15_trunks.rst); the best, 2,869 in r16, routed the
+  trunks first but doubled a via on each, which fails the routing check, so it
+  is off. Rules 2 and 3 are clean.
+
+Every own check of that run passes except `rules`. `signoff run --release`
+on the same database fails, since rows are still pending (see below). The
+design is flat, so no flat timing across levels applies. Power and IR drop
+rest on the typical-only SRAM model with 3 mW per macro, so they are
 estimates.
-
-Routed figures come from run r13 (runs/r13_signoff.rst) on the database built
-at commit `8fa76cd`, with the sign-off read at commit `579c185`. Placement
-figures come from run r09 and the scan flush of the placed netlist from commit
-`2e47d9e`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 1.176 ns | >= 0 | +1.8 ps | r13 sign-off |
-| Hold at FF | >= 0 | -0.9 ps (1 of 34,834 endpoints) | r13 sign-off |
-| `lite_clk` at 2.352 ns, shift mode at 10 ns | >= 0 | met at SS, TT, FF | r13 sign-off |
-| Core skew | 80 ps | 55.2 ps | r13 sign-off, `make skew` |
-| Clock slew at registers (TT) | 60 ps | 54.9 ps | r13 sign-off |
-| Throughput, 16-point patches, footprints up to 3x4 | 5.0 cycles a patch | 5.000 | bench `test=workload` |
-| Same traffic with L2 back-pressure | reported only | 5.000 | bench `test=backpressure` |
-| Last beat to first tile-state write | 18 cycles | 15 | `make latency` |
-| Static IR drop, VDD and VSS (estimate) | 3% | 1.62% | r13 sign-off |
-| Power at the workload (estimate) | | 59.7 mW | r13 sign-off |
-| Starting utilization | 56% | 56.0% | r09 |
-| Die outline | 1.4:1, long side north-south | 177.43 x 248.40 um | r06 |
-| Scan chains | at most 400 flops | 47 of at most 353, 1 of 186 (`lite_clk`) | scan flush |
-| Scan flush through every chain | all pass | 48 of 48 on the placed and the routed netlist | `make scan-flush` |
-| SLVT share | at most 25% of cells | 9.4% | `make slvt` |
-| Line and branch coverage | 90% | 99.4% and 99.2% | r13 sign-off |
-| Mutants | 85% and 70% | 28 of 30 and 18 of 20 | r13 sign-off |
-| DRC and LVS | clean | pass | r13 sign-off |
-| Manufacturability rules | 0 | 6,451 | `make rules` on r12 |
+| Setup at SS, 0.63 V, 100 C, 1.176 ns | >= 0 | +21.9 ps | r17 sign-off |
+| Hold at SS / TT / FF | >= 0 | -0.045 ps (1 of 34,994 endpoints) / +4.7 ps / +2.1 ps | r17 sign-off |
+| `lite_clk` at 2.352 ns, shift mode at 10 ns | >= 0 | setup met at every corner; hold as in the row above | r17 sign-off |
+| Slew at SS | 320 ps | 2 pins over, worst 337.9 ps | r17 sign-off |
+| Ports meeting logic without a buffer | 0 | 0 | r17 sign-off |
+| Core skew, SS / FF | 80 ps | 45.9 / 29.5 ps | r17, `make skew` |
+| `lite_clk` insertion against `clk`, SS / FF | 40 ps | +16.3 / +8.9 ps | r17, `make skew` |
+| Clock slew at registers (TT) | 60 ps | 56.4 ps | r17 sign-off |
+| Throughput, 16-point patches, footprints up to 3x4 | 5.0 cycles a patch | 5.000 | r17 bench `test=workload` |
+| Same traffic with L2 back-pressure | reported only | 5.000 | r17 bench `test=backpressure` |
+| Last beat to first tile-state write | 18 cycles | 15 | r17, `make latency` |
+| Static IR drop, VDD / VSS (estimate) | 3% | 1.18% / 1.44% | r17 sign-off |
+| Power at the workload, TT (estimate) | | 59.65 mW | r17 sign-off |
+| Die area | 44,074 um2 | 44,073 um2 (177.429 x 248.400 um, 1.4:1) | r17 sign-off |
+| Starting utilization | 56% | 56.27% | r17, `make utilization` |
+| Scan chains | at most 400 flops | 47 clk chains of 353 or 354, 1 `lite_clk` chain of 186 | r17, `make floorplan-check` |
+| Scan flush through every chain | all pass | 48 of 48 on the routed netlist | r17, `make scan-flush` |
+| Four-state check after reset | no unknown control output | pass in both reset orders | r17, `make xcheck` |
+| SLVT share | at most 25% of cells | 7.8% | r17, `make slvt` |
+| Line and branch coverage | 90% | 99.40% and 99.18% | r17 sign-off |
+| Mutants, all and control | 85% and 70% | 28 of 30 and 18 of 20 | r17 sign-off |
+| Equivalence, DRC, LVS, routing | clean | pass | r17 sign-off |
+| Manufacturability rules 1 / 2 / 3 | 0 | 3,183 / 0 / 0 | r17, `make rules` |
+| Hand-off views read back | all read, timing within 5 ps of sign-off | pass: every view read; setup equal to sign-off, hold at SS 1.9 ps above it on the `scan_in[43]` path | r17, `make handoff-check` |
 
 ## RTL freeze
 
-The RTL is frozen at commit `e4c347f`. Later RTL changes need a reason from a
+The RTL was frozen at commit `e4c347f`. Later RTL changes need a reason from a
 report, a review or a failing test. At that commit:
 
 | Item | Value |
@@ -66,10 +84,10 @@ report, a review or a failing test. At that commit:
 | Scan-replaced cell area | 9,440 um2 |
 | Tap cells | 170 um2 |
 | Macros | 9 x 1,404.5 um2 = 12,640 um2 |
-| Core at 56% starting utilization | 168.750 x 235.440 um |
-| Die | 177.429 x 248.400 um (1.4:1) |
-| Setup change after the freeze (runs/r15_rtl.rst) | commit `6c1bc6c`, 50,735 synthesized cells (47,320 without buffers and ties) |
-| Event spacing after the freeze | commit `21d1923`, eight flops more in pass control, so that two events of one kind in consecutive cycles still reach the registers |
+| Core at 56% starting utilization | 168.750 x 235.440 um, now fixed in the flow's settings |
+| Die | 177.429 x 248.400 um (1.4:1, 44,074 um2, the specification's bound) |
+| Setup change after the freeze (runs/r15_rtl.rst, review CH4 in doc/design_review.rst) | commit `6c1bc6c`, 50,735 synthesized cells (47,320 without buffers and ties) |
+| Event spacing after the freeze (review CH4.4) | commit `21d1923`, eight flops more in pass control, so that two events of one kind in consecutive cycles still reach the registers; 50,945 synthesized cells |
 
 ## Using it
 
@@ -87,28 +105,33 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make place` | synthesis, floorplan, power grid and placement into build/binner |
-| `make finish handoff` | clock tree, routing, ECO, fill, GDS and the hand-off views |
-| `make signoff` | everything above, then `signoff run` and every own check |
+| `make finish handoff` | clock tree, global and detailed routing, the ECO on extracted parasitics, fill, GDS and the hand-off views |
+| `make signoff` | everything above, then `signoff run` and every own check, the hand-off read-back last; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make handoff-check` | reads every hand-off view back in the tool that consumes it and compares its timing with the sign-off report |
+| `make rules` | the manufacturability rule report on the routed database and its abstract |
+| `make trunk-image` | the picture above, from the routed database |
+| `make rules-selftest`, `make handoff-check-fault`, `make backend-checks-fault`, `make floorplan-check-fault`, `make scan-flush-selftest`, `make xcheck-selftest` | each own check run on a damaged input, where it must fail |
 | `make model` | the two Murphi models of the list protocol (needs rumur) |
 | `make bench` | every testbench run in Verilator |
 | `make smoke`, `make latency`, `make unit-lane`, `make unit-walker`, `make unit-front` | integration, latency and unit tests |
-| `make rules` | the manufacturability rule report on the routed database |
 
 build/ should be a link to a folder outside the checkout, for example
-`ln -s /var/cache/binner-build build`.
+`ln -s /var/cache/binner-build build`. The hand-off views land in
+build/binner/handoff; doc/integration.rst describes them for the chip team.
 
 ## Tools
 
-The project needs `signoff` (the sign-off command of this machine), Yosys with
-read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3
-and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model`
-also needs rumur.
+The project needs `signoff` (the sign-off command of this machine; only its
+SIGNOFF PASS counts as signed off), Yosys with read_slang, OpenROAD, OpenSTA,
+Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur.
 
 ## Documents
 
 - doc/interface.rst: ports, registers, formats and behaviour, enough to verify from.
-- doc/plan.rst: units, pipeline, clocks, resets, test, floorplan and the main sizes.
+- doc/plan.rst: units, pipeline, clocks, resets, test, floorplan, rules and the main sizes.
 - doc/units.rst: the signals between units.
+- doc/integration.rst: notes for the chip team on the hand-off views, pins, supplies, clocks, resets and budgets.
 - doc/design_review.rst: review findings and the tests that cover them.
 - doc/verification.rst, doc/model.rst, doc/models.rst: the testbench, the reference model and the Murphi models.
 - runs/: the run table and a record of each run that decided something.
