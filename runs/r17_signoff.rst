@@ -132,6 +132,14 @@ traced.
      - 2,869
      - 3,183
 
+Release 1.0 rests on this run. ``signoff run signoff/binner.toml --release``
+on the same database, started with the pending list of ``6bd65c5`` (the rule 1
+row only), ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL binner (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What was not done: a second ECO round for the three timing misses, since it
 would have taken another route and sign-off within this session. The next step
 is to repair slew and hold again on the ECO's own final extraction, and to run

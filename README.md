@@ -28,7 +28,7 @@ records. It ended:
 
     SIGNOFF FAIL binner (not signed off): 26 passed; failed: slack, electrical
 
-All 26 other groups pass, equivalence, DRC, LVS, routing, bench, coverage,
+The other 26 groups pass, equivalence, DRC, LVS, routing, bench, coverage,
 mutants, power and IR among them. The misses, each a row of `signoff/pending`
 with its cause:
 
@@ -40,8 +40,11 @@ with its cause:
   trunks first but doubled a via on each, which fails the routing check, so it
   is off. Rules 2 and 3 are clean.
 
-Every own check of that run passes except `rules`. `signoff run --release`
-on the same database fails, since rows are still pending (see below). The
+Every own check of that run passes except `rules`. Release 1.0 rests on r17.
+`signoff run signoff/binner.toml --release` on its database ended
+`SIGNOFF FAIL binner (not signed off): 27 passed; failed: slack, electrical`,
+on the same slew and hold items, and with the rows above still pending the
+release bars cannot pass. The
 design is flat, so no flat timing across levels applies. Power and IR drop
 rest on the typical-only SRAM model with 3 mW per macro, so they are
 estimates.
