@@ -42,8 +42,19 @@ route: $(OUT_DIR)/5_route.odb
 $(OUT_DIR)/eco.stamp: $(OUT_DIR)/5_route.odb FORCE
 	$(call refresh_stamp,$(OUT_DIR)/5_route.odb $(BACKEND_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_route.tcl)
 
+# Each pass runs in a session of its own. A pass whose routed result still misses a limit leaves
+# eco_pass_N.next, and the next pass repairs that result; eco_passes in backend_settings.tcl bounds them.
+ECO_PASSES = $(shell sed -n 's/^set eco_passes *\([0-9]*\).*/\1/p' $(FLOW_DIR)/backend_settings.tcl)
+
 $(OUT_DIR)/5_2_eco.odb: $(OUT_DIR)/eco.stamp
-	$(call run_openroad,eco)
+	@mkdir -p $(OUT_DIR)/logs
+	@test -n "$(ECO_PASSES)" || { echo "eco_passes is not set in backend_settings.tcl"; exit 1; }
+	rm -f $(OUT_DIR)/eco_pass_*.next $(OUT_DIR)/5_2_eco.odb
+	set -o pipefail; for pass in $$(seq 1 $(ECO_PASSES)); do \
+	  ECO_PASS=$$pass $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl 2>&1 | tee $(OUT_DIR)/logs/eco_$$pass.log || exit 1; \
+	  test -e $(OUT_DIR)/eco_pass_$$pass.next || break; \
+	done
+	@test -e $(OUT_DIR)/5_2_eco.odb
 
 eco: $(OUT_DIR)/5_2_eco.odb
 

@@ -11,7 +11,7 @@ set branch_step 20                      ;# ps, one branch buffer at the slow cor
 set lite_clock_target 10                ;# ps, aim inside the 40 ps window
 set skew_limit 80                       ;# ps, every corner and mode
 set trunk_pin_window 0.5                ;# um around a trunk pin where its via stack may use M2 to M5
-set trunk_first_route 0                 ;# route the trunks alone and fixed before the signals
+set trunk_first_route 1                 ;# route the trunks alone before the signals
 set lite_clock_window 40                ;# ps, lite_clk mean insertion against clk
 set macro_feed_buffer BUFx24_ASAP7_75t_L
 set macro_leaf_buffer BUFx12_ASAP7_75t_L
@@ -27,7 +27,12 @@ set scan_late_penalty 30                ;# um of extra wire worth one hold-safe 
 set setup_margin 10                     ;# ps
 set hold_margin 5                       ;# ps
 set eco_setup_margin 5                  ;# ps, on extracted parasitics
-set eco_hold_margin 2                   ;# ps, on extracted parasitics
+set eco_hold_margin 5                   ;# ps, on extracted parasitics
+# The sign-off timer counts port budgets from the register nearest the mean clock arrival, chosen at one
+# corner on its own extraction; in r17 it chose a register 1.9 ps earlier than the flow's, so a port path that
+# the ECO left 2 ps in hand failed by 0.045 ps. A pass that ends under this floor asks for another.
+set eco_hold_floor 2                    ;# ps
+set eco_passes 3                        ;# at most
 
 # ROUTING
 set layer_adjustment 0.25

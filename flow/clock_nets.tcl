@@ -188,51 +188,6 @@ proc separate_gated_trunks {} {
   }
 }
 
-# FIXED TRUNKS
-# The detailed router keeps a net's wire when its first path is FIXED. The Tcl decoder cannot read patch
-# rectangles back, so the wire is not re-encoded. A copy of one of its vias goes in front of the whole wire
-# as a FIXED path instead, a via between the trunk layers where there is one.
-proc fix_wire {net} {
-  global trunk_layers
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set point {}
-  set via NULL
-  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$step == $odb::dbWireDecoder_POINT} {
-      set point [lrange [$decoder getPoint] 0 1]
-    } elseif {$step == $odb::dbWireDecoder_TECH_VIA && [llength $point]} {
-      set found [$decoder getTechVia]
-      if {$via eq "NULL" || [[$found getBottomLayer] getName] eq [lindex $trunk_layers 0]} {
-        set via $found
-        set via_point $point
-      }
-      if {[[$via getBottomLayer] getName] eq [lindex $trunk_layers 0]} break
-    }
-  }
-  if {$via eq "NULL"} {
-    return 0
-  }
-  set block [ord::get_db_block]
-  set scratch [odb::dbNet_create $block "[$net getName]_fixed"]
-  set copy [odb::dbWire_create $scratch]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $copy
-  $encoder newPath [$via getBottomLayer] FIXED
-  $encoder addPoint {*}$via_point
-  $encoder addTechVia $via
-  $encoder end
-  $copy append $wire
-  odb::dbWire_destroy $wire
-  [odb::dbWire_create $net] append $copy
-  odb::dbNet_destroy $scratch
-  return 1
-}
-
 # ROUTING MARKERS
 proc count_markers {report} {
   if {![file exists $report]} {

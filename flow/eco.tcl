@@ -7,10 +7,24 @@ proc lap {label} {
   puts [format "ECO time: %-28s %5d s" $label [expr {[clock seconds] - $started}]]
 }
 
-resume 5_route
-set block [ord::get_db_block]
+# PASSES
+# The ECO runs in passes, each in a session of its own (see the make rule). The first starts from the routed
+# database. A further pass starts from the previous one's result when that pass's own extraction after its
+# route still shows a miss (see eco_route.tcl): rerouting changes the wires of the repaired nets and of their
+# neighbours, and in r17 two nets that the first repair left 1% inside its slew target ended 5% over the limit.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set tag [expr {$pass == 1 ? "" : "_p$pass"}]
 set reports $out/reports
 file mkdir $reports
+if {$pass == 1} {
+  resume 5_route
+} else {
+  file copy -force $out/5_2_eco.odb $out/5_2_eco_p[expr {$pass - 1}].odb
+  file copy -force $out/5_2_eco.spef $out/5_2_eco_p[expr {$pass - 1}].spef
+  resume 5_2_eco_p[expr {$pass - 1}]
+}
+puts "ECO: pass $pass"
+set block [ord::get_db_block]
 
 # NET NAMES
 # A SPEF reader takes the nodes of a net that shares its name with a cell for that cell's pins, so such nets
@@ -93,10 +107,17 @@ proc size_port_drivers {margin} {
 # estimate does not serve here, since some 500 nets of the routed database have guides that miss a pin, and
 # repair_design then stops (RSZ-0074).
 estimate_parasitics -placement
-extract 5_2_eco_input
+if {$pass == 1} {
+  extract 5_2_eco_input
+} else {
+  # The previous pass extracted its routed database in a session of its own, after its last write.
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $out/5_2_eco_p[expr {$pass - 1}].spef
+  }
+}
 lap extraction
-report_stage 5_2_eco_before
-report_slew 5_2_eco_before
+report_stage 5_2_eco_before$tag
+report_slew 5_2_eco_before$tag
 
 # REPAIR
 # A cell keeps its place and its wires when repair swaps it only for another threshold flavour, since the
@@ -180,13 +201,25 @@ if {[llength $unguided]} {
 }
 write_stage 5_2_eco_repair
 
+if {![llength $changed] && ![dict size $touched]} {
+  # Nothing to route: the input database and its parasitics stand as 5_2_eco.
+  puts "ECO: pass $pass changed nothing"
+  if {$pass == 1} {
+    write_stage 5_2_eco
+    file copy -force $out/5_2_eco_input.spef $out/5_2_eco.spef
+  }
+  lap "pass $pass"
+  exit 0
+}
+
 # DETAILED ROUTE
 # The router can stop on a pin that has lost its access points to the wires around it (DRT-1231), on a net
 # that the ECO did not touch. Each round routes in a session of its own, and after such a stop the nets on
 # the named pins' cells lose their wires and take another round.
 proc route_round {round} {
   global out
-  set log $out/logs/eco_route_$round.log
+  global pass
+  set log $out/logs/eco_route_${pass}_$round.log
   set failed [catch {exec openroad -no_init -exit $::env(FLOW_DIR)/eco_route.tcl > $log 2>@1} message]
   set channel [open $log]
   set text [read $channel]
@@ -205,7 +238,7 @@ proc route_round {round} {
   return $pins
 }
 
-set rounds 3
+set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
   set pins [route_round $round]
   lap "detailed route round $round"

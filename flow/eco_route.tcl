@@ -29,4 +29,28 @@ foreach corner [dict keys $corners] {
 report_clock_latencies "eco"
 report_stage 5_2_eco
 report_check_types -max_slew -max_capacitance -violators > $reports/5_2_eco.electrical.rpt
-puts "5_2_eco slew: [sta::max_slew_violation_count] pins over the limit"
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+puts "5_2_eco slew: $slews pins over the limit"
+puts "5_2_eco capacitance: $caps pins over the limit"
+
+# ANOTHER PASS
+# The pass's result is judged against the limits themselves, with the hold floor for the sign-off timer's own
+# choice of the register that port budgets count from (eco_hold_floor). A miss asks the make rule for another
+# pass, which starts from this database.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set misses {}
+if {$slews || $caps} { lappend misses "$slews slew and $caps capacitance pins over the limit" }
+if {$setup < 0} { lappend misses [format "setup %.1f ps" $setup] }
+if {$hold < $eco_hold_floor} { lappend misses [format "hold %.1f ps, under the %s ps floor" $hold $eco_hold_floor] }
+file delete -force $out/eco_pass_$pass.next
+if {[llength $misses]} {
+  set channel [open $out/eco_pass_$pass.next w]
+  puts $channel [join $misses \n]
+  close $channel
+  puts "ECO: pass $pass ends with [join $misses {; }]: another pass asked"
+} else {
+  puts [format "ECO: pass %d ends clean, setup %.1f ps, hold %.1f ps" $pass $setup $hold]
+}

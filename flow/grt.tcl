@@ -68,12 +68,12 @@ report_stage 5_1_grt
 # TRUNK ROUTING
 # Among signal wires the detailed router climbs to the trunk layers far from the pins, and even alone it runs
 # trunks on M5 rather than on the few open M7 tracks. The trunks are therefore routed alone here, with M2 to
-# M5 closed by obstructions everywhere except within trunk_pin_window of a trunk pin, and their wires are
-# then fixed. The routing stage keeps them and routes the signals around them. Every other net is held out
-# as a special net without guides, since the router rejects guides on a special net, and global routing
-# afterwards gives them back.
-# It stays off: fix_wire marks a wire FIXED by a copy of one of its vias placed in front of it, and sign-off's
-# routing check counts each such pair as a cut short (1,099 in the first full run, one on every trunk).
+# M5 closed by obstructions everywhere except within trunk_pin_window of a trunk pin. The routing stage starts
+# from those wires and routes the signals around them. Every other net is held out as a special net without
+# guides, since the router rejects guides on a special net, and global routing afterwards gives them back.
+# The wires are not marked FIXED: the marking (a copy of one via placed in front of the wire) doubled a via on
+# every trunk, which sign-off's routing check counts as a cut short (1,099 in r16), and the routing stage kept
+# the unmarked trunks as well (2,679 rule 1 shapes, against 2,869 marked and 3,183 with no trunk pass).
 if {$trunk_first_route} {
   set trunks [trunk_nets]
   set trunk_names [dict create]
@@ -132,12 +132,7 @@ if {$trunk_first_route} {
   foreach net $held {
     $net clearSpecial
   }
-  set fixed 0
-  foreach net $trunks {
-    incr fixed [fix_wire $net]
-  }
-  puts "Trunks: $fixed of [llength $trunks] routed alone and fixed,\
-    [count_markers $reports/5_1_trunks_drc.rpt] violations"
+  puts "Trunks: [llength $trunks] routed alone, [count_markers $reports/5_1_trunks_drc.rpt] violations"
   global_route -congestion_iterations $grt_iterations -allow_congestion \
     -congestion_report_file $reports/congestion_trunks.rpt
 }

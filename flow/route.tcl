@@ -7,8 +7,8 @@ set reports $out/reports
 file mkdir $reports
 
 # DETAILED ROUTE
-# With trunk_first_route the trunks arrive routed and fixed from the global-routing stage, and the router
-# takes them as they are.
+# With trunk_first_route the trunks arrive routed from the global-routing stage, and the router starts from
+# their wires.
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 detailed_route -droute_end_iter $drt_iterations -output_drc $reports/5_route_drc.rpt -verbose 1
 
