@@ -6,14 +6,14 @@ behind the hull-shader stage. It takes patches on a 256-bit AXI4-Stream from
 the west, writes tile lists and bound records to the GPU L2 on a 128-bit AXI4
 write master to the east, and is programmed over AXI4-Lite from the north. It
 runs at 850 MHz on ``clk`` and 425 MHz on ``lite_clk``, holds nine
-``fakeram_256x128`` SRAM macros and about 66,000 placed cells (r17), and routes its
+``fakeram_256x128`` SRAM macros and about 66,600 placed cells (r18), and routes its
 signals on M1 to M7. These notes give what the chip team needs to place,
 power, clock and time the block. The ports and their behaviour are specified
 in the interface note, and the floorplan and clocking in the plan.
 
-The design is not signed off yet. Every figure below names the run that made
-it, and the figures are kept in a few tables, so that they can be refreshed
-from the final run.
+The block is signed off by the machine's sign-off command in run r18, with
+one own rule open (see the last section). Every figure below names the run
+that made it.
 
 Hand-off views
 --------------
@@ -188,16 +188,16 @@ within the rest.
      - Left for the chip grid
      - Run
    * - VDD
-     - 1.18% (8.26 mV)
-     - 1.82%
-     - r17 sign-off
+     - 1.17% (8.22 mV)
+     - 1.83%
+     - r18 sign-off
    * - VSS
-     - 1.44% (10.1 mV)
+     - 1.44% (10.0 mV)
      - 1.56%
-     - r17 sign-off
+     - r18 sign-off
 
 The drop analysis takes 3 mW for each SRAM macro, the specification's figure
-at full load. On the workload run at TT the block draws 59.65 mW (r17
+at full load. On the workload run at TT the block draws 59.63 mW (r18
 sign-off). The macros' share of it rests on the typical SRAM model.
 
 SRAM model
@@ -234,26 +234,26 @@ farthest of the registers on port paths from that mean.
      - Farthest port register from the mean, ``clk`` and ``lite_clk``
      - Run
    * - SS
-     - 353.2 ps
-     - 369.5 ps
-     - 16.3 ps
-     - 23.5 ps, 16.9 ps
-     - r17 sign-off and ``make skew``
+     - 350.1 ps
+     - 370.0 ps
+     - 19.9 ps
+     - 23.9 ps, 17.1 ps
+     - r18 sign-off and ``make skew``
    * - TT
      - not measured
      - not measured
      - not measured
-     - 17.7 ps, 11.1 ps
-     - r17 sign-off
+     - 18.1 ps, 11.4 ps
+     - r18 sign-off
    * - FF
-     - 210.2 ps
-     - 219.1 ps
-     - 8.9 ps
-     - 14.3 ps, 8.5 ps
-     - r17 sign-off and ``make skew``
+     - 208.6 ps
+     - 219.4 ps
+     - 10.8 ps
+     - 14.6 ps, 8.8 ps
+     - r18 sign-off and ``make skew``
 
-Core skew was 45.9 ps at SS and 29.5 ps at FF against the 80 ps target, and
-the worst clock slew at a register 56.4 ps at TT (r17 sign-off and
+Core skew was 46.1 ps at SS and 30.9 ps at FF against the 80 ps target, and
+the worst clock slew at a register 54.9 ps at TT (r18 sign-off and
 ``make skew``).
 
 Resets
@@ -342,7 +342,7 @@ Scan
 
 The block has full scan with 48 chains from ``scan_in[i]`` to
 ``scan_out[i]``: 47 chains of 353 or 354 ``clk`` flops and one chain of 186
-``lite_clk`` flops (r17). The chains invert, because the scan flops
+``lite_clk`` flops (r18). The chains invert, because the scan flops
 have only an inverted output. ``scan_en`` high shifts and opens every clock
 gate. In the functional mode ``scan_en`` must be held low.
 
@@ -367,43 +367,47 @@ same database.
      - Hold, hand-off views
      - Run
    * - func, SS
-     - +21.9 ps
-     - +21.9 ps
-     - -0.045 ps
-     - +1.9 ps
-     - r17
+     - +29.2 ps
+     - +29.2 ps
+     - +1.2 ps
+     - +2.6 ps
+     - r18
    * - func, FF
      - +210.0 ps
      - +210.0 ps
-     - +2.0 ps
-     - +2.0 ps
-     - r17
+     - +5.0 ps
+     - +4.3 ps
+     - r18
    * - shift, SS
-     - +3642.0 ps
-     - +3642.0 ps
-     - -0.045 ps
-     - +1.9 ps
-     - r17
+     - +3604.5 ps
+     - +3604.5 ps
+     - +1.2 ps
+     - +2.6 ps
+     - r18
    * - shift, FF
-     - +3773.8 ps
-     - +3773.9 ps
-     - +2.0 ps
-     - +2.0 ps
-     - r17
+     - +3738.1 ps
+     - +3738.1 ps
+     - +5.0 ps
+     - +4.3 ps
+     - r18
 
-The hold figures at SS differ by 1.9 ps on the ``scan_in[43]`` port path,
-within the check's 5 ps tolerance. The cause is not yet traced.
+The hold figures differ by 1.4 ps at SS and 0.7 ps at FF, within the check's
+5 ps tolerance. Both worst hold paths start at a scan input port, whose budget
+counts from the register nearest the mean clock arrival. Each timer picks
+that register on its own parasitics, and the registers near the mean differ
+in their early arrival by a few picoseconds, which moves the slack of port
+paths with it (r17 and r18 records).
 
 The timing models carry the block's clock insertion delay inside their arcs,
 and the chip's timer adds its own clock arrival at our clock pins. The model
 writer lists VDD and VSS as plain inputs without arcs. They carry no timing
 and can be left unconnected in a netlist without supplies.
 
-What is not signed off
-----------------------
+What is open
+------------
 
-The r17 sign-off ended in SIGNOFF FAIL. These misses stand open, each a row
-of the pending list.
+The r18 sign-off ended in SIGNOFF PASS. One own rule stands open, a row of the
+pending list:
 
 .. list-table::
    :header-rows: 1
@@ -411,17 +415,12 @@ of the pending list.
    * - Item
      - Figure
      - Run
-   * - Slew at SS, func and shift
-     - 2 pins over the 320 ps Liberty limit, worst 337.9 ps
-     - r17 sign-off
-   * - Hold at SS, func and shift
-     - -0.045 ps from ``scan_in[43]`` to its first SI pin, 1 of 34,994
-       endpoints
-     - r17 sign-off
    * - Rule 1, clock trunks on M6 and M7
-     - 3,183 trunk shapes on M2 to M5
-     - r17 database
+     - 2,679 trunk shapes on M2 to M5, most of them pin-access jogs up to
+       1.5 um from a pin
+     - r18 database
 
-Rules 2 and 3 are clean on the r17 database, and rule 3 on its abstract too,
-with each via judged by its own M7 pad. The chip team should take the timing
-models and the IR figures above as those of an unsigned block.
+Rules 2 and 3 are clean on the r18 database, and rule 3 on its abstract too,
+with each via judged by its own M7 pad. Hold at SS on the scan input ports is
++1.2 ps; a chip timer that picks another reference register for the port
+budgets may read a few picoseconds less there.

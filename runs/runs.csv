@@ -26,3 +26,8 @@ r16_signoff,2026-12-25,signoff,44.0,0.0,0.1,0,1099,24628,082921f
 r17_grt,2026-12-25,grt,11.9,0.0,4.5,0,,24564,6bffab8
 r17_eco,2026-12-25,eco,23.5,0.0,2.0,,0,24628,6bffab8
 r17_signoff,2026-12-25,signoff,21.9,0.0,-0.045,0,0,24628,6bd65c5
+r18_trial_eco,2026-12-25,eco,23.6,0.0,5.0,,0,24659,0a1fd65
+r18_trial_trunks,2026-12-25,route,,,,0,0,,0a1fd65
+r18_grt,2026-12-25,grt,11.9,0.0,4.5,0,,24620,0a1fd65
+r18_eco,2026-12-25,eco,31.3,0.0,5.0,,0,24654,0a1fd65
+r18_signoff,2026-12-25,signoff,29.2,0.0,1.2,0,0,24654,406b010

@@ -15,66 +15,57 @@ elaboration.
 <img src="runs/binner_trunks.png" width="240" alt="macros, cell area and the M6 and M7 clock trunks of the routed block">
 
 The picture shows the macros (dark), the cell area (grey) and the clock trunk
-wires on M6 (blue) and M7 (red) of the routed database of run r17.
+wires on M6 (blue) and M7 (red) of the routed database of run r18.
 
 ## Status
 
-The design is **not signed off**. The last full run, r17 (runs/r17_signoff.rst),
-is `make signoff` from a clean checkout, with the clock tree, routing, the ECO,
-the views and the tool's run rebuilt at commit `6bffab8` (synthesis to
-placement came from r16 at `4eb29f7`, whose inputs are the same) and the
-sign-off read at `6bd65c5`, which changes only the pending list and the run
-records. It ended:
+The design is **signed off** by the machine's sign-off command. The last full
+run, r18 (runs/r18_signoff.rst), is `make signoff` from a clean checkout of
+commit `0a1fd65`, every stage from synthesis to the sign-off run in one
+invocation; the checkout was advanced to `406b010`, which changes only
+`signoff/pending`, before the sign-off step. It ended:
 
-    SIGNOFF FAIL binner (not signed off): 26 passed; failed: slack, electrical
+    SIGNOFF PASS binner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The other 26 groups pass, equivalence, DRC, LVS, routing, bench, coverage,
-mutants, power and IR among them. The misses, each a row of `signoff/pending`
-with its cause:
-
-- slew at SS on two pins, 337.9 and 334.7 ps against 320 ps, left after the
-  ECO's three routing rounds,
-- hold at SS of -0.045 ps on one endpoint, `scan_in[43]` to its first SI pin,
-- manufacturability rule 1: 3,183 clock trunk shapes on M2 to M5. Three
-  attempts missed it (runs/r15_trunks.rst); the best, 2,869 in r16, routed the
-  trunks first but doubled a via on each, which fails the routing check, so it
-  is off. Rules 2 and 3 are clean.
-
-Every own check of that run passes except `rules`. Release 1.0 rests on r17.
-`signoff run signoff/binner.toml --release` on its database ended
-`SIGNOFF FAIL binner (not signed off): 27 passed; failed: slack, electrical`,
-on the same slew and hold items, and with the rows above still pending the
-release bars cannot pass. The
-design is flat, so no flat timing across levels applies. Power and IR drop
+Every own check of that run passes except `rules`: manufacturability rule 1
+has 2,679 clock trunk shapes on M2 to M5, most of them pin-access jogs up to
+1.5 um from a pin, just outside the 0.5 um that the rule allows. Four
+attempts missed it, and it stands in `signoff/pending` with its best figure
+and cause. Rules 2 and 3 are clean. Hold at SS is +1.2 ps on a scan input
+port path; the flow repairs port paths 5 ps in hand, since the sign-off timer
+counts port budgets from a register that it picks itself, and that choice
+moved the slack by 1.9 to 3.8 ps against the flow's reading in two runs.
+The design is flat, so no flat timing across levels applies. Power and IR drop
 rest on the typical-only SRAM model with 3 mW per macro, so they are
-estimates.
+estimates. Release 1.0 rests on the earlier run r17, which failed slack and
+electrical.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 1.176 ns | >= 0 | +21.9 ps | r17 sign-off |
-| Hold at SS / TT / FF | >= 0 | -0.045 ps (1 of 34,994 endpoints) / +4.7 ps / +2.1 ps | r17 sign-off |
-| `lite_clk` at 2.352 ns, shift mode at 10 ns | >= 0 | setup met at every corner; hold as in the row above | r17 sign-off |
-| Slew at SS | 320 ps | 2 pins over, worst 337.9 ps | r17 sign-off |
-| Ports meeting logic without a buffer | 0 | 0 | r17 sign-off |
-| Core skew, SS / FF | 80 ps | 45.9 / 29.5 ps | r17, `make skew` |
-| `lite_clk` insertion against `clk`, SS / FF | 40 ps | +16.3 / +8.9 ps | r17, `make skew` |
-| Clock slew at registers (TT) | 60 ps | 56.4 ps | r17 sign-off |
-| Throughput, 16-point patches, footprints up to 3x4 | 5.0 cycles a patch | 5.000 | r17 bench `test=workload` |
-| Same traffic with L2 back-pressure | reported only | 5.000 | r17 bench `test=backpressure` |
-| Last beat to first tile-state write | 18 cycles | 15 | r17, `make latency` |
-| Static IR drop, VDD / VSS (estimate) | 3% | 1.18% / 1.44% | r17 sign-off |
-| Power at the workload, TT (estimate) | | 59.65 mW | r17 sign-off |
-| Die area | 44,074 um2 | 44,073 um2 (177.429 x 248.400 um, 1.4:1) | r17 sign-off |
-| Starting utilization | 56% | 56.27% | r17, `make utilization` |
-| Scan chains | at most 400 flops | 47 clk chains of 353 or 354, 1 `lite_clk` chain of 186 | r17, `make floorplan-check` |
-| Scan flush through every chain | all pass | 48 of 48 on the routed netlist | r17, `make scan-flush` |
-| Four-state check after reset | no unknown control output | pass in both reset orders | r17, `make xcheck` |
-| SLVT share | at most 25% of cells | 7.8% | r17, `make slvt` |
-| Line and branch coverage | 90% | 99.40% and 99.18% | r17 sign-off |
-| Mutants, all and control | 85% and 70% | 28 of 30 and 18 of 20 | r17 sign-off |
-| Equivalence, DRC, LVS, routing | clean | pass | r17 sign-off |
-| Manufacturability rules 1 / 2 / 3 | 0 | 3,183 / 0 / 0 | r17, `make rules` |
-| Hand-off views read back | all read, timing within 5 ps of sign-off | pass: every view read; setup equal to sign-off, hold at SS 1.9 ps above it on the `scan_in[43]` path | r17, `make handoff-check` |
+| Setup at SS, 0.63 V, 100 C, 1.176 ns | >= 0 | +29.2 ps | r18 sign-off |
+| Hold at SS / TT / FF | >= 0 | +1.2 / +5.9 / +5.0 ps | r18 sign-off |
+| `lite_clk` at 2.352 ns, shift mode at 10 ns | >= 0 | setup and hold met at every corner | r18 sign-off |
+| Slew at SS | 320 ps | 0 pins over | r18 sign-off |
+| Ports meeting logic without a buffer | 0 | 0 | r18 sign-off |
+| Core skew, SS / FF | 80 ps | 46.1 / 30.9 ps | r18, `make skew` |
+| `lite_clk` insertion against `clk`, SS / FF | 40 ps | +19.9 / +10.8 ps | r18, `make skew` |
+| Clock slew at registers (TT) | 60 ps | 54.9 ps | r18 sign-off |
+| Throughput, 16-point patches, footprints up to 3x4 | 5.0 cycles a patch | 5.000 | r18 bench `test=workload` |
+| Same traffic with L2 back-pressure | reported only | 5.000 | r18 bench `test=backpressure` |
+| Last beat to first tile-state write | 18 cycles | 15 | r18, `make latency` |
+| Static IR drop, VDD / VSS (estimate) | 3% | 1.17% / 1.44% | r18 sign-off |
+| Power at the workload, TT (estimate) | | 59.63 mW | r18 sign-off |
+| Die area | 44,074 um2 | 44,073 um2 (177.429 x 248.400 um, 1.4:1) | r18 sign-off |
+| Starting utilization | 56% | 56.27% | r18, `make utilization` |
+| Scan chains | at most 400 flops | 47 clk chains of 353 or 354, 1 `lite_clk` chain of 186 | r18, `make floorplan-check` |
+| Scan flush through every chain | all pass | 48 of 48 on the routed netlist | r18, `make scan-flush` |
+| Four-state check after reset | no unknown control output | pass in both reset orders | r18, `make xcheck` |
+| SLVT share | at most 25% of cells | 7.8% | r18, `make slvt` |
+| Line and branch coverage | 90% | 99.40% and 99.18% | r18 sign-off |
+| Mutants, all and control | 85% and 70% | 28 of 30 and 18 of 20 | r18 sign-off |
+| Equivalence, DRC, LVS, routing | clean | pass | r18 sign-off |
+| Manufacturability rules 1 / 2 / 3 | 0 | 2,679 / 0 / 0 | r18, `make rules` |
+| Hand-off views read back | all read, timing within 5 ps of sign-off | pass: every view read; setup equal to sign-off, hold at SS 1.4 ps above it, at FF 0.7 ps below | r18, `make handoff-check` |
 
 ## RTL freeze
 
@@ -108,7 +99,7 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make place` | synthesis, floorplan, power grid and placement into build/binner |
-| `make finish handoff` | clock tree, global and detailed routing, the ECO on extracted parasitics, fill, GDS and the hand-off views |
+| `make finish handoff` | clock tree, global and detailed routing, the ECO on extracted parasitics (repeated on its own routed result while a limit is missed, at most three passes), fill, GDS and the hand-off views |
 | `make signoff` | everything above, then `signoff run` and every own check, the hand-off read-back last; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make handoff-check` | reads every hand-off view back in the tool that consumes it and compares its timing with the sign-off report |
 | `make rules` | the manufacturability rule report on the routed database and its abstract |
