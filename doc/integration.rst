@@ -416,8 +416,8 @@ pending list:
      - Figure
      - Run
    * - Rule 1, clock trunks on M6 and M7
-     - 2,679 trunk shapes on M2 to M5, most of them pin-access jogs up to
-       1.5 um from a pin
+     - 2,679 trunk shapes on M2 to M5, each in the pin window of another
+       trunk net or across two windows
      - r18 database
 
 Rules 2 and 3 are clean on the r18 database, and rule 3 on its abstract too,

@@ -57,9 +57,9 @@ of r16 without ``fix_wire``: global routing 10 minutes, detailed routing 23,
 0 violations, and rule 1 at 2,679 shapes on ``5_route`` (r17: 3,183; r16 with
 the FIXED marking: 2,869). Of the 2,679, 1,040 are on M5, 437 on M4, 273 on M3
 and 214 on M2, the rest vias; 2,088 lie within 1.5 um of a pin of their net,
-and 1,552 of the wire shapes are under 1 um long, so most are pin-access jogs
-just outside the 0.5 um allowance; 402 of the 1,098 trunk nets have any, and
-the worst two (``clknet_0`` of two lane-0 granule gates) 133 and 132 each.
+and 1,552 of the wire shapes are under 1 um long; 402 of the 1,098 trunk nets
+have any, and the worst two (``clknet_0`` of two lane-0 granule gates) 133
+and 132 each.
 
 The full run
 ------------
@@ -156,9 +156,16 @@ rule 1 alone:
    OWN CHECKS FAILED: rules
 
 Rule 1 stays in the pending list after four attempts, with 2,679 as its best
-figure: most of the shapes are pin-access jogs up to 1.5 um from a pin, just
-outside the 0.5 um that the rule allows, which the signal route makes when it
-reroutes around the trunk pass's wires.
+figure. The shapes come from the trunk pass, not from the signal route: the
+same count on r18's global-route database, after the trunk pass and before
+detailed routing, finds 2,673 of them, and every one lies in the union of the
+pin windows. 2,246 lie inside the 0.5 um window of a pin of another trunk net
+and 427 straddle two windows; none is outside every window. The pass opens
+each window to every trunk, since obstructions cannot be given to one net,
+so a trunk runs on M2 to M5 wherever clock cells stand close together. A
+fifth attempt would route the trunks in groups whose windows do not touch,
+each group with only its own windows open and the routed groups held as
+special wires; it was not tried in this session.
 
 .. list-table::
    :header-rows: 1

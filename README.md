@@ -28,8 +28,9 @@ invocation; the checkout was advanced to `406b010`, which changes only
     SIGNOFF PASS binner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every own check of that run passes except `rules`: manufacturability rule 1
-has 2,679 clock trunk shapes on M2 to M5, most of them pin-access jogs up to
-1.5 um from a pin, just outside the 0.5 um that the rule allows. Four
+has 2,679 clock trunk shapes on M2 to M5. The trunk pass leaves them: each
+lies in the 0.5 um window of another trunk net's pin, or straddles two
+windows, since the pass opens every window to every trunk. Four
 attempts missed it, and it stands in `signoff/pending` with its best figure
 and cause. Rules 2 and 3 are clean. Hold at SS is +1.2 ps on a scan input
 port path; the flow repairs port paths 5 ps in hand, since the sign-off timer
