@@ -163,9 +163,8 @@ pin windows. 2,246 lie inside the 0.5 um window of a pin of another trunk net
 and 427 straddle two windows; none is outside every window. The pass opens
 each window to every trunk, since obstructions cannot be given to one net,
 so a trunk runs on M2 to M5 wherever clock cells stand close together. A
-fifth attempt would route the trunks in groups whose windows do not touch,
-each group with only its own windows open and the routed groups held as
-special wires; it was not tried in this session.
+fifth attempt would route the trunks in groups whose windows do not touch;
+its trial is the last section.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +199,29 @@ measured twice (1.9 and 3.8 ps), not on the sign-off timer's choice of
 reference register, which the flow does not reproduce; the ECO's route stops
 on pins of cells that it did not change (DRT-1231) and needs a second round
 each time.
+
+Trial: trunks in groups
+-----------------------
+
+``runs/r18_trunk_groups.py`` (a trial script, not part of the flow) took
+r18's global-route database, removed the trunk wires and routed the trunks
+again in groups: a greedy colouring keeps two trunks apart when any of their
+pin windows come within 0.1 um, and each group is routed with M2 to M5 closed
+except its own windows and the wires of the groups before it, every other net
+held out as in the flow's pass. It ran at 6 threads.
+
+.. code-block:: text
+
+   Trunk groups: 16 groups of 154, 169, 137, 123, 110, 103, 78, 73, 51, 43, 26, 14, 9, 5, 2, 1 trunks
+   Trunk group 1: 154 trunks, 6844 obstructions, 2 violations, 0 unrouted, 591 s
+   Signal 11 received
+    2# grt::GlobalRouter::findPinAccessPointPositions(...)
+
+The clock cells stand so close together that the windows need 16 groups, and
+the first group's detailed route took 591 s against about 4 minutes for all
+1,098 trunks at once, so the pass would take well over an hour. The global
+route for the second group, in the same session after the detailed route,
+stopped with a segmentation fault in the global router's pin access. The
+trial was stopped there and its rule 1 count not taken. A next attempt
+would route each group in a session of its own, or place the clock cells of
+a cluster apart by their windows, which would cut the number of groups.
