@@ -218,7 +218,7 @@ held out as in the flow's pass. It ran at 6 threads.
     2# grt::GlobalRouter::findPinAccessPointPositions(...)
 
 The clock cells stand so close together that the windows need 16 groups, and
-the first group's detailed route took 591 s against about 4 minutes for all
+the first group's detailed route took 591 s at 6 threads, against 264 s at 8 threads for all
 1,098 trunks at once, so the pass would take well over an hour. The global
 route for the second group, in the same session after the detailed route,
 stopped with a segmentation fault in the global router's pin access. The
