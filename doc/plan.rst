@@ -142,9 +142,9 @@ builder's macro tree and hung on the register tree, through a feed buffer at a
 node picked so that each macro is clocked about 50 ps at FF ahead of the
 registers that launch its inputs. The macro inputs need about 50 ps of hold,
 while the read path, a 218 ps clock-to-output into a register, has setup to
-spare. The lead came out at 42 to 68 ps at FF and 64 to 115 ps at SS, which
-leaves the macro input paths about 2 ps of setup at SS (run r13), so a smaller
-lead is the next step. The ``lite_clk`` tree is
+spare. The lead came out at 44 to 63 ps at FF and 71 to 100 ps at SS in run
+r18 (the clock-tree stage's report), where setup at SS closed with 29.2 ps
+to spare on a port path, not on a macro input. The ``lite_clk`` tree is
 balanced to the core tree's insertion delay within 40 ps. Core skew is held to
 80 ps. Clock gates are kit ICG cells behind the ``clock_gate`` wrapper, with
 their test enable on ``scan_en``.
