@@ -155,6 +155,13 @@ rule 1 alone:
    HANDOFF CHECK PASS
    OWN CHECKS FAILED: rules
 
+``signoff run signoff/binner.toml --release`` on the same database, with
+the pending list of ``406b010`` (the rule 1 row only), ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS binner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Rule 1 stays in the pending list after four attempts, with 2,679 as its best
 figure. The shapes come from the trunk pass, not from the signal route: the
 same count on r18's global-route database, after the trunk pass and before

@@ -38,8 +38,9 @@ counts port budgets from a register that it picks itself, and that choice
 moved the slack by 1.9 to 3.8 ps against the flow's reading in two runs.
 The design is flat, so no flat timing across levels applies. Power and IR drop
 rest on the typical-only SRAM model with 3 mW per macro, so they are
-estimates. Release 1.0 rests on the earlier run r17, which failed slack and
-electrical.
+estimates. Release 1.1 rests on r18: `signoff run signoff/binner.toml
+--release` on its database ended `SIGNOFF PASS binner: 29 passed`. Release
+1.0 rested on the earlier run r17, which failed slack and electrical.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
