@@ -33,9 +33,9 @@ lies in the 0.5 um window of another trunk net's pin, or straddles two
 windows, since the pass opens every window to every trunk. Four
 attempts missed it, and it stands in `signoff/pending` with its best figure
 and cause. Rules 2 and 3 are clean. Hold at SS is +1.2 ps on a scan input
-port path; the flow repairs port paths 5 ps in hand, since the sign-off timer
+port path. The flow repairs hold 5 ps in hand, since the sign-off timer
 counts port budgets from a register that it picks itself, and that choice
-moved the slack by 1.9 to 3.8 ps against the flow's reading in two runs.
+moved port-path slack by 1.9 to 3.8 ps against the flow's reading in two runs.
 The design is flat, so no flat timing across levels applies. Power and IR drop
 rest on the typical-only SRAM model with 3 mW per macro, so they are
 estimates. Release 1.1 rests on r18: `signoff run signoff/binner.toml
