@@ -31,3 +31,4 @@ r18_trial_trunks,2026-12-25,route,,,,0,0,,0a1fd65
 r18_grt,2026-12-25,grt,11.9,0.0,4.5,0,,24620,0a1fd65
 r18_eco,2026-12-25,eco,31.3,0.0,5.0,,0,24654,0a1fd65
 r18_signoff,2026-12-25,signoff,29.2,0.0,1.2,0,0,24654,406b010
+r19_signoff,2026-12-25,signoff,29.2,0.0,1.2,0,0,24654,13bd14a

@@ -19,11 +19,13 @@ wires on M6 (blue) and M7 (red) of the routed database of run r18.
 
 ## Status
 
-The design is **signed off** by the machine's sign-off command. The last full
-run, r18 (runs/r18_signoff.rst), is `make signoff` from a clean checkout of
-commit `0a1fd65`, every stage from synthesis to the sign-off run in one
-invocation; the checkout was advanced to `406b010`, which changes only
-`signoff/pending`, before the sign-off step. It ended:
+The design is **signed off** by the machine's sign-off command. The figures
+below come from run r18 (runs/r18_signoff.rst), `make signoff` from a clean
+checkout of commit `0a1fd65`, every stage from synthesis to the sign-off run
+in one invocation; that checkout was advanced to `406b010`, which changes only
+`signoff/pending`, before the sign-off step. Run r19 (runs/r19_signoff.rst)
+repeated it from a clean checkout of `13bd14a`, untouched while it ran, with
+identical figures. Both ended:
 
     SIGNOFF PASS binner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
