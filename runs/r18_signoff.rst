@@ -126,9 +126,12 @@ The worst setup path is the ``lite_rst_n`` port (500 ps budget) to the enable
 of ``u_pass.u_record_gate``. The worst hold path is again a scan input port,
 ``scan_in[40]`` to the SI pin of ``g_lane[7].u_lane.g_entry[3].target[1]``,
 at +1.2 ps: the ECO left it 5.0 ps in hand with both corners loaded, the
-hand-off read-back reads +2.6 ps at SS alone, and sign-off +1.2 ps. As in
-r17, the three differ only in the register that the port budget counts from,
-so the 5 ps margin covered a spread of 3.8 ps here. Equivalence, LVS,
+hand-off read-back reads +2.6 ps at SS alone, and sign-off +1.2 ps. The
+read-back and sign-off differ, as in r17, only in the register that the port
+budget counts from (``g_lane[3].u_lane.g_tx1[5]`` at 324.3 ps against
+``g_lane[2].u_lane.g_entry[4].granule[87]`` at 322.9 ps), with every data line
+equal; the ECO's reading with both corners loaded was not compared line by
+line. The 5 ps margin covered a spread of 3.8 ps here. Equivalence, LVS,
 bench (14 of 14), coverage (99.40% and 99.18%), mutants (28 of 30 and 18 of
 20), power (59.63 mW), IR (1.17% VDD, 1.44% VSS), clock slew at registers
 (54.9 ps at TT) and port skew (26.7 ps) pass. ``record`` wrote the run's

@@ -37,7 +37,8 @@ attempts missed it, and it stands in `signoff/pending` with its best figure
 and cause. Rules 2 and 3 are clean. Hold at SS is +1.2 ps on a scan input
 port path. The flow repairs hold 5 ps in hand, since the sign-off timer
 counts port budgets from a register that it picks itself, and that choice
-moved port-path slack by 1.9 to 3.8 ps against the flow's reading in two runs.
+moved port-path slack by 1.4 to 1.9 ps against the flow's one-corner reading
+in two runs, and by 3.8 ps against the ECO's two-corner reading in r18.
 The design is flat, so no flat timing across levels applies. Power and IR drop
 rest on the typical-only SRAM model with 3 mW per macro, so they are
 estimates. Release 1.1 rests on r18: `signoff run signoff/binner.toml
