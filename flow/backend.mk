@@ -22,10 +22,20 @@ cts: $(OUT_DIR)/4_cts.odb
 
 # GLOBAL ROUTE
 $(OUT_DIR)/grt.stamp: $(OUT_DIR)/4_cts.odb FORCE
-	$(call refresh_stamp,$(OUT_DIR)/4_cts.odb $(BACKEND_COMMON) $(FLOW_DIR)/grt.tcl)
+	$(call refresh_stamp,$(OUT_DIR)/4_cts.odb $(BACKEND_COMMON) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/trunk_repair.tcl)
+
+# With trunk_first_route, grt.tcl leaves 5_1_grt_trunks.odb, and trunk_repair.tcl, in a session of its own,
+# routes again any trunk that left its own windows and writes 5_1_grt.odb.
+TRUNK_FIRST_ROUTE = $(shell sed -n 's/^set trunk_first_route *\([0-9]*\).*/\1/p' $(FLOW_DIR)/backend_settings.tcl)
 
 $(OUT_DIR)/5_1_grt.odb: $(OUT_DIR)/grt.stamp
-	$(call run_openroad,grt)
+	@mkdir -p $(OUT_DIR)/logs
+	@test -n "$(TRUNK_FIRST_ROUTE)" || { echo "trunk_first_route is not set in backend_settings.tcl"; exit 1; }
+	rm -f $(OUT_DIR)/5_1_grt.odb $(OUT_DIR)/5_1_grt_trunks.odb
+	set -o pipefail; $(OPENROAD) -no_init -exit $(FLOW_DIR)/grt.tcl 2>&1 | tee $(OUT_DIR)/logs/grt.log
+	if [ "$(TRUNK_FIRST_ROUTE)" = 1 ]; then set -o pipefail; \
+	  $(OPENROAD) -no_init -exit $(FLOW_DIR)/trunk_repair.tcl 2>&1 | tee $(OUT_DIR)/logs/trunk_repair.log; fi
+	@test -e $(OUT_DIR)/5_1_grt.odb
 
 grt: $(OUT_DIR)/5_1_grt.odb
 
@@ -138,3 +148,20 @@ trunk-image: $(OUT_DIR)/6_final.odb
 route-image: $(OUT_DIR)/6_final.gds
 	$(KLAYOUT) -zz -rd in_file=$< -rd layer_props=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd out_file=$(ROUTE_IMAGE) -rd width=700 -r $(FLOW_DIR)/route_image.py
+
+# CLOCK TREE REPORT
+# Gates, trunks and their pin windows, depth, insertion, skew, clock slew and gate-enable slack of one tree
+# database, and its clock power at the typical corner with a workload's activity (ACTIVITY, a Tcl file of
+# ::so::activity entries such as sign-off's power check writes).
+TREE_DB ?= $(OUT_DIR)/4_cts.odb
+.PHONY: tree-report tree-power
+tree-report:
+	@mkdir -p $(OUT_DIR)/logs
+	set -o pipefail; TREE_DB=$(TREE_DB) $(OPENROAD) -no_init -exit $(FLOW_DIR)/tree_report.tcl 2>&1 \
+	  | tee $(OUT_DIR)/logs/tree_report.log | grep '^tree '
+
+tree-power:
+	@test -n "$(ACTIVITY)" || { echo "tree-power: ACTIVITY is not set"; exit 1; }
+	@mkdir -p $(OUT_DIR)/logs
+	set -o pipefail; TREE_DB=$(TREE_DB) ACTIVITY=$(ACTIVITY) $(OPENROAD) -no_init -exit $(FLOW_DIR)/tree_power.tcl 2>&1 \
+	  | tee $(OUT_DIR)/logs/tree_power.log | grep -A 10 '^tree power'

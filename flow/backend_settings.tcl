@@ -6,13 +6,23 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40           ;# um
 set lite_clock_buffer BUFx4_ASAP7_75t_L
-set branch_buffer BUFx12_ASAP7_75t_L
-set branch_step 20                      ;# ps, one branch buffer at the slow corner
 set lite_clock_target 10                ;# ps, aim inside the 40 ps window
 set skew_limit 80                       ;# ps, every corner and mode
 set trunk_pin_window 0.5                ;# um around a trunk pin where its via stack may use M2 to M5
+set trunk_window_gap 0.2                ;# um kept between trunk windows of different clock cells
 set trunk_first_route 1                 ;# route the trunks alone before the signals
 set lite_clock_window 40                ;# ps, lite_clk mean insertion against clk
+# GATE CLONES
+# A clone drives as many registers as a leaf buffer of the tree, in the same diameter: ICGx8DC at 23 fF
+# gives 37 ps of slew at the slow corner, within 3 ps of BUFx12, and ICGx5 is the small-input size tried
+# first. Sign-off limits clock slew at registers to 60 ps at the typical corner; r18's routed tree read 53.6 ps
+# there where the flow's placement estimate at the slow corner read 59.6, so clones are held to 50.
+set gate_clone_size 20
+set gate_clone_diameter 40              ;# um, half-perimeter of a clone's registers
+set gate_clone_masters {ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set gate_clone_slew 50                  ;# ps at the slow corner
+set gate_cluster_size 10                ;# gates on one leaf buffer of the tree
+set gate_cluster_diameter 40            ;# um
 set macro_feed_buffer BUFx24_ASAP7_75t_L
 set macro_leaf_buffer BUFx12_ASAP7_75t_L
 set macro_clock_lead 50                 ;# ps at the fast corner, SRAM clock ahead of its launching registers
@@ -39,6 +49,7 @@ set layer_adjustment 0.25
 set reserved_layer_adjustment 0.0
 set grt_iterations 20
 set drt_iterations 64
+set trunk_drt_iterations 16             ;# a trunk group's markers are against its own obstructions, which go after it
 
 # FINISH
 # Fill of each flavour, since the placer fills a gap only with the implant of the cells beside it.

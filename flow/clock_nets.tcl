@@ -188,6 +188,299 @@ proc separate_gated_trunks {} {
   }
 }
 
+# GATE CLONES
+# Each clock gate is cloned by placement, so that every clone drives one cluster of nearby registers
+# directly and the tree builder builds only the levels above the gates. A gate's registers are cut in two
+# along the longer side of their bounding box, with counts in proportion to the clusters that each half
+# needs, until a part holds at most gate_clone_size registers within gate_clone_diameter (half-perimeter).
+proc gate_clusters {points size diameter} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $points]
+  if {$count <= $size && ($width + $height) <= $diameter * $dbu} {
+    return [list $points]
+  }
+  set parts [expr {max(2, ($count + $size - 1) / $size)}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set cut [expr {max(1, min($count - 1, int(round(double($count) * ($parts / 2) / $parts))))}]
+  return [concat [gate_clusters [lrange $sorted 0 [expr {$cut - 1}]] $size $diameter] \
+    [gate_clusters [lrange $sorted $cut end] $size $diameter]]
+}
+
+# The gate keeps its first cluster and moves to that cluster's centre; each further cluster gets a clone
+# named after the gate, with the gate's clock, enable and test enable, at its own centre. Every clone starts
+# as the first of gate_clone_masters and is sized once the tree is built.
+proc clone_clock_gates {} {
+  global gate_clone_size gate_clone_diameter gate_clone_masters
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $gate_clone_masters 0]]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[is_clock_gate [$inst getMaster]]} {
+      lappend gates $inst
+    }
+  }
+  set clones 0
+  set largest 0
+  foreach gate $gates {
+    set net [output_net $gate]
+    if {$net eq "NULL"} continue
+    set points {}
+    foreach iterm [net_loads $net] {
+      if {![is_sink $iterm]} {
+        error "GATES: [$gate getName] drives [[$iterm getInst] getName], which is not a register"
+      }
+      lassign [pin_centre $iterm] x y
+      lappend points [list $iterm $x $y]
+    }
+    if {![llength $points]} continue
+    set index 0
+    foreach cluster [gate_clusters $points $gate_clone_size $gate_clone_diameter] {
+      set largest [expr {max($largest, [llength $cluster])}]
+      if {$index == 0} {
+        set clone $gate
+        $clone swapMaster $master
+      } else {
+        set clone [odb::dbInst_create $block $master "[$gate getName]_clone_$index"]
+        set clone_net [odb::dbNet_create $block "[$net getName]_clone_$index"]
+        $clone_net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+          [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$clone findITerm GCLK] connect $clone_net
+        foreach point $cluster {
+          set iterm [lindex $point 0]
+          $iterm disconnect
+          $iterm connect $clone_net
+        }
+        incr clones
+      }
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / double([llength $cluster]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $cluster {lindex $point 2}]] / double([llength $cluster]))}]
+      $clone setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $clone setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "Gates: [llength $gates] clock gates, $clones clones, at most $largest registers a gate"
+}
+
+# Each gate and clone takes the first of gate_clone_masters whose output slew at the slow corner is within
+# gate_clone_slew, measured on the built tree; a gate that no master brings within it keeps the largest.
+proc size_clock_gates {} {
+  global gate_clone_masters gate_clone_slew
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[is_clock_gate [$inst getMaster]]} {
+      lappend gates $inst
+    }
+  }
+  set counts [dict create]
+  foreach name $gate_clone_masters {
+    dict set counts $name 0
+  }
+  set waiting $gates
+  foreach name $gate_clone_masters {
+    set master [[ord::get_db] findMaster $name]
+    foreach gate $waiting {
+      $gate swapMaster $master
+    }
+    estimate_parasitics -placement
+    set over {}
+    foreach gate $waiting {
+      set slew [get_property [get_pins "[$gate getName]/GCLK"] slew_max]
+      if {$slew > $gate_clone_slew && $name ne [lindex $gate_clone_masters end]} {
+        lappend over $gate
+      } else {
+        dict incr counts $name
+      }
+    }
+    set waiting $over
+    if {![llength $waiting]} break
+  }
+  set worst 0
+  foreach gate $gates {
+    set worst [expr {max($worst, [get_property [get_pins "[$gate getName]/GCLK"] slew_max])}]
+  }
+  puts [format "Gates: sized as %s, worst output slew %.1f ps at the slow corner" $counts $worst]
+}
+
+# TRUNK PIN WINDOWS
+# Rule 1 lets a trunk use M2 to M5 only within trunk_pin_window of one of its own pins. Each window is a
+# trunk pin's box grown by that much, as {owner net x0 y0 x1 y1} in database units, where the owner is the
+# pin's instance id or "port".
+proc trunk_windows {trunks {grow 0}} {
+  set reach [expr {round(($::trunk_pin_window + $grow) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set windows {}
+  foreach net $trunks {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [list [[$iterm getInst] getId] [$iterm getBBox]]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        lappend boxes [list port [$bpin getBBox]]
+      }
+    }
+    foreach entry $boxes {
+      lassign $entry owner box
+      lappend windows [list $owner [$net getId] [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+  return $windows
+}
+
+# Pairs of windows that overlap, as pairs of indices into the list, found on a grid of 4 um buckets.
+proc touching_windows {windows} {
+  set cell [expr {4 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  array set grid {}
+  set index 0
+  foreach window $windows {
+    lassign $window owner net x0 y0 x1 y1
+    for {set ix [expr {$x0 / $cell}]} {$ix <= $x1 / $cell} {incr ix} {
+      for {set iy [expr {$y0 / $cell}]} {$iy <= $y1 / $cell} {incr iy} {
+        lappend grid($ix,$iy) $index
+      }
+    }
+    incr index
+  }
+  set pairs [dict create]
+  foreach key [array names grid] {
+    set members $grid($key)
+    set count [llength $members]
+    for {set i 0} {$i < $count} {incr i} {
+      set a [lindex $members $i]
+      lassign [lindex $windows $a] - - ax0 ay0 ax1 ay1
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        set b [lindex $members $j]
+        lassign [lindex $windows $b] - - bx0 by0 bx1 by1
+        if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+          dict set pairs [list [expr {min($a, $b)}] [expr {max($a, $b)}]] 1
+        }
+      }
+    }
+  }
+  return [dict keys $pairs]
+}
+
+# Clock cells placed side by side let a trunk run on M2 to M5 from one cell's window into the next: through
+# another trunk's window, or across two windows of its own net. Each cell whose trunk windows, grown by half
+# of trunk_window_gap, touch those of another cell is moved clear of it by the shorter way, and the placement
+# is legalised again, for a few rounds. The input and output windows of one cell always overlap; the trunk
+# pass keeps those nets apart by routing them in different groups.
+proc spread_clock_cells {} {
+  global trunk_window_gap
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set step [expr {round(($trunk_window_gap + 1.0) * $dbu)}]
+  for {set round 0} {$round < 8} {incr round} {
+    set windows [trunk_windows [trunk_nets] [expr {$trunk_window_gap / 2.0}]]
+    set moved [dict create]
+    set pairs 0
+    foreach pair [touching_windows $windows] {
+      lassign $pair a b
+      set first [lindex $windows $a]
+      set second [lindex $windows $b]
+      if {[lindex $first 0] eq [lindex $second 0]} continue
+      incr pairs
+      # The cell that moves is never a port, and each cell moves once a round.
+      if {[lindex $second 0] eq "port" || [dict exists $moved [lindex $second 0]]} {
+        lassign [list $second $first] first second
+      }
+      set owner [lindex $second 0]
+      if {$owner eq "port" || [dict exists $moved $owner]} continue
+      lassign $first - - ax0 ay0 ax1 ay1
+      lassign $second - - bx0 by0 bx1 by1
+      set dx [expr {($bx0 + $bx1) >= ($ax0 + $ax1) ? $ax1 - $bx0 : $ax0 - $bx1}]
+      set dy [expr {($by0 + $by1) >= ($ay0 + $ay1) ? $ay1 - $by0 : $ay0 - $by1}]
+      set inst [odb::dbInst_getInst $block $owner]
+      if {[$inst getPlacementStatus] in {LOCKED FIRM}} continue
+      lassign [$inst getLocation] x y
+      # A step of a micron past the overlap leaves room for legalisation to shift the cell a site or two.
+      if {abs($dx) <= abs($dy)} {
+        set x [expr {$x + $dx + ($dx >= 0 ? $step : -$step)}]
+      } else {
+        set y [expr {$y + $dy + ($dy >= 0 ? $step : -$step)}]
+      }
+      $inst setLocation $x $y
+      dict set moved $owner 1
+    }
+    puts "Clock: round $round, $pairs touching trunk windows of different cells, [dict size $moved] cells moved"
+    if {![dict size $moved]} break
+    detailed_placement
+  }
+}
+
+# Shapes of a routed net on each layer, as {layer x0 y0 x1 y1}; a via gives its outline on each of its layers,
+# the cut layer included.
+proc wire_rects {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set rects {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $paths $wire
+  while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+    while {[odb::dbWirePathItr_getNextShape $paths $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      set box [list [odb::dbShape_xMin $shape] [odb::dbShape_yMin $shape] [odb::dbShape_xMax $shape] \
+        [odb::dbShape_yMax $shape]]
+      if {[odb::dbShape_isVia $shape]} {
+        set via [odb::dbShape_getTechVia $shape]
+        if {$via eq "NULL"} {
+          set via [odb::dbShape_getVia $shape]
+        }
+        foreach name [lsort -unique [lmap via_box [$via getBoxes] {[$via_box getTechLayer] getName}]] {
+          lappend rects [list $name {*}$box]
+        }
+      } else {
+        lappend rects [list [[odb::dbWirePathShape_layer_get $item] getName] {*}$box]
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $item
+  return $rects
+}
+
+# Trunks with a shape below the trunk layers that no window of their own holds, as rule 1 counts them: every
+# layer under the lowest trunk layer, vias up to it included, must lie within one of the net's own windows.
+proc trunk_strays {trunks} {
+  global trunk_layers
+  set lowest [string range [lindex $trunk_layers 0] 1 end]
+  set strays {}
+  foreach net $trunks {
+    set windows [trunk_windows [list $net]]
+    set count 0
+    foreach rect [wire_rects $net] {
+      lassign $rect name x0 y0 x1 y1
+      if {$name in $trunk_layers || ([string match V* $name] && [string range $name 1 end] >= $lowest)} continue
+      set held 0
+      foreach window $windows {
+        lassign $window - - wx0 wy0 wx1 wy1
+        if {$x0 >= $wx0 && $x1 <= $wx1 && $y0 >= $wy0 && $y1 <= $wy1} {
+          set held 1
+          break
+        }
+      }
+      if {!$held} {
+        incr count
+      }
+    }
+    if {$count} {
+      lappend strays $net $count
+    }
+  }
+  return $strays
+}
+
 # ROUTING MARKERS
 proc count_markers {report} {
   if {![file exists $report]} {
@@ -239,10 +532,13 @@ proc add_lite_delay {count} {
   global lite_clock_buffer lite_delays
   set port [[ord::get_db_block] findBTerm lite_clk]
   lassign [pin_centre [lindex [$port getBPins] 0]] x y
+  set die [[ord::get_db_block] getDieArea]
+  set inward [expr {2 * $y > [$die yMin] + [$die yMax] ? -1 : 1}]
   for {set index 0} {$index < $count} {incr index} {
+    # Each buffer of the chain stands 3 um further from the port, so that their trunk windows stay apart.
     set name "lite_clk_delay_[incr lite_delays]"
     insert_buffer -buffer_cell $lite_clock_buffer -net [get_nets [[$port getNet] getName]] -buffer_name $name \
-      -net_name $name -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 - 4}]]
+      -net_name $name -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + $inward * (1 + 3 * $lite_delays)}]]
   }
   estimate_parasitics -placement
   return [lindex [clock_arrivals lite_clk slow] 0]
@@ -269,10 +565,8 @@ proc balance_lite_clock {} {
     $lite_delays $lite $core]
 }
 
-# BRANCH BALANCE
-# The tree builder balances the gated branches against each other only coarsely. Each register is counted
-# under the clock gate above it (or none), and a branch whose mean arrival at the slow corner is early by more
-# than half a buffer gets buffers at its root, ahead of its own tree.
+# BRANCHES
+# Each register is counted under the clock gate above it, or none, with its arrival at one corner.
 proc branch_of {net} {
   global branch_cache
   set id [$net getId]
@@ -315,41 +609,22 @@ proc branch_arrivals {clock corner} {
   return $groups
 }
 
-proc balance_branches {} {
-  global branch_buffer branch_step
-  set block [ord::get_db_block]
-  set added 0
-
-  # A buffer adds between its nominal step and a third more, depending on the branch it drives. The first
-  # round stays short of the target and two more rounds add one buffer where a branch is still early.
-  for {set round 0} {$round < 3} {incr round} {
-    set means [dict create]
-    dict for {branch times} [branch_arrivals clk slow] {
-      dict set means $branch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+proc report_branches {} {
+  set groups [branch_arrivals clk slow]
+  set means {}
+  dict for {branch times} $groups {
+    if {$branch eq ""} {
+      puts [format "Clock: ungated branch, %d registers, mean arrival %.1f ps at the slow corner" \
+        [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+      continue
     }
-    if {$round == 0} {
-      set target [tcl::mathfunc::max {*}[dict values $means]]
-    }
-    set inserted 0
-    dict for {branch mean} $means {
-      set deficit [expr {$target - $mean}]
-      set count [expr {$round == 0 ? int($deficit / (1.3 * $branch_step)) : $deficit > 0.7 * $branch_step}]
-      if {$branch eq "" || $count < 1} continue
-      set gate [$block findInst $branch]
-      lassign [pin_centre [$gate findITerm GCLK]] x y
-      for {set index 0} {$index < $count} {incr index} {
-        set name "clock_branch_delay_$added"
-        insert_buffer -buffer_cell $branch_buffer -net [get_nets [[output_net $gate] getName]] -buffer_name $name \
-          -net_name $name -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-        incr added
-        incr inserted
-      }
-    }
-    puts [format "Clock: round %d, %d buffers ahead of early branches, target %.1f ps" $round $inserted $target]
-    if {!$inserted} break
-    estimate_parasitics -placement
+    lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
-  puts "Clock: $added buffers ahead of early branches"
+  set means [lsort -real $means]
+  set count [llength $means]
+  puts [format "Clock: %d gated branches, mean arrival %.1f to %.1f ps at the slow corner, deciles 1, 5 and 9 at %s" \
+    $count [lindex $means 0] [lindex $means end] \
+    [join [lmap q {0.1 0.5 0.9} {format %.1f [lindex $means [expr {int($q * $count)}]]}] {, }]]
 }
 
 # STAGE REPORT
@@ -508,13 +783,17 @@ proc feed_net {arrivals target} {
   return $best
 }
 
+# A feed buffer stands a quarter of the way from its tree node to the macro's leaf buffer, so that the feeds
+# of several macros hung on one node do not stand side by side with their trunk windows touching.
 proc hang_feed {feed net} {
   set input [$feed findITerm A]
   $input disconnect
   $input connect $net
   set driver [[net_driver $net] getInst]
   lassign [$driver getLocation] x y
-  $feed setLocation $x $y
+  set leaf [[lindex [net_loads [output_net $feed]] 0] getInst]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  $feed setLocation [expr {round($x + 0.25 * ($leaf_x - $x))}] [expr {round($y + 0.25 * ($leaf_y - $y))}]
   $feed setPlacementStatus PLACED
 }
 

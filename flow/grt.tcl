@@ -91,8 +91,9 @@ if {$trunk_first_route} {
   }
 
   # PIN WINDOWS
-  # A window is open to every trunk, not only to the net of its pin, so a trunk can still run on M5 where the
-  # windows of clock cells standing close together overlap.
+  # A window is open to every trunk, not only to the net of its pin. The tree stage keeps the windows of
+  # different clock cells apart (spread_clock_cells), but a buffer's input and output windows overlap, so a
+  # trunk can still stray into the window of the other pin of its driver or load.
   set tech [ord::get_db_tech]
   set reach [expr {round($trunk_pin_window * [$tech getDbUnitsPerMicron])}]
   set windows {}
@@ -135,5 +136,8 @@ if {$trunk_first_route} {
   puts "Trunks: [llength $trunks] routed alone, [count_markers $reports/5_1_trunks_drc.rpt] violations"
   global_route -congestion_iterations $grt_iterations -allow_congestion \
     -congestion_report_file $reports/congestion_trunks.rpt
+  # A trunk that still left its own windows is routed again alone in a session of its own (trunk_repair.tcl).
+  write_stage 5_1_grt_trunks
+} else {
+  write_stage 5_1_grt
 }
-write_stage 5_1_grt
