@@ -6,13 +6,13 @@ behind the hull-shader stage. It takes patches on a 256-bit AXI4-Stream from
 the west, writes tile lists and bound records to the GPU L2 on a 128-bit AXI4
 write master to the east, and is programmed over AXI4-Lite from the north. It
 runs at 850 MHz on ``clk`` and 425 MHz on ``lite_clk``, holds nine
-``fakeram_256x128`` SRAM macros and about 66,600 placed cells (r18), and routes its
+``fakeram_256x128`` SRAM macros and about 58,300 placed cells (r20), and routes its
 signals on M1 to M7. These notes give what the chip team needs to place,
 power, clock and time the block. The ports and their behaviour are specified
 in the interface note, and the floorplan and clocking in the plan.
 
-The block is signed off by the machine's sign-off command in run r18, with
-one own rule open (see the last section). Every figure below names the run
+The block is signed off by the machine's sign-off command in run r20, and
+every own check passes (see the last section). Every figure below names the run
 that made it.
 
 Hand-off views
@@ -188,16 +188,16 @@ within the rest.
      - Left for the chip grid
      - Run
    * - VDD
-     - 1.17% (8.22 mV)
-     - 1.83%
-     - r18 sign-off
+     - 1.15% (8.06 mV)
+     - 1.85%
+     - r20 sign-off
    * - VSS
-     - 1.44% (10.0 mV)
-     - 1.56%
-     - r18 sign-off
+     - 1.46% (10.2 mV)
+     - 1.54%
+     - r20 sign-off
 
 The drop analysis takes 3 mW for each SRAM macro, the specification's figure
-at full load. On the workload run at TT the block draws 59.63 mW (r18
+at full load. On the workload run at TT the block draws 59.16 mW (r20
 sign-off). The macros' share of it rests on the typical SRAM model.
 
 SRAM model
@@ -234,26 +234,26 @@ farthest of the registers on port paths from that mean.
      - Farthest port register from the mean, ``clk`` and ``lite_clk``
      - Run
    * - SS
-     - 350.1 ps
-     - 370.0 ps
-     - 19.9 ps
-     - 23.9 ps, 17.1 ps
-     - r18 sign-off and ``make skew``
+     - 302.0 ps
+     - 289.9 ps
+     - -12.1 ps
+     - 21.0 ps, 12.4 ps
+     - r20 sign-off and ``make skew``
    * - TT
-     - not measured
-     - not measured
-     - not measured
-     - 18.1 ps, 11.4 ps
-     - r18 sign-off
+     - 223.6 ps
+     - 215.8 ps
+     - -7.8 ps
+     - 16.3 ps, 8.3 ps
+     - r20 sign-off
    * - FF
-     - 208.6 ps
-     - 219.4 ps
-     - 10.8 ps
-     - 14.6 ps, 8.8 ps
-     - r18 sign-off and ``make skew``
+     - 180.6 ps
+     - 173.9 ps
+     - -6.7 ps
+     - 16.8 ps, 6.2 ps
+     - r20 sign-off and ``make skew``
 
-Core skew was 46.1 ps at SS and 30.9 ps at FF against the 80 ps target, and
-the worst clock slew at a register 54.9 ps at TT (r18 sign-off and
+Core skew was 47.8 ps at SS and 35.2 ps at FF against the 80 ps target, and
+the worst clock slew at a register 46.2 ps at TT (r20 sign-off and
 ``make skew``).
 
 Resets
@@ -342,7 +342,7 @@ Scan
 
 The block has full scan with 48 chains from ``scan_in[i]`` to
 ``scan_out[i]``: 47 chains of 353 or 354 ``clk`` flops and one chain of 186
-``lite_clk`` flops (r18). The chains invert, because the scan flops
+``lite_clk`` flops (r20). The chains invert, because the scan flops
 have only an inverted output. ``scan_en`` high shifts and opens every clock
 gate. In the functional mode ``scan_en`` must be held low.
 
@@ -367,36 +367,37 @@ same database.
      - Hold, hand-off views
      - Run
    * - func, SS
-     - +29.2 ps
-     - +29.2 ps
-     - +1.2 ps
-     - +2.6 ps
-     - r18
+     - +27.0 ps
+     - +26.9 ps
+     - +10.9 ps
+     - +10.9 ps
+     - r20
    * - func, FF
-     - +210.0 ps
-     - +210.0 ps
+     - +211.2 ps
+     - +211.2 ps
      - +5.0 ps
-     - +4.3 ps
-     - r18
+     - +5.0 ps
+     - r20
    * - shift, SS
-     - +3604.5 ps
-     - +3604.5 ps
-     - +1.2 ps
-     - +2.6 ps
-     - r18
+     - +3621.3 ps
+     - +3621.3 ps
+     - +10.9 ps
+     - +10.9 ps
+     - r20
    * - shift, FF
-     - +3738.1 ps
-     - +3738.1 ps
+     - +3756.3 ps
+     - +3756.3 ps
      - +5.0 ps
-     - +4.3 ps
-     - r18
+     - +5.0 ps
+     - r20
 
-The hold figures differ by 1.4 ps at SS and 0.7 ps at FF, within the check's
-5 ps tolerance. Both worst hold paths start at a scan input port, whose budget
-counts from the register nearest the mean clock arrival. Each timer picks
-that register on its own parasitics, and the registers near the mean differ
-in their early arrival by a few picoseconds, which moves the slack of port
-paths with it (r17 and r18 records).
+The figures agree within 0.1 ps, inside the check's 5 ps tolerance. The worst
+setup path starts at the ``rst_n`` port, whose budget counts from the
+register nearest the mean clock arrival. Each timer picks that register on its
+own parasitics, and the registers near the mean differ in their arrival by a
+few picoseconds, which moves the slack of port paths with it: by 1.4 to 3.8
+ps between timers in r17 and r18 (their records); in r20 the worst hold path
+is between two registers.
 
 The timing models carry the block's clock insertion delay inside their arcs,
 and the chip's timer adds its own clock arrival at our clock pins. The model
@@ -406,21 +407,21 @@ and can be left unconnected in a netlist without supplies.
 What is open
 ------------
 
-The r18 sign-off ended in SIGNOFF PASS. One own rule stands open, a row of the
-pending list:
+The r20 sign-off ended in SIGNOFF PASS, every own check passed and the
+pending list is empty. The manufacturability rules read 0 on the r20
+database, and rule 3 on its abstract too, with each via judged by its own M7
+pad: the block's clock trunks run on M6 and M7 only, apart from via stacks
+within 0.5 um of their own pins, and every fourth M7 track carries none of the
+block's metal.
 
-.. list-table::
-   :header-rows: 1
+Worth knowing at the top:
 
-   * - Item
-     - Figure
-     - Run
-   * - Rule 1, clock trunks on M6 and M7
-     - 2,679 trunk shapes on M2 to M5, each in the pin window of another
-       trunk net or across two windows
-     - r18 database
-
-Rules 2 and 3 are clean on the r18 database, and rule 3 on its abstract too,
-with each via judged by its own M7 pad. Hold at SS on the scan input ports is
-+1.2 ps; a chip timer that picks another reference register for the port
-budgets may read a few picoseconds less there.
+* Setup at SS is +27.0 ps on the ``rst_n`` port path to an ungated register.
+  Ungated registers are clocked a gate's delay ahead of the gated ones (the
+  tree does not balance them with buffers below its last level), so a port
+  path into one of them has that much less than its budget suggests.
+* Port budgets count from a register that each timer picks itself; a chip
+  timer that picks another may read port paths a few picoseconds apart from
+  the figures above.
+* The SRAM clocks lead their launching registers by 41 to 95 ps at FF at the
+  clock-tree stage (plan: about 50 ps), which the block's own timing closes.

@@ -137,17 +137,31 @@ core acknowledges, and events from the core as levels that the register side
 compares with its copy. See the interface note for the cycle-level rules.
 
 The ``clk`` tree enters at the north centre, with its trunk on M6 and M7 down
-the spine and leaf buffers below. SRAM clock pins are taken off the tree
-builder's macro tree and hung on the register tree, through a feed buffer at a
-node picked so that each macro is clocked about 50 ps at FF ahead of the
-registers that launch its inputs. The macro inputs need about 50 ps of hold,
-while the read path, a 218 ps clock-to-output into a register, has setup to
-spare. The lead came out at 44 to 63 ps at FF and 71 to 100 ps at SS in run
-r18 (the clock-tree stage's report), where setup at SS closed with 29.2 ps
-to spare on a port path, not on a macro input. The ``lite_clk`` tree is
-balanced to the core tree's insertion delay within 40 ps. Core skew is held to
-80 ps. Clock gates are kit ICG cells behind the ``clock_gate`` wrapper, with
-their test enable on ``scan_en``.
+the spine. Clock gates are kit ICG cells behind the ``clock_gate`` wrapper,
+with their test enable on ``scan_en``. The tree stage clones each gate by
+placement: its registers are cut into clusters of at most 20 within 40 um
+(half-perimeter), the size and diameter of the tree builder's own leaf
+clusters, and each cluster gets the gate or a clone with the gate's clock,
+enable and test enable at its centre, ICGx5 or ICGx8DC so that its output
+slew stays within 50 ps at SS. The tree builder then builds only on the port
+nets, and its last level drives the gates, the 413 ungated ``clk`` registers and the
+SRAM feed buffers, so that only the levels above the gates are trunks (41 nets
+in run r20, against 1,098 when each gate drove a buffered sub-tree in r18).
+Clock cells whose trunk pin windows touch another cell's are moved apart
+before the tree is locked, and a trunk that still leaves its own windows after
+the trunk pass is routed again alone (the manufacturability rules below).
+Gated branches are not balanced by buffers, which would sit below the last
+level and make each leaf net a trunk; their spread stays within the 80 ps
+skew limit (58.2 ps at SS at the clock-tree stage of r20).
+
+SRAM clock pins are taken off the tree builder's macro tree and hung on the
+tree through a feed buffer at a node picked so that each macro is clocked
+about 50 ps at FF ahead of the registers that launch its inputs. The macro
+inputs need about 50 ps of hold, while the read path, a 218 ps clock-to-output
+into a register, has setup to spare. The cloned tree has fewer levels to pick
+from, and the lead came out at 41 to 95 ps at FF and 67 to 145 ps at SS in run
+r20 (the clock-tree stage's report). The ``lite_clk`` tree is balanced to the
+core tree's insertion delay within 40 ps. Core skew is held to 80 ps.
 
 Timing budget at the slow corner (SS, 0.63 V, 100 C):
 
@@ -285,6 +299,13 @@ them on the routed database.
   from the via stacks at its pins. A net is above the last buffer level when a
   clock buffer or inverter lies anywhere downstream of it, traced through
   clock gates.
+
+  The trunks are routed alone before the signals, with M2 to M5 closed
+  except within 0.5 um of a trunk pin. Obstructions hold for every net
+  alike, so each window is open to every trunk: the tree stage keeps the
+  windows of different clock cells apart, and a trunk that strays into the
+  window of its driver's or load's other pin is routed again alone with only
+  its own windows open.
 
   A clock cell's pins are M1 strips 18 nm wide. A stack to M6 lands V1 on
   the pin and then one via per layer on the nearest track of the layer

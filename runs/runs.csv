@@ -32,3 +32,9 @@ r18_grt,2026-12-25,grt,11.9,0.0,4.5,0,,24620,0a1fd65
 r18_eco,2026-12-25,eco,31.3,0.0,5.0,,0,24654,0a1fd65
 r18_signoff,2026-12-25,signoff,29.2,0.0,1.2,0,0,24654,406b010
 r19_signoff,2026-12-25,signoff,29.2,0.0,1.2,0,0,24654,13bd14a
+r20_trial_b_cts,2026-12-25,cts,9.0,0.0,2.7,,,23249,e0c6cb2
+r20_trial_b_grt,2026-12-25,grt,12.5,0.0,4.9,0,,23304,e0c6cb2
+r20_cts,2026-12-25,cts,11.2,0.0,3.3,,,23287,e0c6cb2
+r20_grt,2026-12-25,grt,12.9,0.0,4.8,0,,23344,e0c6cb2
+r20_eco,2026-12-25,eco,36.0,0.0,5.0,,0,23384,e0c6cb2
+r20_signoff,2026-12-25,signoff,27.0,0.0,5.0,0,0,23384,e0c6cb2

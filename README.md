@@ -15,62 +15,71 @@ elaboration.
 <img src="runs/binner_trunks.png" width="240" alt="macros, cell area and the M6 and M7 clock trunks of the routed block">
 
 The picture shows the macros (dark), the cell area (grey) and the clock trunk
-wires on M6 (blue) and M7 (red) of the routed database of run r18.
+wires on M6 (blue) and M7 (red) of the routed database of run r20.
 
 ## Status
 
-The design is **signed off** by the machine's sign-off command. The figures
-below come from run r18 (runs/r18_signoff.rst), `make signoff` from a clean
-checkout of commit `0a1fd65`, every stage from synthesis to the sign-off run
-in one invocation; that checkout was advanced to `406b010`, which changes only
-`signoff/pending`, before the sign-off step. Run r19 (runs/r19_signoff.rst)
-repeated it from a clean checkout of `13bd14a`, untouched while it ran, with
-identical figures. Both ended:
+The design is **signed off** by the machine's sign-off command, and every own
+check passes, the manufacturability rules included. The figures below come
+from run r20 (runs/r20_signoff.rst), `make signoff` from a clean clone of
+commit `e0c6cb2`, every stage from synthesis to the sign-off run and the own
+checks in one invocation at 8 threads, with the checkout untouched while it
+ran. It ended:
 
-    SIGNOFF PASS binner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS binner: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    OWN CHECKS PASSED: scan-flush xcheck latency slvt skew utilization rules clock-slew floorplan-check handoff-check
 
-Every own check of that run passes except `rules`: manufacturability rule 1
-has 2,679 clock trunk shapes on M2 to M5. The trunk pass leaves them: each
-lies in the 0.5 um window of another trunk net's pin, or straddles two
-windows, since the pass opens every window to every trunk. Four
-attempts missed it, and it stands in `signoff/pending` with its best figure
-and cause. Rules 2 and 3 are clean. Hold at SS is +1.2 ps on a scan input
-port path. The flow repairs hold 5 ps in hand, since the sign-off timer
-counts port budgets from a register that it picks itself, and that choice
-moved port-path slack by 1.4 to 1.9 ps against the flow's one-corner reading
-in two runs, and by 3.8 ps against the ECO's two-corner reading in r18.
-The design is flat, so no flat timing across levels applies. Power and IR drop
-rest on the typical-only SRAM model with 3 mW per macro, so they are
-estimates. Release 1.1 rests on r18: `signoff run signoff/binner.toml
---release` on its database ended `SIGNOFF PASS binner: 29 passed`. Release
-1.0 rested on the earlier run r17, which failed slack and electrical.
+The lock was not applicable there only because that clone had no
+specification lock beside it; the release run below compared it. Later
+commits change only records, documents and the pending list, which is now
+empty. In r20 each clock gate is cloned to the leaves, so the tree builder
+builds only the levels above the gates: 41 trunk nets instead of r18's
+1,098, and rule 1 (trunks on M6 and M7 only) reads 0 shapes, against 2,679
+in r18. Setup at SS is +27.0 ps, 2.2 ps below r18's, on the `rst_n` port
+path to an ungated register, which now arrives a gate's delay ahead of the
+mean of the gated ones; hold at SS rose from +1.2 to +10.9 ps. The design is
+flat, so no flat timing across levels applies. Power and IR drop rest on the
+typical-only SRAM model with 3 mW per macro, so they are estimates. Release
+1.2 rests on r20: `signoff run signoff/binner.toml --release` on its
+database ended `SIGNOFF PASS` (runs/r20_signoff.rst). Release 1.1 rested on
+r18, release 1.0 on r17.
+
+Open, with no check failing: the SRAM clocks lead their launching registers
+by 41 to 95 ps at FF at the clock-tree stage, against the 50 ps that the plan
+asks, since the cloned tree has fewer levels to hang a feed on (three trials
+did not close it; runs/r20_signoff.rst); the ECO's detailed route still stops
+once on a pin of a cell that it did not change (DRT-1231), and its
+clear-and-retry round costs about ten minutes, cause unknown; port budgets
+count from a register that each timer picks itself, which moved port-path
+slack by 1.4 to 3.8 ps between timers in r17 and r18; four mutants survive,
+with reasoning but no proof in doc/verification.rst.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 1.176 ns | >= 0 | +29.2 ps | r18 sign-off |
-| Hold at SS / TT / FF | >= 0 | +1.2 / +5.9 / +5.0 ps | r18 sign-off |
-| `lite_clk` at 2.352 ns, shift mode at 10 ns | >= 0 | setup and hold met at every corner | r18 sign-off |
-| Slew at SS | 320 ps | 0 pins over | r18 sign-off |
-| Ports meeting logic without a buffer | 0 | 0 | r18 sign-off |
-| Core skew, SS / FF | 80 ps | 46.1 / 30.9 ps | r18, `make skew` |
-| `lite_clk` insertion against `clk`, SS / FF | 40 ps | +19.9 / +10.8 ps | r18, `make skew` |
-| Clock slew at registers (TT) | 60 ps | 54.9 ps | r18 sign-off |
-| Throughput, 16-point patches, footprints up to 3x4 | 5.0 cycles a patch | 5.000 | r18 bench `test=workload` |
-| Same traffic with L2 back-pressure | reported only | 5.000 | r18 bench `test=backpressure` |
-| Last beat to first tile-state write | 18 cycles | 15 | r18, `make latency` |
-| Static IR drop, VDD / VSS (estimate) | 3% | 1.17% / 1.44% | r18 sign-off |
-| Power at the workload, TT (estimate) | | 59.63 mW | r18 sign-off |
-| Die area | 44,074 um2 | 44,073 um2 (177.429 x 248.400 um, 1.4:1) | r18 sign-off |
-| Starting utilization | 56% | 56.27% | r18, `make utilization` |
-| Scan chains | at most 400 flops | 47 clk chains of 353 or 354, 1 `lite_clk` chain of 186 | r18, `make floorplan-check` |
-| Scan flush through every chain | all pass | 48 of 48 on the routed netlist | r18, `make scan-flush` |
-| Four-state check after reset | no unknown control output | pass in both reset orders | r18, `make xcheck` |
-| SLVT share | at most 25% of cells | 7.8% | r18, `make slvt` |
-| Line and branch coverage | 90% | 99.40% and 99.18% | r18 sign-off |
-| Mutants, all and control | 85% and 70% | 28 of 30 and 18 of 20 | r18 sign-off |
-| Equivalence, DRC, LVS, routing | clean | pass | r18 sign-off |
-| Manufacturability rules 1 / 2 / 3 | 0 | 2,679 / 0 / 0 | r18, `make rules` |
-| Hand-off views read back | all read, timing within 5 ps of sign-off | pass: every view read; setup equal to sign-off, hold at SS 1.4 ps above it, at FF 0.7 ps below | r18, `make handoff-check` |
+| Setup at SS, 0.63 V, 100 C, 1.176 ns | >= 0 | +27.0 ps | r20 sign-off |
+| Hold at SS / TT / FF | >= 0 | +10.9 / +7.8 / +5.0 ps | r20 sign-off |
+| `lite_clk` at 2.352 ns, shift mode at 10 ns | >= 0 | setup and hold met at every corner | r20 sign-off |
+| Slew at SS | 320 ps | 0 pins over | r20 sign-off |
+| Ports meeting logic without a buffer | 0 | 0 | r20 sign-off |
+| Core skew, SS / FF | 80 ps | 47.8 / 35.2 ps | r20, `make skew` |
+| `lite_clk` insertion against `clk`, SS / FF | 40 ps | -12.1 / -6.7 ps | r20, `make skew` |
+| Clock slew at registers (TT) | 60 ps | 46.2 ps | r20 sign-off |
+| Throughput, 16-point patches, footprints up to 3x4 | 5.0 cycles a patch | 5.000 | r20 bench `test=workload` |
+| Same traffic with L2 back-pressure | reported only | 5.000 | r20 bench `test=backpressure` |
+| Last beat to first tile-state write | 18 cycles | 15 | r20, `make latency` |
+| Static IR drop, VDD / VSS (estimate) | 3% | 1.15% / 1.46% | r20 sign-off |
+| Power at the workload, TT (estimate) | | 59.16 mW, of which the clock 3.84 mW (r18: 59.63 and 4.34) | r20 sign-off |
+| Die area | 44,074 um2 | 44,073 um2 (177.429 x 248.400 um, 1.4:1) | r20 sign-off |
+| Starting utilization | 56% | 56.27% | r20, `make utilization` |
+| Scan chains | at most 400 flops | 47 clk chains of 353 or 354, 1 `lite_clk` chain of 186 | r20, `make floorplan-check` |
+| Scan flush through every chain | all pass | 48 of 48 on the routed netlist | r20, `make scan-flush` |
+| Four-state check after reset | no unknown control output | pass in both reset orders | r20, `make xcheck` |
+| SLVT share | at most 25% of cells | 8.9% | r20, `make slvt` |
+| Line and branch coverage | 90% | 99.40% and 99.18% | r20 sign-off |
+| Mutants, all and control | 85% and 70% | 28 of 30 and 18 of 20 | r20 sign-off |
+| Equivalence, DRC, LVS, routing | clean | pass | r20 sign-off |
+| Manufacturability rules 1 / 2 / 3 | 0 | 0 / 0 / 0 | r20, `make rules` |
+| Hand-off views read back | all read, timing within 5 ps of sign-off | pass: every view read; setup and hold within 0.1 ps of sign-off | r20, `make handoff-check` |
 
 ## RTL freeze
 
@@ -104,11 +113,12 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make place` | synthesis, floorplan, power grid and placement into build/binner |
-| `make finish handoff` | clock tree, global and detailed routing, the ECO on extracted parasitics (repeated on its own routed result while a limit is missed, at most three passes), fill, GDS and the hand-off views |
+| `make finish handoff` | clock tree with the clock gates cloned to the leaves, global routing with the trunks routed first (and any trunk that strays from its own pin windows routed again alone), detailed routing, the ECO on extracted parasitics (repeated on its own routed result while a limit is missed, at most three passes), fill, GDS and the hand-off views |
 | `make signoff` | everything above, then `signoff run` and every own check, the hand-off read-back last; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make handoff-check` | reads every hand-off view back in the tool that consumes it and compares its timing with the sign-off report |
 | `make rules` | the manufacturability rule report on the routed database and its abstract |
 | `make trunk-image` | the picture above, from the routed database |
+| `make tree-report`, `make tree-power ACTIVITY=...` | the clock tree of a database (`TREE_DB`, default the clock-tree stage): gates, trunks and their pin windows, depth, insertion, skew, clock slew and gate-enable slack, and its clock power at TT with a workload's switching activity |
 | `make rules-selftest`, `make handoff-check-fault`, `make backend-checks-fault`, `make floorplan-check-fault`, `make scan-flush-selftest`, `make xcheck-selftest` | each own check run on a damaged input, where it must fail |
 | `make model` | the two Murphi models of the list protocol (needs rumur) |
 | `make bench` | every testbench run in Verilator |
