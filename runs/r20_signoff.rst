@@ -322,6 +322,22 @@ same number of SLVT cells (5,166 against 5,160), since the tree needed 6,609
 fewer hold buffers and the cell count fell. ``lite_clk`` now arrives ahead of
 ``clk``, within the 40 ps window.
 
+Release
+-------
+
+``signoff run signoff/binner.toml --release`` on the r20 database, from a
+clone of ``8142b85`` (the commit that empties the pending list) standing
+beside the specification lock, from 21:59 to 22:17:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS binner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``.ci/run`` passed on a clean clone of ``68f3df6`` with an empty home folder
+in 10 minutes.
+
 SRAM clock lead
 ---------------
 

@@ -41,7 +41,8 @@ mean of the gated ones; hold at SS rose from +1.2 to +10.9 ps. The design is
 flat, so no flat timing across levels applies. Power and IR drop rest on the
 typical-only SRAM model with 3 mW per macro, so they are estimates. Release
 1.2 rests on r20: `signoff run signoff/binner.toml --release` on its
-database ended `SIGNOFF PASS` (runs/r20_signoff.rst). Release 1.1 rested on
+database, with the specification lock compared, ended `SIGNOFF PASS binner:
+29 passed` (runs/r20_signoff.rst). Release 1.1 rested on
 r18, release 1.0 on r17.
 
 Open, with no check failing: the SRAM clocks lead their launching registers
