@@ -44,7 +44,7 @@ Trials on r18's placement
 -------------------------
 
 Each trial started from r18's ``3_place`` (the full run's placement is the
-same file) in a build folder of its own, at 7 or 8 threads.
+same file) in a build folder of its own, at 6 to 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +223,6 @@ Sign-off
    PASS  equiv        6 of 6 items passed, 517 s
    PASS  routing      5 of 5 items passed, 567 s
    PASS  drc          3 of 3 items passed, 917 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS binner: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The clone stood where no specification lock lies beside it, so ``lock`` was
