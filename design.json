@@ -12,6 +12,7 @@
     "rtl/chunk_allocator.sv",
     "rtl/write_master.sv",
     "rtl/pass_control.sv",
+    "rtl/revision_field.sv",
     "rtl/lite_regs.sv",
     "rtl/binner.sv"
   ],

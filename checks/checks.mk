@@ -69,7 +69,8 @@ xcheck:
 	mkdir -p $(XCHECK_WORK)
 	sed '/^\s*specify/,/^\s*endspecify/d' $(XCHECK_KIT_RAM) > $(XCHECK_WORK)/fakeram_256x128.v
 	iverilog -g2012 $(XCHECK_DEFINES) -s xcheck_tb -o $(XCHECK_WORK)/xcheck.vvp $(XCHECK_RTL) \
-	  tests/unit/ICGx1_ASAP7_75t_R.sv $(XCHECK_WORK)/fakeram_256x128.v checks/xcheck/xcheck_tb.sv \
+	  tests/unit/ICGx1_ASAP7_75t_R.sv tests/unit/TIEHIx1_ASAP7_75t_R.sv tests/unit/TIELOx1_ASAP7_75t_R.sv tests/unit/BUFx2_ASAP7_75t_R.sv \
+	  $(XCHECK_WORK)/fakeram_256x128.v checks/xcheck/xcheck_tb.sv \
 	  2> $(XCHECK_WORK)/compile.log || { cat $(XCHECK_WORK)/compile.log; exit 1; }
 	for phase in $(XCHECK_PHASES); do \
 	  vvp -n $(XCHECK_WORK)/xcheck.vvp +phase=$$phase > $(XCHECK_WORK)/phase$$phase.log || exit 1; \
@@ -88,3 +89,27 @@ xcheck-selftest:
 	  XCHECK_WORK=$(CHECKS_DIR)/xcheck_unknown_input
 	grep "^XCHECK FAIL" $(CHECKS_DIR)/xcheck_unknown_input/phase0.log
 	@echo "xcheck-selftest: every fault was caught"
+
+# SPARE CELLS AND REVISION FIELD
+# The revision that the routed database must carry is read from the RTL, so the same check serves a
+# metal-only revision with SPARE_REVISION set.
+SPARE_DB ?= build/binner/6_final.odb
+SPARE_REVISION ?= $(shell sed -n "s/.*localparam logic \[7:0\] *REVISION *= *8'd\([0-9]*\);.*/\1/p" rtl/lite_regs.sv)
+
+.PHONY: spare-check spare-check-fault
+
+spare-check:
+	@test -f $(SPARE_DB) || { echo "spare-check: database $(SPARE_DB) is missing"; exit 1; }
+	@test -n "$(SPARE_REVISION)" || { echo "spare-check: no REVISION found in rtl/lite_regs.sv"; exit 1; }
+	$(OPENROAD) -no_init -python -exit checks/spare_check.py $(SPARE_DB) $(SPARE_REVISION)
+
+# A copy with one revision tie removed, one spare gate wired to logic and one spare flop unclocked must fail,
+# and so must the wrong revision.
+spare-check-fault:
+	@mkdir -p $(CHECKS_DIR)/spare_fault
+	$(OPENROAD) -no_init -exit tests/cases/spares/damage.tcl
+	! $(MAKE) --no-print-directory spare-check SPARE_DB=$(CHECKS_DIR)/spare_fault/damaged.odb | tee $(CHECKS_DIR)/spare_fault/check.log
+	grep -q "u_high is missing" $(CHECKS_DIR)/spare_fault/check.log
+	grep -q "clock from None" $(CHECKS_DIR)/spare_fault/check.log
+	! $(MAKE) --no-print-directory spare-check SPARE_REVISION=2
+	@echo "spare-check-fault: every fault was caught"

@@ -34,7 +34,7 @@ puts "Finish: $removed cells removed behind leftover port nets"
 # Every gap in every row takes a spacer cell, the padding sites beside scan flops and wide cells too.
 filler_placement $fill_masters
 check_placement -verbose
-global_connect
+connect_supplies
 check_supplies
 
 # NET NAMES

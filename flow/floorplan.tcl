@@ -206,6 +206,20 @@ place_pin -pin_name scan_en -layer M5 -location [list [m5_track $centre] $scan_y
 
 place_pins -hor_layers $side_layers -ver_layers $top_layers -min_distance 0.096
 
+# REVISION FIELD
+# The revision ties and their buffers are kept out of tie repair, resizing and buffering, so that each bit
+# still has both ties on the routed database.
+foreach bit [revision_bits] {
+  foreach inst [lrange $bit 1 end] {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {H L A}} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # TIE CELLS
 foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   lassign [split $tie /] cell pin

@@ -65,7 +65,7 @@ pdn: $(OUT_DIR)/2_2_pdn.odb
 
 # GLOBAL PLACEMENT AND SCAN
 $(OUT_DIR)/gplace.stamp: $(OUT_DIR)/2_2_pdn.odb FORCE
-	$(call refresh_stamp,$(OUT_DIR)/2_2_pdn.odb $(OPENROAD_COMMON) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/ports.tcl $(FLOW_DIR)/gplace.tcl)
+	$(call refresh_stamp,$(OUT_DIR)/2_2_pdn.odb $(OPENROAD_COMMON) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/ports.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/gplace.tcl)
 
 $(OUT_DIR)/3_1_gplace.odb: $(OUT_DIR)/gplace.stamp
 	$(call run_openroad,gplace)

@@ -21,6 +21,9 @@ set_global_routing_layer_adjustment $reserved_layer $m7_adjustment
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_placement -density $place_density -skip_io
 
+# SPARE CELLS
+source $::env(FLOW_DIR)/spares.tcl
+
 # SCAN CHAINS
 stitch_chains $out/scan_chains.txt
 
@@ -29,5 +32,15 @@ stitch_chains $out/scan_chains.txt
 # reweights nets by slack, so this pass places from scratch with the chains in the netlist.
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 release_ready_buffers
+
+# REVISION TIES
+# The unloaded tie of each revision bit has no net to hold it, so both ties are put beside their buffer
+# before legalization.
+foreach bit [revision_bits] {
+  lassign $bit index high low load
+  lassign [$load getLocation] x y
+  $high setLocation [expr {$x - [[$high getMaster] getWidth]}] $y
+  $low setLocation [expr {$x + [[$load getMaster] getWidth]}] $y
+}
 
 write_stage 3_1_gplace

@@ -9,7 +9,7 @@ set dbu [$tech getDbUnitsPerMicron]
 # SUPPLY NETS
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 STRAP PHASE

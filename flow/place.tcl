@@ -43,7 +43,24 @@ repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-global_connect
+
+# REVISION TIES
+# Legalization leaves each tie within a few sites of its buffer. From here on they stay where they are.
+foreach bit [revision_bits] {
+  lassign $bit index high low load
+  lassign [$load getLocation] x y
+  foreach tie [list $high $low] {
+    lassign [$tie getLocation] tie_x tie_y
+    set distance [expr {hypot($tie_x - $x, $tie_y - $y) / [$block getDbUnitsPerMicron]}]
+    if {$distance > $revision_tie_reach} {
+      error "REVISION: [$tie getName] stands [format %.2f $distance] um from its buffer"
+    }
+  }
+  foreach inst [list $high $low $load] {
+    $inst setPlacementStatus FIRM
+  }
+}
+connect_supplies
 estimate_parasitics -placement
 
 # CHECKS

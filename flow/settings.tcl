@@ -78,6 +78,35 @@ set chain_limit 400
 set padding_sites 1
 set padding_min_pins 5
 set place_density 0.62
+
+# REVISION FIELD
+set revision_field u_regs.u_revision
+set revision_width 8
+set revision_tie_reach 3.0              ;# um, farthest tie from its bit's buffer after legalization
+
+# SPARE CELLS
+# Clusters of spare cells for metal-only changes. The reach is derived in the plan from an x1 gate's drive
+# and the signal wire load at SS. Control units and the AXI4-Lite registers take clusters of twice the gates.
+set spare_reach 25.0                    ;# um, farthest register from a cluster on the routed database
+set spare_cover 20.0                    ;# um, the same after the first placement pass, which chooses them
+set spare_flops 2
+set spare_gates {NAND2x1 2 NOR2x1 2 NAND3x1 1 NOR3x1 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 XOR2x1 1 INVx1 2 INVx3 1 BUFx2 1 BUFx4 1}
+set spare_control_scale 2
+set spare_control_units {u_pass u_alloc u_write u_decoder}
+set spare_lite_offset 6.0               ;# um, the two AXI4-Lite clusters stand this far either side of its registers
+set spare_rows {2 4 8}                  ;# row counts tried in turn, doubled for the larger clusters
+set spare_half_width 1.5                ;# um, half the narrowest cluster, used to keep its centre off keep-outs
+set spare_half_height 1.0
+set spare_search 10.0                   ;# um, how far a cluster may move to find free rows
+# Bins of 10 um in which run r20 routed 70% or more of the tracks of one of M2 to M5.
+set spare_keepouts {
+  {80 190 90 200}
+  {90 140 100 150}
+  {50 130 60 140}
+  {20 30 30 40}
+  {60 130 70 140}
+  {90 110 100 120}
+}
 set slvt_limit 0.25
 
 # ROUTING

@@ -60,3 +60,37 @@ proc write_stage {stage} {
   write_db $out/$stage.odb.tmp
   file rename -force $out/$stage.odb.tmp $out/$stage.odb
 }
+
+# Revision bits as {index tie-high tie-low buffer}, found by the names that the RTL gives them.
+proc revision_bits {} {
+  global revision_field revision_width
+  set block [ord::get_db_block]
+  set bits {}
+  for {set index 0} {$index < $revision_width} {incr index} {
+    set cells {}
+    foreach cell {u_high u_low u_load} {
+      set inst [$block findInst "$revision_field.g_bit\\\[$index\\\].$cell"]
+      if {$inst eq "NULL"} {
+        error "REVISION: $revision_field.g_bit\[$index\].$cell is missing"
+      }
+      lappend cells $inst
+    }
+    lappend bits [list $index {*}$cells]
+  }
+  return $bits
+}
+
+# global_connect skips dont_touch cells, so the revision ties and spare gates are released around it.
+proc connect_supplies {} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+  global_connect
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+}

@@ -73,7 +73,8 @@ module lite_regs (
   localparam logic [11:0] CULL_OFFSET       = 12'h044;
   localparam logic [11:0] ERROR_OFFSET      = 12'h048;
   localparam logic [11:0] RECORD_OFFSET     = 12'h04C;
-  localparam logic [31:0] BLOCK_ID          = 32'h424E0001;
+  localparam logic [23:0] ID_PREFIX         = 24'h424E00;
+  localparam logic [7:0]  REVISION          = 8'd1;
 
   logic        write_take;
   logic        read_take;
@@ -93,6 +94,7 @@ module lite_regs (
   logic [3:0]  event_seen;
   logic [3:0]  event_level;
   logic [31:0] read_value;
+  logic [7:0]  revision;
 
   // WRITE HANDSHAKE
   // Both readies rise for one cycle once both valids are seen, and the write
@@ -252,10 +254,18 @@ module lite_regs (
     end
   end
 
+  // REVISION
+  // The low byte of ID comes from tie cells that a metal change can swap.
+  revision_field #(
+    .REVISION (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // READ DATA
   always_comb begin
     case (s_axil_araddr)
-      ID_OFFSET:         read_value = BLOCK_ID;
+      ID_OFFSET:         read_value = {ID_PREFIX, revision};
       STATUS_OFFSET:     read_value = {27'd0, |{start_request ^ start_ack, abort_request ^ abort_ack, pool_update_request ^ pool_update_ack}, oom_level, pass_state};
       IRQ_STATUS_OFFSET: read_value = {27'd0, irq_status};
       IRQ_ENABLE_OFFSET: read_value = {27'd0, irq_enable};

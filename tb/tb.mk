@@ -3,7 +3,8 @@
 # The kit cells and the SRAM take their simulation models from tests/unit.
 
 BENCH_DIR := build/bench
-BENCH_MODELS := tests/unit/fakeram_256x128.sv tests/unit/ICGx1_ASAP7_75t_R.sv
+BENCH_MODELS := tests/unit/fakeram_256x128.sv tests/unit/ICGx1_ASAP7_75t_R.sv \
+  tests/unit/TIEHIx1_ASAP7_75t_R.sv tests/unit/TIELOx1_ASAP7_75t_R.sv tests/unit/BUFx2_ASAP7_75t_R.sv
 BENCH_JSON = python3 -c 'import json,sys; d=json.load(open("design.json")); print(eval(sys.argv[1]))'
 BENCH_RTL = $(shell $(BENCH_JSON) '" ".join(d["files"])')
 BENCH_FILES = $(shell $(BENCH_JSON) '" ".join(d["bench"]["files"])')

@@ -1,5 +1,6 @@
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SIM_MODELS := tests/unit/fakeram_256x128.sv tests/unit/ICGx1_ASAP7_75t_R.sv
+SIM_MODELS := tests/unit/fakeram_256x128.sv tests/unit/ICGx1_ASAP7_75t_R.sv \
+  tests/unit/TIEHIx1_ASAP7_75t_R.sv tests/unit/TIELOx1_ASAP7_75t_R.sv tests/unit/BUFx2_ASAP7_75t_R.sv
 SIM_FLAGS := --binary --timing -j 3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style
 LATENCY_LIMIT ?= 18
 
