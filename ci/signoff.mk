@@ -14,7 +14,7 @@ signoff-run: finish handoff
 
 # Every own check runs even when an earlier one fails, and the target fails if any did. The hand-off
 # read-back compares the views with the sign-off report of the same database, so it follows the tool's run.
-SIGNOFF_OWN := scan-flush xcheck latency slvt skew utilization rules clock-slew floorplan-check handoff-check
+SIGNOFF_OWN := scan-flush xcheck latency slvt skew utilization rules clock-slew floorplan-check spare-check handoff-check
 
 signoff-own: finish handoff signoff-run
 	@failed=""; \
