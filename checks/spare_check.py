@@ -170,6 +170,23 @@ def main():
         faults.append(f"register {farthest[1]} stands {farthest[0]:.1f} um from the nearest spare cluster, "
                       f"more than {limit}")
 
+    # UTILIZATION
+    # Cell and macro area over the core, fill excluded, as the flow's design-area report counts it.
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy()
+    used_area = 0
+    spare_area = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() == "CORE_SPACER":
+            continue
+        area = master.getWidth() * master.getHeight()
+        used_area += area
+        if inst.getName().startswith("spare_"):
+            spare_area += area
+    print(f"spare check: utilization {100.0 * used_area / core_area:.2f}% with the spare cells, "
+          f"{100.0 * (used_area - spare_area) / core_area:.2f}% without ({spare_area / dbu / dbu:.1f} um2 of spares)")
+
     total = sum(masters.values())
     cells = sum(1 for inst in block.getInsts() if inst.getMaster().getType() == "CORE")
     print(f"spare check: {len(clusters)} clusters, {total} cells ({100.0 * total / cells:.2f}% of {cells} core cells)")
