@@ -1,0 +1,148 @@
+set metal_route_started [clock seconds]
+set block [ord::get_db_block]
+
+# CHANGED NETS
+# The caller names the nets that it created or reconnected in eco_nets, or else in the environment.
+if {![info exists eco_nets]} {
+  set eco_nets $::env(ECO_NETS)
+}
+foreach name $eco_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "METAL ROUTE: no net $name"
+  }
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    error "METAL ROUTE: $name is a supply or special net"
+  }
+}
+puts "Metal route: [llength $eco_nets] nets to route: [join $eco_nets]"
+
+# HELD ROUTE
+# The routing runs on a copy in a session of its own (metal_route_held.tcl), so that the real block keeps
+# every other net's wires and guides untouched, and a crash there leaves this session standing.
+set scratch [expr {[info exists ::env(METAL_ROUTE_DIR)] ? $::env(METAL_ROUTE_DIR) : "$::env(OUT_DIR)/metal_route"}]
+file mkdir $scratch
+set channel [open $scratch/nets.txt w]
+puts $channel [join $eco_nets \n]
+close $channel
+write_db $scratch/start.odb
+
+set ::env(METAL_ROUTE_INPUT) $scratch/start.odb
+set ::env(METAL_ROUTE_NETS) $scratch/nets.txt
+set ::env(METAL_ROUTE_OUTPUT) $scratch/routed.odb
+set ::env(METAL_ROUTE_REPORT) $scratch/drc.rpt
+file delete -force $scratch/routed.odb
+set held_script [file join [file dirname [file normalize [info script]]] metal_route_held.tcl]
+if {[catch {exec openroad -no_init -exit $held_script |& tee $scratch/held.log >@ stdout} message]} {
+  error "METAL ROUTE: held route session failed, see $scratch/held.log: $message"
+}
+if {![file exists $scratch/routed.odb]} {
+  error "METAL ROUTE: held route session wrote no database, see $scratch/held.log"
+}
+set metal_route_violations 0
+if {[file exists $scratch/drc.rpt]} {
+  set channel [open $scratch/drc.rpt]
+  set metal_route_violations [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+
+# SPLICE
+# Each changed net takes the wire and guides of the routed copy, decoded and written again, so that layers,
+# vias and pins are found by name in this block.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $scratch/routed.odb
+set routed_block [[$routed getChip] getBlock]
+
+proc local_layer {layer} {
+  return [[ord::get_db_tech] findLayer [$layer getName]]
+}
+
+proc splice_wire {source target} {
+  set block [$target getBlock]
+  set tech [ord::get_db_tech]
+  set opcodes {}
+  foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+    lappend opcodes [set ::odb::dbWireDecoder_$name] $name
+  }
+  set decoder [odb::dbWireDecoder]
+  set encoder [odb::dbWireEncoder]
+  $decoder begin $source
+  $encoder begin [odb::dbWire_create $target]
+  set junctions [dict create]
+  while {[set op [dict get $opcodes [$decoder next]]] ne "END_DECODE"} {
+    set index [$decoder getJunctionId]
+    switch -- $op {
+      PATH {
+        $encoder newPath [local_layer [$decoder getLayer]] [$decoder getWireType]
+      }
+      JUNCTION {
+        $encoder newPath [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]
+      }
+      SHORT {
+        $encoder newPathShort [dict get $junctions [$decoder getJunctionValue]] \
+          [local_layer [$decoder getLayer]] [$decoder getWireType]
+      }
+      VWIRE {
+        $encoder newPathVirtualWire [dict get $junctions [$decoder getJunctionValue]] \
+          [local_layer [$decoder getLayer]] [$decoder getWireType]
+      }
+      POINT {
+        dict set junctions $index [$encoder addPoint {*}[$decoder getPoint]]
+      }
+      POINT_EXT {
+        dict set junctions $index [$encoder addPoint {*}[$decoder getPoint_ext]]
+      }
+      VIA {
+        set via [$block findVia [[$decoder getVia] getName]]
+        if {$via eq "NULL"} {
+          error "METAL ROUTE: via [[$decoder getVia] getName] of net [$target getName] is not in the block"
+        }
+        dict set junctions $index [$encoder addVia $via]
+      }
+      TECH_VIA {
+        dict set junctions $index [$encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]]
+      }
+      RECT {
+        # The decoder gives no patch offsets: they are the patch entry of the wire's data and the next three.
+        $encoder addRect {*}[lmap k {0 1 2 3} {$source getData [expr {$index + $k}]}]
+      }
+      ITERM {
+        set iterm [$decoder getITerm]
+        set inst [$block findInst [[$iterm getInst] getName]]
+        $encoder addITerm [$inst findITerm [[$iterm getMTerm] getName]]
+      }
+      BTERM {
+        $encoder addBTerm [$block findBTerm [[$decoder getBTerm] getName]]
+      }
+      RULE {
+        error "METAL ROUTE: net [$target getName] was routed with a non-default rule"
+      }
+    }
+  }
+  $encoder end
+}
+
+set spliced 0
+foreach name $eco_nets {
+  set target [$block findNet $name]
+  set source [$routed_block findNet $name]
+  if {[$target getWire] ne "NULL"} {
+    odb::dbWire_destroy [$target getWire]
+  }
+  if {[$source getWire] ne "NULL"} {
+    splice_wire [$source getWire] $target
+    incr spliced
+  }
+  $target clearGuides
+  foreach guide [$source getGuides] {
+    odb::dbGuide_create $target [local_layer [$guide getLayer]] [local_layer [$guide getViaLayer]] \
+      [$guide getBox] [$guide isCongested]
+  }
+}
+odb::dbDatabase_destroy $routed
+puts "Metal route: $spliced wires spliced in, $metal_route_violations violations,\
+  [expr {[clock seconds] - $metal_route_started}] s in all"
+
+if {[info exists eco_output]} {
+  write_db $eco_output
+}

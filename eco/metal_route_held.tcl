@@ -1,0 +1,154 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/backend_settings.tcl
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+set started [clock seconds]
+read_db $::env(METAL_ROUTE_INPUT)
+set block [ord::get_db_block]
+
+set channel [open $::env(METAL_ROUTE_NETS)]
+set changed [dict create]
+foreach name [split [string trim [read $channel]] \n] {
+  dict set changed $name 1
+}
+close $channel
+
+# HELD NETS
+# The detailed router may rip up and reroute any ordinary net beside a change, whatever its wire type or
+# dont_touch. Every other net therefore becomes a special net here, with special wires of exactly the shapes
+# of its wire, and the router treats those as fixed.
+set opcodes {}
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+  lappend opcodes [set odb::dbWireDecoder_$name] $name
+}
+set decoder [odb::dbWireDecoder]
+
+proc hold_wire {wire swire} {
+  global decoder opcodes
+  $decoder begin $wire
+  set points [dict create]
+  set shapes 0
+  while {[set op [dict get $opcodes [$decoder next]]] ne "END_DECODE"} {
+    switch -- $op {
+      PATH {
+        set layer [$decoder getLayer]
+        set last {}
+      }
+      JUNCTION - SHORT - VWIRE {
+        set layer [$decoder getLayer]
+        set last [dict get $points [$decoder getJunctionValue]]
+      }
+      POINT - POINT_EXT {
+        set half [expr {[$layer getWidth] / 2}]
+        if {$op eq "POINT"} {
+          set end [concat [$decoder getPoint] $half]
+        } else {
+          set end [$decoder getPoint_ext]
+        }
+        if {[llength $last] && [lrange $last 0 1] ne [lrange $end 0 1]} {
+          lassign [lsort -integer -index 1 [lsort -integer -index 0 [list $last $end]]] low high
+          lassign $low x0 y0 extension0
+          lassign $high x1 y1 extension1
+          if {$y0 == $y1} {
+            odb::dbSBox_create $swire $layer [expr {$x0 - $extension0}] [expr {$y0 - $half}] \
+              [expr {$x1 + $extension1}] [expr {$y1 + $half}] NONE
+          } elseif {$x0 == $x1} {
+            odb::dbSBox_create $swire $layer [expr {$x0 - $half}] [expr {$y0 - $extension0}] \
+              [expr {$x1 + $half}] [expr {$y1 + $extension1}] NONE
+          } else {
+            error "METAL ROUTE: diagonal segment in net [[$wire getNet] getName]"
+          }
+          incr shapes
+        }
+        set last $end
+        dict set points [$decoder getJunctionId] $end
+      }
+      VIA - TECH_VIA {
+        set via [expr {$op eq "VIA" ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign $last x y
+        odb::dbSBox_create $swire $via $x $y NONE
+        incr shapes
+        set bottom [$via getBottomLayer]
+        set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
+        set last [list $x $y [expr {[$layer getWidth] / 2}]]
+        dict set points [$decoder getJunctionId] $last
+      }
+      RECT {
+        # The decoder gives no patch offsets. The patch entry of the wire's data holds the first of them and
+        # the next three entries the others.
+        lassign $last x y
+        set index [$decoder getJunctionId]
+        lassign [lmap k {0 1 2 3} {$wire getData [expr {$index + $k}]}] dx0 dy0 dx1 dy1
+        odb::dbSBox_create $swire $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] \
+          [expr {$y + $dy1}] NONE
+        incr shapes
+      }
+      RULE {
+        error "METAL ROUTE: net [[$wire getNet] getName] has a non-default rule"
+      }
+    }
+  }
+  return $shapes
+}
+
+set held 0
+set held_shapes 0
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {[dict exists $changed [$net getName]]} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+    incr cleared
+    continue
+  }
+  if {$wire ne "NULL"} {
+    incr held_shapes [hold_wire $wire [odb::dbSWire_create $net ROUTED]]
+    odb::dbWire_destroy $wire
+  }
+  # The detailed router refuses guides on a special net.
+  $net setSpecial
+  $net clearGuides
+  incr held
+}
+if {$cleared != [dict size $changed]} {
+  error "METAL ROUTE: [expr {[dict size $changed] - $cleared}] changed nets are missing or special"
+}
+puts "Metal route: $held nets held with $held_shapes shapes, $cleared nets to route,\
+  [expr {[clock seconds] - $started}] s"
+
+# GLOBAL ROUTE
+# Only the changed nets get guides, and the held wires take their capacity from the grid. Global routing
+# gave a signal net guides up to the top of the clock range, which the detailed router refuses below a
+# lowered top layer (DRT-0155), so the clock range follows the signal range unless a clock net changes.
+set top_layer [expr {[info exists ::env(METAL_ROUTE_TOP)] ? $::env(METAL_ROUTE_TOP) : [lindex $signal_layers 1]}]
+set signal_range [lindex $signal_layers 0]-$top_layer
+set clock_range $signal_range
+foreach name [dict keys $changed] {
+  if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+    set clock_range [join $trunk_layers -]
+  }
+}
+set_routing_layers -signal $signal_range -clock $clock_range
+global_route -allow_congestion -verbose
+puts "Metal route: global route done, [expr {[clock seconds] - $started}] s"
+
+# DETAILED ROUTE
+# The pins keep the access points that the database already holds (-no_pin_access). With pin access
+# computed again, the router stopped at the end, while it wrote the access points back (DRT-0300, preferred
+# access point not found), and no wire reached the database.
+set report $::env(METAL_ROUTE_REPORT)
+file delete -force $report
+detailed_route -droute_end_iter $drt_iterations -output_drc $report -verbose 1 -no_pin_access
+set markers 0
+if {[file exists $report]} {
+  set channel [open $report]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts "Metal route: $markers violations after detailed route, [expr {[clock seconds] - $started}] s"
+
+write_db $::env(METAL_ROUTE_OUTPUT)
