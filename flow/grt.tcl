@@ -43,9 +43,11 @@ global_route -congestion_iterations $grt_iterations -allow_congestion \
   -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR
+# Incremental routing lost an edge's usage after repair in r21 (GRT-0228, usage 65532 on an edge of 3,300),
+# so the repairs work on the routed estimate alone, with new and changed nets estimated from placement, and
+# the repaired netlist is routed again in full.
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
@@ -53,7 +55,8 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 }
 pad_cells
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -congestion_iterations $grt_iterations -allow_congestion \
+  -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # ANTENNAS
