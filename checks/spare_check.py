@@ -165,6 +165,10 @@ def main():
         distance = min(math.hypot(x - cx, y - cy) for _, cx, cy in centres) if centres else math.inf
         if distance > farthest[0]:
             farthest = (distance, inst.getName())
+    # The first revision uses no spare cell.
+    if revision == 1 and used:
+        faults.append(f"{len(used)} spare cells are connected to logic at revision 1: {' '.join(sorted(used)[:5])}")
+
     limit = float(values["spare_reach"])
     if farthest[0] > limit:
         faults.append(f"register {farthest[1]} stands {farthest[0]:.1f} um from the nearest spare cluster, "

@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 
 set tie [$block findInst {u_regs.u_revision.g_bit\[0\].u_high}]
 $tie setDoNotTouch 0
+[[$tie findITerm H] getNet] setDoNotTouch 0
 odb::dbInst_destroy $tie
 
 set gate ""
@@ -19,6 +20,7 @@ foreach inst [$block getInsts] {
 }
 $gate setDoNotTouch 0
 set input [$gate findITerm A]
+[$input getNet] setDoNotTouch 0
 $input disconnect
 $input connect [[$block findBTerm rst_n] getNet]
 [$flop findITerm CLK] disconnect
