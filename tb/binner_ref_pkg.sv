@@ -24,7 +24,12 @@ package binner_ref_pkg;
   localparam bit [11:0] REG_ERROR_COUNT = 12'h048;
   localparam bit [11:0] REG_RECORD_COUNT = 12'h04C;
 
-  localparam bit [31:0] ID_VALUE = 32'h424E_0001;
+  // REVISION
+  localparam int REVISION = 1;
+  localparam bit [31:0] ID_VALUE = {24'h424E_00, 8'(REVISION)};
+
+  localparam bit [1:0] RESP_OKAY = 2'b00;
+  localparam bit [1:0] RESP_SLVERR = 2'b10;
 
   localparam bit [31:0] CMD_START = 32'h1;
   localparam bit [31:0] CMD_ABORT = 32'h2;
@@ -42,6 +47,20 @@ package binner_ref_pkg;
   localparam bit [4:0] EV_DECODE_ERR = 5'h04;
   localparam bit [4:0] EV_AXI_ERR = 5'h08;
   localparam bit [4:0] EV_OOM = 5'h10;
+
+  // Aligned register offsets
+  function automatic bit address_mapped(bit [11:0] address);
+    if (address[1:0] != 2'b00)
+      return 1'b0;
+    return address <= REG_POOL_NEXT || (address >= REG_PATCH_COUNT && address <= REG_RECORD_COUNT);
+  endfunction
+
+  // Revision 1 answers OKAY to every address, and later revisions SLVERR where nothing is mapped
+  function automatic bit [1:0] expected_response(bit [11:0] address);
+    if (REVISION >= 2 && !address_mapped(address))
+      return RESP_SLVERR;
+    return RESP_OKAY;
+  endfunction
 
   // Writable bits of every RW register, and what reset leaves there
   function automatic bit [31:0] register_mask(bit [11:0] address);

@@ -459,6 +459,9 @@ module binner_tb;
   bit [31:0] read_expect_value = '0;
   bit [31:0] read_expect_zero = '0;  // bits that must read 0
   bit [11:0] read_expect_address = '0;
+  bit [11:0] write_expect_address = '0;
+  bit [1:0] read_response = RESP_OKAY;   // code held on s_axil_rresp
+  bit [1:0] write_response = RESP_OKAY;  // code held on s_axil_bresp
   longint write_edge = -1;
   longint read_edge = -1;
   longint command_edge = -1;
@@ -471,10 +474,6 @@ module binner_tb;
 
   function automatic bit is_rw(bit [11:0] address);
     return address[1:0] == 2'b00 && address < 12'h050 && register_mask(address) != 0;
-  endfunction
-
-  function automatic bit is_mapped(bit [11:0] address);
-    return address <= REG_POOL_NEXT || (address >= REG_PATCH_COUNT && address <= REG_RECORD_COUNT);
   endfunction
 
   bit trace = 1'b0;
@@ -511,16 +510,24 @@ module binner_tb;
       expect_valid = lp_rst && ((lp_awvalid && lp_wvalid && lp_awready) || (lp_bvalid && !lp_bready));
       if (s_axil_bvalid !== expect_valid)
         fail($sformatf("s_axil_bvalid is %b, expected %b", s_axil_bvalid, expect_valid));
-      if (s_axil_bvalid && s_axil_bresp !== 2'b00)
-        fail("AXI4-Lite write response is not OKAY");
+      if (s_axil_bvalid && s_axil_bresp !== write_response)
+        fail($sformatf("write to %h answered %b, expected %b", write_expect_address, s_axil_bresp,
+                       write_response));
+      else if (s_axil_bresp !== write_response)
+        fail($sformatf("s_axil_bresp is %b between writes, expected %b held", s_axil_bresp,
+                       write_response));
       expect_ready = lite_rst_n && lp_rst && lp_arvalid && !lp_rvalid && !lp_arready;
       if (s_axil_arready !== expect_ready)
         fail($sformatf("s_axil_arready is %b, expected %b", s_axil_arready, expect_ready));
       expect_valid = lp_rst && ((lp_arvalid && lp_arready) || (lp_rvalid && !lp_rready));
       if (s_axil_rvalid !== expect_valid)
         fail($sformatf("s_axil_rvalid is %b, expected %b", s_axil_rvalid, expect_valid));
-      if (s_axil_rvalid && s_axil_rresp !== 2'b00)
-        fail("AXI4-Lite read response is not OKAY");
+      if (s_axil_rvalid && s_axil_rresp !== read_response)
+        fail($sformatf("read of %h answered %b, expected %b", read_expect_address, s_axil_rresp,
+                       read_response));
+      else if (s_axil_rresp !== read_response)
+        fail($sformatf("s_axil_rresp is %b between reads, expected %b held", s_axil_rresp,
+                       read_response));
       if (lp_rst && lp_rvalid && !lp_rready && s_axil_rdata !== lp_rdata)
         fail("s_axil_rdata changed while s_axil_rvalid waited");
       if (irq === 1'b1 && (enable_after_2 & allowed_after_2) == 0)
@@ -555,13 +562,14 @@ module binner_tb;
       read_expect_address = s_axil_araddr;
       read_expect_exact = 1'b0;
       read_expect_zero = 32'h0;
+      read_response = expected_response(s_axil_araddr);
       if (is_rw(s_axil_araddr)) begin
         read_expect_exact = 1'b1;
         read_expect_value = shadow[s_axil_araddr >> 2];
       end else if (s_axil_araddr == REG_ID) begin
         read_expect_exact = 1'b1;
         read_expect_value = ID_VALUE;
-      end else if (s_axil_araddr == REG_CONTROL || !is_mapped(s_axil_araddr)) begin
+      end else if (s_axil_araddr == REG_CONTROL || !address_mapped(s_axil_araddr)) begin
         read_expect_exact = 1'b1;
         read_expect_value = 32'h0;
       end else if (s_axil_araddr == REG_STATUS) begin
@@ -575,6 +583,8 @@ module binner_tb;
 
     if (write_take) begin
       write_edge = cycle;
+      write_expect_address = s_axil_awaddr;
+      write_response = expected_response(s_axil_awaddr);
       if (is_rw(s_axil_awaddr))
         shadow[s_axil_awaddr >> 2] = register_merge(s_axil_awaddr, shadow[s_axil_awaddr >> 2],
                                                     s_axil_wdata, s_axil_wstrb);
@@ -584,9 +594,12 @@ module binner_tb;
       end
     end
 
-    if (!lite_rst_n)
+    if (!lite_rst_n) begin
       for (int i = 0; i < 20; i++)
         shadow[i] = register_reset(12'(4 * i));
+      read_response = RESP_OKAY;
+      write_response = RESP_OKAY;
+    end
 
     enable_after_2 = enable_after_1;
     enable_after_1 = lite_rst_n ? shadow[REG_IRQ_ENABLE >> 2][4:0] : 5'h0;
@@ -2389,6 +2402,211 @@ module binner_tb;
     lite_write(REG_IRQ_STATUS, 32'h1F);
   endtask
 
+  // RUN: RESPONSE CODES
+  // Back-to-back transfers. The master holds its valid and its response ready high from one
+  // transfer to the next, and moves the address on after each take.
+  task automatic read_burst(input bit [11:0] addresses[$]);
+    int waited;
+    @(posedge lite_clk);
+    after_edge();
+    s_axil_rready = 1'b1;
+    s_axil_arvalid = 1'b1;
+    foreach (addresses[i]) begin
+      s_axil_araddr = addresses[i];
+      waited = 0;
+      do begin
+        @(posedge lite_clk);
+        waited++;
+      end while (!s_axil_arready && waited < 20);
+      if (!s_axil_arready)
+        fail($sformatf("back-to-back read of %h never accepted", addresses[i]));
+      after_edge();
+    end
+    s_axil_arvalid = 1'b0;
+    do @(posedge lite_clk); while (!s_axil_rvalid);
+    drop_rready();
+  endtask
+
+  task automatic write_burst(input bit [11:0] addresses[$], input bit [31:0] data[$]);
+    int waited;
+    @(posedge lite_clk);
+    after_edge();
+    s_axil_bready = 1'b1;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_wstrb = 4'hF;
+    foreach (addresses[i]) begin
+      s_axil_awaddr = addresses[i];
+      s_axil_wdata = data[i];
+      waited = 0;
+      do begin
+        @(posedge lite_clk);
+        waited++;
+      end while (!s_axil_awready && waited < 20);
+      if (!s_axil_awready)
+        fail($sformatf("back-to-back write to %h never accepted", addresses[i]));
+      after_edge();
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    do @(posedge lite_clk); while (!s_axil_bvalid);
+    drop_bready();
+  endtask
+
+  // Data for a write that must change nothing, all ones or random
+  function automatic bit [31:0] stray_data();
+    return chance(50) ? 32'hFFFF_FFFF : random32();
+  endfunction
+
+  task automatic test_slverr();
+    bit [11:0] mapped[$];
+    bit [11:0] writable[$];
+    bit [11:0] unmapped[$];
+    bit [11:0] misaligned[$];
+    bit [11:0] reads[$];
+    bit [11:0] writes[$];
+    bit [31:0] data[$];
+    bit [11:0] address;
+    bit [31:0] value;
+    pass_config_t c;
+    pass_model m;
+    bit [4:0] seen;
+    int state;
+    bit oom;
+    bit pending;
+
+    for (int a = 0; a <= REG_RECORD_COUNT; a += 4)
+      if (address_mapped(12'(a)))
+        mapped.push_back(12'(a));
+    for (int a = REG_TILE_ORIGIN; a <= REG_POOL_END; a += 4)
+      writable.push_back(12'(a));
+    unmapped = '{12'h038, 12'h03C, 12'h050, 12'h054, 12'h07C, 12'h080, 12'h0C4, 12'h0FC, 12'h100,
+                 12'h114, 12'h200, 12'h40C, 12'h7FC, 12'h800, 12'h804, 12'h84C, 12'hFFC};
+    for (int k = 0; k < 4; k++)
+      unmapped.push_back(12'(4 * urange(12'h014, 12'h3FF)));
+    foreach (mapped[i])
+      for (int k = 1; k < 4; k++)
+        misaligned.push_back(mapped[i] + 12'(k));
+    foreach (unmapped[i])
+      if (i < 4 || unmapped[i] == 12'hFFC)
+        for (int k = 1; k < 4; k++)
+          misaligned.push_back(unmapped[i] + 12'(k));
+
+    // a pending PASS_DONE with irq high, and known configuration
+    $display("%0d: a pending PASS_DONE with irq high, and known configuration", cycle);
+    c = random_config(1, 1);
+    program_pass(c);
+    lite_write(REG_IRQ_ENABLE, EV_PASS_DONE);
+    build.delete();
+    emit(1'b1, end_beat());
+    m = model_of_build(shadow_config());
+    allowed_irq = EV_PASS_DONE;
+    l2_open_pass();
+    send_build();
+    lite_write(REG_CONTROL, CMD_START);
+    await_event(EV_PASS_DONE, 4000, "pass before the stray writes", seen);
+    void'(compare_image(m, 1'b0, "pass before the stray writes"));
+    foreach (writable[i])
+      lite_write(writable[i], random32());
+    wait_clk(4);
+    if (irq !== 1'b1)
+      fail("irq low with PASS_DONE pending and enabled");
+    stream_probe = 1'b1;
+
+    // each unmapped word, with a mapped access beside it
+    $display("%0d: each unmapped word, with a mapped access beside it", cycle);
+    foreach (unmapped[i]) begin
+      lite_write(unmapped[i], stray_data());
+      lite_read(mapped[urange(0, mapped.size() - 1)], value);
+      lite_read(unmapped[i], value);
+      if (chance(50))
+        lite_write(writable[urange(0, writable.size() - 1)], random32());
+      else
+        lite_read(writable[urange(0, writable.size() - 1)], value);
+    end
+
+    // misaligned offsets of mapped and unmapped words
+    $display("%0d: misaligned offsets of mapped and unmapped words", cycle);
+    foreach (misaligned[i]) begin
+      lite_write_strobe(misaligned[i], stray_data(), chance(75) ? 4'hF : 4'(random32()));
+      lite_read(misaligned[i], value);
+      if (i % 3 == 2)
+        lite_read(misaligned[i] & 12'hFFC, value);
+    end
+
+    // responses held while the master waits
+    $display("%0d: responses held while the master waits", cycle);
+    lite_response_delay = 3;
+    for (int k = 0; k < 3; k++) begin
+      lite_write(unmapped[urange(0, unmapped.size() - 1)], stray_data());
+      lite_write(writable[urange(0, writable.size() - 1)], random32());
+      lite_read(misaligned[urange(0, misaligned.size() - 1)], value);
+      lite_read(mapped[urange(0, mapped.size() - 1)], value);
+    end
+    lite_response_delay = 0;
+
+    // reads and writes back to back, on both channels at once
+    $display("%0d: reads and writes back to back, on both channels at once", cycle);
+    for (int k = 0; k < 36; k++) begin
+      case (urange(0, 2))
+        0: address = mapped[urange(0, mapped.size() - 1)];
+        1: address = unmapped[urange(0, unmapped.size() - 1)];
+        default: address = misaligned[urange(0, misaligned.size() - 1)];
+      endcase
+      reads.push_back(address);
+      case (urange(0, 2))
+        0: begin
+          address = writable[urange(0, writable.size() - 1)];
+          data.push_back(random32());
+        end
+        1: begin
+          address = unmapped[urange(0, unmapped.size() - 1)];
+          data.push_back(stray_data());
+        end
+        default: begin
+          address = misaligned[urange(0, misaligned.size() - 1)];
+          data.push_back(stray_data());
+        end
+      endcase
+      writes.push_back(address);
+    end
+    fork
+      read_burst(reads);
+      write_burst(writes, data);
+    join
+
+    // nothing changed but the mapped writes
+    $display("%0d: nothing changed but the mapped writes", cycle);
+    stream_probe = 1'b0;
+    foreach (writable[i])
+      lite_read(writable[i], value);
+    expect_register(REG_IRQ_ENABLE, EV_PASS_DONE, "IRQ_ENABLE after stray writes");
+    expect_register(REG_IRQ_STATUS, EV_PASS_DONE, "IRQ_STATUS after stray writes");
+    expect_register(REG_ID, ID_VALUE, "ID after stray writes");
+    read_status(state, oom, pending);
+    if (state != ST_IDLE || pending)
+      fail($sformatf("stray writes posted a command: state %0d pending %b", state, pending));
+    if (irq !== 1'b1)
+      fail("irq fell during stray writes");
+    lite_write(REG_IRQ_STATUS, EV_PASS_DONE);
+    wait_clk(4);
+    if (irq !== 1'b0)
+      fail("irq still high after PASS_DONE was cleared");
+
+    // lite_rst_n after an error response returns both codes to OKAY
+    $display("%0d: lite_rst_n after an error response returns both codes to OKAY", cycle);
+    allowed_irq = 5'h0;
+    lite_write(unmapped[urange(0, unmapped.size() - 1)], stray_data());
+    lite_read(misaligned[urange(0, misaligned.size() - 1)], value);
+    wait_clk(6);
+    pulse_lite_rst_n(1);
+    wait_clk(6);
+    lite_read(unmapped[urange(0, unmapped.size() - 1)], value);
+    lite_read(REG_ID, value);
+    lite_write(unmapped[urange(0, unmapped.size() - 1)], stray_data());
+    lite_write(REG_TILE_ORIGIN, random32());
+  endtask
+
   task automatic emit_single(input bit last, input bit [255:0] data);
     beat_t b;
     b.last = last;
@@ -2782,6 +3000,7 @@ module binner_tb;
       "passes": test_passes();
       "registers": test_registers();
       "resets": test_resets();
+      "slverr": test_slverr();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
