@@ -14,3 +14,4 @@ include ci/signoff.mk
 -include tests/tests.mk
 -include tests/unit/*.mk
 -include checks/checks.mk
+-include eco/eco.mk

@@ -6,6 +6,8 @@ ci: ci-model ci-xcheck ci-function ci-flow ci-early ci-floorplan ci-scan
 
 ci-function:
 	signoff run signoff/binner.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) rev2-source
+	signoff run signoff/binner_rev2.toml -j 8 --only design,bench,coverage,mutants --out build/signoff/ci-function-rev2
 
 ci-model: model-test
 
