@@ -394,8 +394,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Unmapped addresses, and
-addresses whose two low bits are not zero, read as 0 and ignore writes. Every response is OKAY. Write strobes are honoured byte by
-byte. Reserved bits read 0.
+addresses whose two low bits are not zero, read as 0 and ignore writes. Their
+response code depends on the revision (see `Revisions`_). Write strobes are
+honoured byte by byte. Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +409,8 @@ byte. Reserved bits read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x424E0001
-     - block identifier
+     - 0x424E00nn
+     - [31:8] block identifier 0x424E00, [7:0] revision ``nn``
    * - 0x004
      - ``CONTROL``
      - WO
@@ -525,6 +526,58 @@ Commands and events between the clocks
    dropped. Events from the core are held as levels that the register block
    compares with its own copy in every ``lite_clk`` cycle, so an event is
    never lost while both domains run.
+
+Revisions
+---------
+
+The low byte of ``ID`` holds the revision number. All eight bits are
+metal-programmable. Each bit is driven through a buffer from a tie cell, and a
+tie cell of the other value stands unused beside it, so a metal-only change can
+set any revision. The upper 24 bits are fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - Change
+   * - 1
+     - 0x424E0001
+     - first release
+   * - 2
+     - 0x424E0002
+     - SLVERR on unmapped or misaligned AXI4-Lite addresses
+
+The mapped addresses are the offsets of the register table, 0x000 to 0x034 and
+0x040 to 0x04C, with address bits [1:0] at zero. Every other address is
+unmapped (0x038, 0x03C, 0x050 and above), and so is every address with
+bits [1:0] not zero. Read-only registers are mapped for writes as well, so a
+write to ``ID`` answers OKAY and is ignored.
+
+.. list-table:: AXI4-Lite response codes
+   :header-rows: 1
+
+   * - Access
+     - Revision 1
+     - Revision 2
+   * - read of a mapped address
+     - OKAY
+     - OKAY
+   * - write to a mapped address
+     - OKAY
+     - OKAY
+   * - read of an unmapped or misaligned address
+     - OKAY, data 0
+     - SLVERR (2'b10), data 0
+   * - write to an unmapped or misaligned address
+     - OKAY, ignored
+     - SLVERR (2'b10), ignored
+
+An ignored write changes no register, posts no command and clears no event.
+At revision 1 ``s_axil_rresp`` and ``s_axil_bresp`` are tied to OKAY. At
+revision 2 they are registers. Each holds the code of the last read or write
+taken until the next one is taken, and is OKAY after ``lite_rst_n``. Bit 0 of
+both is always 0.
 
 Resets
 ------
