@@ -34,7 +34,19 @@ puts "Finish: $removed cells removed behind leftover port nets"
 # Every gap in every row takes a spacer cell, the padding sites beside scan flops and wide cells too.
 filler_placement $fill_masters
 check_placement -verbose
-connect_supplies
+
+# global_connect skips dont_touch cells, so the revision ties and spare gates are released around it.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 check_supplies
 
 # NET NAMES
