@@ -23,6 +23,7 @@ set gate_clone_masters {ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set gate_clone_slew 50                  ;# ps at the slow corner
 set gate_cluster_size 10                ;# gates on one leaf buffer of the tree
 set gate_cluster_diameter 40            ;# um
+set branch_early_limit 30               ;# ps at the slow corner, ahead of the median gated branch
 set macro_feed_buffer BUFx24_ASAP7_75t_L
 set macro_leaf_buffer BUFx12_ASAP7_75t_L
 set macro_clock_lead 50                 ;# ps at the fast corner, SRAM clock ahead of its launching registers

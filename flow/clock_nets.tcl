@@ -410,6 +410,7 @@ proc spread_clock_cells {} {
       $inst setLocation $x $y
       dict set moved $owner 1
     }
+
     puts "Clock: round $round, $pairs touching trunk windows of different cells, [dict size $moved] cells moved"
     if {![dict size $moved]} break
     detailed_placement
@@ -625,6 +626,66 @@ proc report_branches {} {
   puts [format "Clock: %d gated branches, mean arrival %.1f to %.1f ps at the slow corner, deciles 1, 5 and 9 at %s" \
     $count [lindex $means 0] [lindex $means end] \
     [join [lmap q {0.1 0.5 0.9} {format %.1f [lindex $means [expr {int($q * $count)}]]}] {, }]]
+}
+
+# EARLY BRANCHES
+# A gate that the tree builder hung on a level above the leaves clocks its registers a level early (47 ps
+# in r21, beyond the skew limit). Each gate more than branch_early_limit ahead of the median branch, and
+# not on a leaf net, moves to the nearest leaf net, so that no buffer is added below the last level.
+proc deepen_early_branches {} {
+  global branch_early_limit
+  set block [ord::get_db_block]
+  set means [dict create]
+  dict for {branch times} [branch_arrivals clk slow] {
+    if {$branch ne ""} {
+      dict set means $branch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  set sorted [lsort -real [dict values $means]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+
+  # Leaf nets: driven by a tree buffer, with no buffer among their loads.
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]]} continue
+    set leaf 1
+    foreach iterm [net_loads $net] {
+      if {[is_repeater [[$iterm getInst] getMaster]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net [$driver getInst]
+    }
+  }
+
+  set moved 0
+  dict for {name mean} $means {
+    if {$mean >= $median - $branch_early_limit} continue
+    set gate [$block findInst $name]
+    set clock [$gate findITerm CLK]
+    set old [$clock getNet]
+    if {[lsearch -exact $leaves $old] >= 0} continue
+    lassign [$gate getLocation] x y
+    set best ""
+    foreach {net driver} $leaves {
+      lassign [$driver getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+    if {$best eq ""} continue
+    $clock disconnect
+    $clock connect [lindex $best 1]
+    incr moved
+    puts [format "Clock: %s, %.1f ps ahead of the median branch, moved from %s to %s" $name \
+      [expr {$median - $mean}] [$old getName] [[lindex $best 1] getName]]
+  }
+  puts "Clock: $moved early gates moved onto leaf nets"
 }
 
 # STAGE REPORT

@@ -51,7 +51,11 @@ detailed_placement
 # BRANCH SPREAD
 # Gates stand at the leaves, so a branch is one gate or clone and its cluster. Buffers ahead of early
 # branches would sit below the tree's last level and make every such leaf net a trunk (r18's scheme added
-# 1,356 of them on the cloned tree), so the spread is reported and left to the skew limit.
+# 1,356 of them on the cloned tree), so a gate that the builder hung above the leaves moves onto a leaf net
+# instead, and the rest of the spread is left to the skew limit.
+estimate_parasitics -placement
+report_branches
+deepen_early_branches
 estimate_parasitics -placement
 report_branches
 
