@@ -15,3 +15,4 @@ include ci/signoff.mk
 -include tests/unit/*.mk
 -include checks/checks.mk
 -include eco/eco.mk
+-include eco/layout.mk

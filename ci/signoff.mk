@@ -1,8 +1,15 @@
 # Full sign-off: rebuild to GDS from a clean checkout, then the tool and the project's own checks
 
-.PHONY: signoff signoff-run signoff-own
+.PHONY: signoff signoff-base signoff-run signoff-own
 
-signoff: signoff-own
+# Revision 1 is built and signed off first, and revision 2 is then made on its routed database.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-rev2 || status=1; \
+	exit $$status
+
+signoff-base: signoff-own
 	@test ! -e build/signoff/binner/FAILED || { echo "signoff run failed: build/signoff/binner/report.json"; exit 1; }
 
 # The tool's verdict is kept, and the own checks run whatever it was, so that one run shows every miss.

@@ -13,6 +13,12 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 
+# PIN ACCESS
+# Spare outputs that never had a net have no access point, and the router stops on them (DRT-0218). Access
+# is therefore worked out here, while every net is still an ordinary one. Run on the held copy, the write-back
+# crashed on pins of special nets.
+pin_access -verbose 1
+
 # HELD NETS
 # The detailed router may rip up and reroute any ordinary net beside a change, whatever its wire type or
 # dont_touch. Every other net therefore becomes a special net here, with special wires of exactly the shapes
@@ -137,9 +143,9 @@ global_route -allow_congestion -verbose
 puts "Metal route: global route done, [expr {[clock seconds] - $started}] s"
 
 # DETAILED ROUTE
-# The pins keep the access points that the database already holds (-no_pin_access). With pin access
-# computed again, the router stopped at the end, while it wrote the access points back (DRT-0300, preferred
-# access point not found), and no wire reached the database.
+# The pins keep the access points found above (-no_pin_access). With pin access computed again here, the
+# router stopped at the end, while it wrote the access points back (DRT-0300, preferred access point not
+# found), and no wire reached the database.
 set report $::env(METAL_ROUTE_REPORT)
 file delete -force $report
 detailed_route -droute_end_iter $drt_iterations -output_drc $report -verbose 1 -no_pin_access

@@ -4,8 +4,18 @@ design = "eco/design.json"
 related_clocks = [["clk", "lite_clk"]]   # lite_clk is divided synchronously from clk at the source, edges aligned
 patience = 4
 
-# ECO DATABASE
-# [files], [frozen] and the layout tables of the revision-2 database belong here.
+[files]
+synth = "build/binner_rev2_synth/1_synth.v"
+odb = "build/binner_rev2/6_final.odb"
+gds = "build/binner_rev2/6_final.gds"
+
+# Revision 2 is made on the routed database of revision 1 by connections between cells that are already
+# placed, spare cells among them.
+[frozen]
+start = "build/binner/6_final.odb"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9", "V9"]
+reason = "revision 2 is a metal-only change of release 1.3: no cell is added, removed, moved or resized"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,48 @@
+# REVISION 2 LAYOUT
+# Revision 2 is made on the routed database of revision 1 by connections alone. The edits and the held
+# route run in one session, and the views, the sign-off run and the own checks follow as for revision 1,
+# with make told never to rebuild the edited database from the flow's own stages.
+REV2_OUT := build/binner_rev2
+REV2_SYNTH := build/binner_rev2_synth
+REV2_START := $(OUT_DIR)/6_final.odb
+REV2_KEEP := -o $(REV2_OUT)/6_final.odb
+REV2_REVISION = $(shell sed -n "s/.*localparam logic \[7:0\] *REVISION *= *8'd\([0-9]*\);.*/\1/p" $(REV2_DIR)/rtl/lite_regs.sv)
+REV2_OWN := scan-flush skew rules spare-check handoff-check
+
+.PHONY: eco-rev2 synth-rev2 handoff-rev2 signoff-rev2 signoff-rev2-run signoff-rev2-own
+
+synth-rev2: rev2-source
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(REV2_DESIGN) OUT_DIR=$(REV2_SYNTH) RTL_FILES="$(REV2_RTL)"
+
+$(REV2_OUT)/eco.stamp: $(REV2_START) FORCE
+	$(call refresh_stamp,$(REV2_START) $(BACKEND_COMMON) eco/stage.tcl eco/revision2.tcl eco/metal_route.tcl \
+	  eco/metal_route_held.tcl)
+
+$(REV2_OUT)/6_final.odb: $(REV2_OUT)/eco.stamp
+	@mkdir -p $(REV2_OUT)/logs
+	cp $(OUT_DIR)/scan_chains.txt $(REV2_OUT)/scan_chains.txt
+	set -o pipefail; OUT_DIR=$(REV2_OUT) ECO_START=$(REV2_START) ECO_DIR=eco \
+	  $(OPENROAD) -no_init -exit eco/stage.tcl 2>&1 | tee $(REV2_OUT)/logs/eco.log
+
+eco-rev2: $(REV2_OUT)/6_final.odb
+
+handoff-rev2: eco-rev2
+	$(MAKE) --no-print-directory $(REV2_KEEP) OUT_DIR=$(REV2_OUT) gds handoff
+
+# SIGN-OFF
+signoff-rev2-run: synth-rev2 handoff-rev2
+	signoff run signoff/binner_rev2.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/binner-rev2 \
+	  || touch build/signoff/binner-rev2/FAILED
+
+signoff-rev2-own: signoff-rev2-run
+	@failed=""; \
+	for check in $(REV2_OWN); do \
+	    $(MAKE) --no-print-directory $(REV2_KEEP) OUT_DIR=$(REV2_OUT) SCAN_DB=$(REV2_OUT)/6_final.odb \
+	      SCAN_WORK=$(REV2_OUT)/scan_flush SPARE_DB=$(REV2_OUT)/6_final.odb SPARE_REVISION=$(REV2_REVISION) \
+	      SIGNOFF_REPORT=build/signoff/binner-rev2/report.json $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "REVISION 2 OWN CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "REVISION 2 OWN CHECKS PASSED: $(REV2_OWN)"
+
+signoff-rev2: signoff-rev2-own
+	@test ! -e build/signoff/binner-rev2/FAILED || { echo "revision 2 sign-off failed: build/signoff/binner-rev2/report.json"; exit 1; }

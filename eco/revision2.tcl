@@ -1,0 +1,171 @@
+# Revision 2 of the AXI4-Lite registers as connections between cells that are already placed: the revision
+# ties are swapped, and SLVERR for unmapped or misaligned addresses is built from the spare cells beside the
+# registers. Sourced with the routed database of revision 1 loaded; leaves the changed nets in eco_nets.
+
+set block [ord::get_db_block]
+set revision 2
+set eco_read_cluster spare_lite00
+set eco_write_cluster spare_lite01
+set eco_nets {}
+set eco_cells {}
+
+proc changed {net} {
+  global eco_nets
+  if {[lsearch -exact $eco_nets [$net getName]] < 0} {
+    lappend eco_nets [$net getName]
+  }
+}
+
+proc new_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  if {$net eq "NULL"} {
+    error "ECO: net $name exists already"
+  }
+  changed $net
+  return $net
+}
+
+# Moves one pin to a net, noting both nets as changed. A dont_touch cell or net is released for the move
+# and held again after it.
+proc rewire {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {$old ne "NULL"} {
+    set old_kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $old_kept
+    changed $old
+  }
+  set net_kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $net_kept
+  $inst setDoNotTouch $kept
+  changed $net
+}
+
+# The output net of a cell, created under the given name when the pin is open.
+proc output_net {inst pin name} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    rewire $inst $pin [new_net $name]
+  }
+  return [$iterm getNet]
+}
+
+# REVISION TIES
+foreach bit [revision_bits] {
+  lassign $bit index high low load
+  set wanted [expr {($revision >> $index) & 1 ? $high : $low}]
+  set pin [expr {$wanted eq $high ? "H" : "L"}]
+  set net [output_net $wanted $pin "[$wanted getName]_out"]
+  if {[[$load findITerm A] getNet] ne $net} {
+    rewire $load A $net
+    puts "ECO: revision bit $index now on [$wanted getName]"
+  }
+}
+
+# PORT NETS
+# Inputs are read behind their port buffers, and ready as the port drives it.
+proc input_net {port} {
+  global block
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  error "ECO: $port has no port buffer"
+}
+
+proc output_buffer {port} {
+  global block
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "ECO: $port has no driver"
+}
+
+# SPARE CELLS
+# Cells are taken in name order from one cluster, so that each response bit stays in one place.
+set taken {}
+proc spare {cluster master} {
+  global block taken eco_cells
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[string match "${cluster}_*" [$inst getName]] && [[$inst getMaster] getName] eq "${master}_ASAP7_75t_L"} {
+      lappend candidates [$inst getName]
+    }
+  }
+  foreach name [lsort -dictionary $candidates] {
+    if {[lsearch -exact $taken $name] < 0} {
+      lappend taken $name
+      lappend eco_cells $name
+      return [$block findInst $name]
+    }
+  }
+  error "ECO: no spare $master left in $cluster"
+}
+
+proc gate {cluster master name inputs} {
+  set inst [spare $cluster $master]
+  foreach {pin net} $inputs {
+    rewire $inst $pin $net
+  }
+  return [output_net $inst Y $name]
+}
+
+# The scan flop's D is the inverse of the next state, so its QN holds the response bit itself.
+proc response_bit {cluster prefix address ntake rst port} {
+  set a {}
+  for {set index 0} {$index < 12} {incr index} {
+    lappend a [input_net "$address\[$index\]"]
+  }
+
+  # Mapped: aligned, 0x000 to 0x034 or 0x040 to 0x04C.
+  set upper [gate $cluster NOR3x1 ${prefix}_upper_clear [list A [lindex $a 11] B [lindex $a 10] C [lindex $a 9]]]
+  set middle [gate $cluster NOR3x1 ${prefix}_middle_clear [list A [lindex $a 8] B [lindex $a 7] C [lindex $a 1]]]
+  set counters [gate $cluster OAI21x1 ${prefix}_counter_clear [list A1 [lindex $a 5] A2 [lindex $a 4] B [lindex $a 6]]]
+  set top_words [gate $cluster NAND3x1 ${prefix}_top_words_n [list A [lindex $a 5] B [lindex $a 4] C [lindex $a 3]]]
+  set gap [gate $cluster NOR2x1 ${prefix}_gap [list A [lindex $a 6] B $top_words]]
+  set low_clear [gate $cluster NOR2x1 ${prefix}_low_clear [list A [lindex $a 0] B $gap]]
+  set high_n [gate $cluster NAND2x1 ${prefix}_high_n [list A $upper B $middle]]
+  set low_n [gate $cluster NAND2x1 ${prefix}_low_n [list A $counters B $low_clear]]
+  set mapped [gate $cluster NOR2x1 ${prefix}_mapped [list A $high_n B $low_n]]
+
+  # Next state: 0 in reset, the decode at the handshake, else the held bit.
+  set flop [spare $cluster SDFHx1]
+  set held [[$flop findITerm QN] getNet]
+  changed $held
+  set loaded [gate $cluster NOR2x1 ${prefix}_loaded [list A $ntake B $mapped]]
+  set kept_n [gate $cluster AOI21x1 ${prefix}_next_n [list A1 $ntake A2 $held B $loaded]]
+  set kept [gate $cluster INVx1 ${prefix}_next [list A $kept_n]]
+  set next_n [gate $cluster NAND2x1 ${prefix}_next_d [list A $rst B $kept]]
+  rewire $flop D $next_n
+
+  # The port buffer leaves its tie for the response bit.
+  set drive [gate $cluster BUFx4 ${prefix}_drive [list A $held]]
+  rewire [output_buffer $port] A $drive
+}
+
+# RESPONSE BITS
+set rst [input_net lite_rst_n]
+set read_take [$block findNet u_regs.read_take]
+if {$read_take eq "NULL"} {
+  error "ECO: net u_regs.read_take is missing"
+}
+set read_ntake [gate $eco_read_cluster INVx1 rev2_read_take_n [list A $read_take]]
+response_bit $eco_read_cluster rev2_read s_axil_araddr $read_ntake $rst "s_axil_rresp\[1\]"
+
+set write_ntake [gate $eco_write_cluster NAND3x1 rev2_write_take_n \
+  [list A [[[output_buffer s_axil_awready] findITerm A] getNet] B [input_net s_axil_awvalid] C [input_net s_axil_wvalid]]]
+response_bit $eco_write_cluster rev2_write s_axil_awaddr $write_ntake $rst "s_axil_bresp\[1\]"
+
+puts "ECO: [llength $eco_cells] spare cells used, [llength $eco_nets] nets changed"
