@@ -1,11 +1,9 @@
 # Revision 2 of the AXI4-Lite registers as connections between cells that are already placed: the revision
 # ties are swapped, and SLVERR for unmapped or misaligned addresses is built from the spare cells beside the
-# registers. Sourced with the routed database of revision 1 loaded; leaves the changed nets in eco_nets.
+# address pins. Sourced with the routed database of revision 1 loaded; leaves the changed nets in eco_nets.
 
 set block [ord::get_db_block]
 set revision 2
-set eco_read_cluster spare_lite00
-set eco_write_cluster spare_lite01
 set eco_nets {}
 set eco_cells {}
 
@@ -150,22 +148,36 @@ proc response_bit {cluster prefix address ntake rst port} {
   set next_n [gate $cluster NAND2x1 ${prefix}_next_d [list A $rst B $kept]]
   rewire $flop D $next_n
 
-  # The port buffer leaves its tie for the response bit.
-  set drive [gate $cluster BUFx4 ${prefix}_drive [list A $held]]
-  rewire [output_buffer $port] A $drive
+  # The port buffer beside the cluster leaves its tie for the response bit.
+  rewire [output_buffer $port] A $held
 }
+
+# CLUSTERS
+# The two AXI4-Lite clusters nearest the north edge stand beside the address pins. Every input of a response
+# bit is a port net there, so each bit is built in one of them: reads in the western, writes in the eastern.
+set edge {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_lite\d+)_flop0$} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend edge [list $y $x [string range [$inst getName] 0 end-6]]
+  }
+}
+set edge [lrange [lsort -integer -decreasing -index 0 $edge] 0 1]
+lassign [lsort -integer -index 1 $edge] west east
+set read_cluster [lindex $west 2]
+set write_cluster [lindex $east 2]
+puts "ECO: read response in $read_cluster, write response in $write_cluster"
 
 # RESPONSE BITS
+# A handshake is taken from the ready that the port drives, which is the register ANDed with lite_rst_n, so
+# it differs from the register's own take only while the reset clears the bit anyway.
 set rst [input_net lite_rst_n]
-set read_take [$block findNet u_regs.read_take]
-if {$read_take eq "NULL"} {
-  error "ECO: net u_regs.read_take is missing"
-}
-set read_ntake [gate $eco_read_cluster INVx1 rev2_read_take_n [list A $read_take]]
-response_bit $eco_read_cluster rev2_read s_axil_araddr $read_ntake $rst "s_axil_rresp\[1\]"
+set read_ntake [gate $read_cluster NAND2x1 rev2_read_take_n \
+  [list A [[[output_buffer s_axil_arready] findITerm A] getNet] B [input_net s_axil_arvalid]]]
+response_bit $read_cluster rev2_read s_axil_araddr $read_ntake $rst "s_axil_rresp\[1\]"
 
-set write_ntake [gate $eco_write_cluster NAND3x1 rev2_write_take_n \
+set write_ntake [gate $write_cluster NAND3x1 rev2_write_take_n \
   [list A [[[output_buffer s_axil_awready] findITerm A] getNet] B [input_net s_axil_awvalid] C [input_net s_axil_wvalid]]]
-response_bit $eco_write_cluster rev2_write s_axil_awaddr $write_ntake $rst "s_axil_bresp\[1\]"
+response_bit $write_cluster rev2_write s_axil_awaddr $write_ntake $rst "s_axil_bresp\[1\]"
 
 puts "ECO: [llength $eco_cells] spare cells used, [llength $eco_nets] nets changed"

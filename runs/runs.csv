@@ -38,3 +38,7 @@ r20_cts,2026-12-25,cts,11.2,0.0,3.3,,,23287,e0c6cb2
 r20_grt,2026-12-25,grt,12.9,0.0,4.8,0,,23344,e0c6cb2
 r20_eco,2026-12-25,eco,36.0,0.0,5.0,,0,23384,e0c6cb2
 r20_signoff,2026-12-25,signoff,27.0,0.0,5.0,0,0,23384,e0c6cb2
+r21_cts,2026-12-26,cts,23.1,0.0,3.0,,,23479,281f559
+r21_grt,2026-12-26,grt,16.4,0.0,0.6,0,,23528,5b81ef6
+r21_eco,2026-12-26,eco,37.3,0.0,2.3,,0,23595,5b81ef6
+r21_signoff,2026-12-26,signoff,60.3,0.0,0.2,0,0,23595,d437d80
