@@ -24,6 +24,14 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
     lappend physical $master
   }
 }
+
+# Before the finish stage a spare cluster's tie net still shares its tie cell's name, which Verilog refuses,
+# so such nets are renamed in this session as the finish stage renames them.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
 write_verilog -remove_cells $physical $work/binner.v
 
 # CHAIN TRACE
