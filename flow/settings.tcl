@@ -94,9 +94,6 @@ set spare_gates {NAND2x1 2 NOR2x1 2 NAND3x1 1 NOR3x1 1 AOI21x1 1 OAI21x1 1 AOI22
 set spare_control_scale 2
 set spare_control_units {u_pass u_alloc u_write u_decoder}
 set spare_lite_offset 6.0               ;# um, the two AXI4-Lite clusters stand this far either side of its registers
-set spare_port_buses {s_axil_araddr s_axil_awaddr}
-set spare_port_offset 12.0              ;# um, either side of the address pins' centre
-set spare_port_depth 8.0                ;# um, below the north edge
 set spare_rows {2 4 8}                  ;# row counts tried in turn, doubled for the larger clusters
 set spare_half_width 1.5                ;# um, half the narrowest cluster, used to keep its centre off keep-outs
 set spare_half_height 1.0

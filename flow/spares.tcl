@@ -80,28 +80,6 @@ foreach unit $spare_control_units {
   lappend seeds [list control {*}[centroid $points]]
 }
 
-# The AXI4-Lite address pins stand on the north edge, over 100 um from the registers, and their nets run
-# close to the slew limit. A fix that decodes an address therefore takes its gates from a cluster beside
-# the address pins, where a branch adds little wire. The two buses share a centre at the clock entry, so
-# their clusters stand either side of it and a little into the core.
-set side -1
-foreach bus $spare_port_buses {
-  set points {}
-  foreach bterm [$block getBTerms] {
-    if {![string match "$bus\\\[*" [$bterm getName]]} continue
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    }
-  }
-  if {![llength $points]} {
-    error "SPARES: no pin of $bus found"
-  }
-  lassign [centroid $points] x y
-  lappend seeds [list lite [expr {$x + $side * $spare_port_offset}] [expr {$y - $spare_port_depth}]]
-  set side [expr {-$side}]
-}
-
 # CLUSTER CENTRES
 # The nearest allowed point to a wanted centre, searched on a half-micron grid.
 set core [$block getCoreArea]
