@@ -378,6 +378,21 @@ proc spread_clock_cells {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set step [expr {round(($trunk_window_gap + 1.0) * $dbu)}]
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  set strap_gap [expr {round($trunk_window_gap * $dbu)}]
+  set strap_tries [dict create]
+  set strap_origin [dict create]
+  set m6_straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+          lappend m6_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
   for {set round 0} {$round < 8} {incr round} {
     set windows [trunk_windows [trunk_nets] [expr {$trunk_window_gap / 2.0}]]
     set moved [dict create]
@@ -411,10 +426,55 @@ proc spread_clock_cells {} {
       dict set moved $owner 1
     }
 
-    puts "Clock: round $round, $pairs touching trunk windows of different cells, [dict size $moved] cells moved"
+
+    # A buffer between two trunks whose pins lie under an M6 strap has no room to land either via stack on
+    # M6 inside its windows, and the router jogs out of them (r21, under the VDD strap at y = 153.0 um). Such
+    # a buffer moves by whole rows, trying one more row each round, until its pins clear every strap.
+    set trunk_ids [dict create]
+    foreach net [trunk_nets] {
+      dict set trunk_ids [$net getId] 1
+    }
+    set under 0
+    foreach net [trunk_nets] {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL" || ![dict exists $trunk_ids [[$input getNet] getId]]} continue
+      if {[dict exists $moved [$inst getId]] || [$inst getPlacementStatus] in {LOCKED FIRM}} continue
+      set blocked 0
+      foreach iterm [list $driver $input] {
+        if {[under_strap [$iterm getBBox] $m6_straps $strap_gap]} {
+          set blocked 1
+        }
+      }
+      if {!$blocked} continue
+      incr under
+      lassign [$inst getLocation] x y
+      if {![dict exists $strap_tries [$inst getId]]} {
+        dict set strap_origin [$inst getId] $y
+      }
+      dict incr strap_tries [$inst getId]
+      set tries [dict get $strap_tries [$inst getId]]
+      set rows [expr {($tries + 1) / 2 * ($tries % 2 ? 1 : -1)}]
+      $inst setLocation $x [expr {[dict get $strap_origin [$inst getId]] + $rows * $row}]
+      dict set moved [$inst getId] 1
+    }
+    puts "Clock: round $round, $pairs touching trunk windows of different cells, $under buffers between\
+      trunks under an M6 strap, [dict size $moved] cells moved"
     if {![dict size $moved]} break
     detailed_placement
   }
+}
+
+proc under_strap {box straps gap} {
+  foreach strap $straps {
+    lassign $strap x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 - $gap && [$box yMin] < $y1 + $gap} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Shapes of a routed net on each layer, as {layer x0 y0 x1 y1}; a via gives its outline on each of its layers,
