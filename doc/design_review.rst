@@ -335,3 +335,71 @@ the RTL was run to show that the named run fails without the behaviour.
        which exits 0
      - ``make synth LANES=4`` and Icarus exit with an error, and Verilator
        exits 1 without ``-Wno-fatal``
+
+Metal-only revision
+-------------------
+
+The plan for spare cells, a metal-programmable revision field and a
+metal-only change of the AXI4-Lite responses was read once more against the
+requirements, the sign-off command's checks and the flow of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR1
+     - A spare flop with a tied clock has no clock, so the unclocked-register
+       check, the scan stitch, the floorplan check and sign-off's constraint
+       check fail it, and a dont_touch flop stops the tree builder. The
+       SLVERR bits also need storage on ``lite_clk``, since the registers
+       keep no address
+     - serious
+     - Spare flops are scan flops on the root net of their area's clock, not
+       dont_touch, stitched into the chains, those beside the AXI4-Lite
+       registers on ``lite_clk``. Each cluster keeps gates for a reset and a
+       hold multiplexer per flop
+     - ``make spare-check`` (clock root and chain of every spare flop),
+       ``make scan-flush`` and sign-off of runs r21 to r23
+   * - MR2
+     - SLVERR is 2'b10, so bit 0 of ``s_axil_rresp`` and ``s_axil_bresp``
+       stays low at revision 2, and dropping both buses from the
+       constant-output allowance fails the structure check
+     - serious
+     - At revision 2 the allowance names those two bits, with the reason
+     - structure check of the revision-2 configuration on the trials of
+       runs r21 and r22 (passed). No full revision-2 sign-off run yet
+   * - MR3
+     - The record check reads rows under the configuration's own name, so a
+       new configuration without rows fails it, and the spare cells move
+       release 1.3's figures past 2%
+     - serious
+     - Both releases rest on ``make signoff`` with ``--record``, and the
+       new rows are committed before ``--release``
+     - runs/signoff.csv rows of the revision-1 run. Revision 2 has no rows
+       yet, so its record check stays open
+   * - MR4
+     - Synthesis merges constants into one tie, the floorplan stage replaces
+       each tie by one per load, and an unloaded partner keeps no net and can
+       land anywhere
+     - serious
+     - The pairs are kit cells in ``revision_field`` with one kept buffer per
+       bit, dont_touch from the floorplan stage, placed beside the buffer
+       and fixed, and found by name on the routed database
+     - ``make spare-check`` on the routed databases of runs r21 to r23, and
+       ``make spare-check-fault``
+   * - MR5
+     - An incremental ECO route moves neighbours and clock trunks, and the
+       edit sits beside the ``lite_clk`` delay chain and trunks that reach
+       rule 1 = 0 only after a trunk-first pass and a repair
+     - serious
+     - The untouched nets are held as special nets while the changed nets
+       are routed, the unchanged metal layers are named in the frozen table,
+       and the rules run on the revision-2 database and abstract
+     - frozen check of the revision-2 trials on r21 and r22 (0 cells
+       changed, V7 to V9 unchanged). The rules have not yet run on a
+       revision-2 database

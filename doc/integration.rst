@@ -350,6 +350,26 @@ Shift runs at 100 MHz on both clocks, with rising edges aligned. The shift
 constraints give every port, ``scan_en`` included, 3000 ps of input and
 output delay on its own clock, 30% of the 10 ns period.
 
+Spare cells and revision field
+------------------------------
+
+The block carries spare cells for functional fixes in metal and vias alone.
+They stand in clusters named ``spare_<cluster>_<cell>`` (for example
+``spare_c17_nand2x1_0`` or ``spare_lite00_flop1``), so that a report or a
+rule deck can select them all with ``spare_*``. Every register lies within
+25 um of a cluster. Spare gates are fixed and dont_touch, with every input on
+their cluster's tie-low net (``spare_<cluster>_tie_low_net``) and their
+outputs open. Spare flops are scan flops clocked from ``clk``, or from
+``lite_clk`` in the two ``spare_lite*`` clusters at the AXI4-Lite
+registers, and they sit in the scan chains with their D pins tied low. A chip-level tool must not remove, resize or
+buffer any of them, and a chip-level ECO may use them.
+
+The low byte of ``ID`` is the block's revision. Each of its eight bits is a
+buffer (``u_regs.u_revision.g_bit[i].u_load``) between a tie-high
+(``u_high``) and a tie-low (``u_low``) cell, so a metal change can move the
+buffer's input from one tie to the other. The interface note lists what each
+revision means.
+
 Timing
 ------
 

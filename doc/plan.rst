@@ -289,6 +289,63 @@ Vias from M6 to M8 land on M7 off the reserved tracks. Static IR drop is held
 to 3% on each net with 3 mW per macro. Those figures rest on a typical-only
 SRAM model and are estimates.
 
+Spare cells and revision field
+------------------------------
+
+A functional fix after tape-out must be possible in metal and vias alone, so
+the block carries spare cells and a revision number that a metal change can
+set.
+
+The low byte of ``ID`` comes from ``revision_field``: each bit has a tie-high
+and a tie-low cell and one buffer that reads the tie that ``REVISION``
+selects, and the read multiplexer reads the buffers. The three cells and the
+tie nets are dont_touch from the floorplan stage, so neither tie repair nor
+resizing merges them. The unused tie has no load, so placement puts both ties
+beside their buffer before legalization and fixes all three once legal. A
+metal change moves the buffer's input from one tie to the other. All eight
+bits are programmable, and bits 8 to 31 stay constant.
+
+Spare cells stand in clusters. A cluster holds
+
+* two scan flops (``SDFHx1``), for a new state bit each,
+* two NAND2, two NOR2, one NAND3, one NOR3, one AOI21, one OAI21, one AOI22,
+  one OAI22 and one XOR2, all of x1 drive,
+* two INVx1, one INVx3, one BUFx2 and one BUFx4,
+* one tie-low cell, which holds every spare input, and one spare tie-high.
+
+Clusters at the pass control, the allocator, the write master, the stream
+decoder and the AXI4-Lite registers hold twice the gates. The two clusters
+beside the AXI4-Lite registers clock their flops from ``lite_clk``, and all
+others from ``clk``. Spare gates are fixed and dont_touch with inputs tied
+and outputs open. Spare flops are fixed but not dont_touch, because the tree
+builder must connect them (a dont_touch flop stops it), and take the root net
+of their clock, so that they land on ungated leaves. They join the scan chains
+like any other flop, so a flop that a fix uses keeps its test story: it stays
+in its chain, and capture then sees the new logic at its D pin. The kit's scan
+flops have only an inverted output and no reset, so each new state bit needs
+about four spare gates for its synchronous reset and hold multiplexer besides
+its logic, which is why each cluster keeps sixteen gates for two flops.
+
+The distance from a register to a cluster is set by wire delay at SS. An x1
+gate of the kit adds about 5 ps per fF there, and a signal wire carries
+0.173 fF/um and 32 ohm/um, so a route of L um adds about 0.87 L + 0.0028 L^2
+ps. We allow 40 ps for one patch net, which gives about 40 um of route, or
+about 28 um in a straight line once a Manhattan route with some detour is
+allowed for. Every register must lie within 25 um of a cluster on the routed
+database. Clusters are chosen after the first placement pass with 20 um, since
+the second pass moves registers by a few microns. The seeds are the control
+units, and then the register farthest from any cluster gets the next one until
+all lie within 20 um. No cluster stands on a macro or its halo, or in a 10 um
+bin where run r20 routed 70% or more of the tracks of any of M2 to M5 (six
+bins, listed in the flow's settings). In the narrow channels between macros a
+cluster takes four or eight shorter rows.
+
+In each row padded cells (the scan flops, AOI22 and OAI22) alternate with
+unpadded ones, with one empty site between cells, so the padding rule holds
+without the legalizer. Spare cells are named ``spare_<cluster>_<cell>``,
+with ``spare_lite00`` and ``spare_lite01`` at the AXI4-Lite registers and
+``spare_c*`` for the others.
+
 Manufacturability rules
 -----------------------
 

@@ -66,7 +66,10 @@ These hold in every run from the first edge at which each reset has acted.
        after the slave sees its valids with no response waiting, for one
        cycle. ``bvalid`` and ``rvalid`` follow the handshake in the next
        cycle and are held until taken. ``rdata`` is stable while waiting.
-       Responses are OKAY
+       ``rresp`` and ``bresp`` carry the code of the revision for the last
+       transfer (OKAY at revision 1, SLVERR for unmapped or misaligned
+       addresses at revision 2), are held between transfers and read OKAY
+       after ``lite_rst_n``
    * - registers
      - every read of a RW register, ``ID``, ``CONTROL`` or an unmapped
        address is compared with a shadow of the writes, including strobes and
@@ -257,10 +260,16 @@ In the workload the stream never stalled over 3,200 beats, and the write
 channel carried 2,596 writes. Back-pressure at this level is absorbed by the
 queues, so its figure equals the workload's.
 
-The mutant check caught 28 of 30 mutants over all modules and 18 of 20 in
-control logic. We read each of the four survivors against the RTL and found
-no stimulus at the ports that can show it. This rests on reasoning, not on a
-proof, and the survivors stay listed here.
+The mutant check caught 27 of 30 mutants over all modules and 18 of 20 in
+control logic at revision 1 (the ``test=slverr`` run included), and 27 of 30
+and 18 of 20 on the revision-2 sources. We read each survivor against the RTL
+and found no stimulus at the ports that can show it. This rests on
+reasoning, not on a proof, and the survivors stay listed here.
+
+* The tie-low net of revision bit 6, stuck at 0 at its buffer's input. Bit 6
+  reads its tie-low at revision 1 and at revision 2, so the mutant equals the
+  design. It came into the draw with the revision field, in place of a
+  mutant that the bench caught before.
 
 * Bit 1 of a link target in a lane queue entry, stuck at 0. A link target is
   a chunk number shifted left by ``CHUNK_LOG2``, at least 3, so its three low

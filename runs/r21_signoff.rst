@@ -90,8 +90,10 @@ Causes
   below, so neither via stack can land on M6 inside its window. The trunk
   repair routed both again and left them out of their windows. A trial that
   moved every clock cell with a trunk pin under an M6 strap did not converge
-  (about 20 pins stayed under a strap after eight rounds) and was not
-  committed. The cause stands open.
+  (about 20 pins stayed under a strap after eight rounds). Moving only
+  buffers between two trunks, by whole rows (``3617e51``), found 11 on r21's
+  placement, left 3 under a strap after eight rounds, and the trunk pass and
+  repair then left 0 trunks outside their windows.
 * **Hold.** The ECO passes accept 2 ps on their own extraction
   (``eco_hold_floor``); sign-off read 0.2 ps at SS. The hold repair at
   global routing now runs without incremental routing and left +0.6 ps,

@@ -42,3 +42,7 @@ r21_cts,2026-12-26,cts,23.1,0.0,3.0,,,23479,281f559
 r21_grt,2026-12-26,grt,16.4,0.0,0.6,0,,23528,5b81ef6
 r21_eco,2026-12-26,eco,37.3,0.0,2.3,,0,23595,5b81ef6
 r21_signoff,2026-12-26,signoff,60.3,0.0,0.2,0,0,23595,d437d80
+r22_cts,2026-12-26,cts,10.4,0.0,3.3,,,23495,ae6e530
+r22_grt,2026-12-26,grt,6.5,0.0,-10.7,0,,23552,ae6e530
+r22_eco,2026-12-26,eco,13.4,0.0,5.0,,0,23617,ae6e530
+r22_signoff,2026-12-26,signoff,63.2,0.0,5.0,0,0,23617,ae6e530
