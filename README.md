@@ -97,6 +97,7 @@ report, a review or a failing test. At that commit:
 | Die | 177.429 x 248.400 um (1.4:1, 44,074 um2, the specification's bound) |
 | Setup change after the freeze (runs/r15_rtl.rst, review CH4 in doc/design_review.rst) | commit `6c1bc6c`, 50,735 synthesized cells (47,320 without buffers and ties) |
 | Event spacing after the freeze (review CH4.4) | commit `21d1923`, eight flops more in pass control, so that two events of one kind in consecutive cycles still reach the registers; 50,945 synthesized cells |
+| Revision field after the freeze (doc/design_review.rst, metal-only revision) | commit `2192d2f`, the low byte of `ID` from tie pairs in `revision_field`, so that a metal change can set the revision; 50,949 synthesized cells |
 
 ## Using it
 
@@ -115,12 +116,16 @@ Other targets:
 | --- | --- |
 | `make place` | synthesis, floorplan, power grid and placement into build/binner |
 | `make finish handoff` | clock tree with the clock gates cloned to the leaves, global routing with the trunks routed first (and any trunk that strays from its own pin windows routed again alone), detailed routing, the ECO on extracted parasitics (repeated on its own routed result while a limit is missed, at most three passes), fill, GDS and the hand-off views |
-| `make signoff` | everything above, then `signoff run` and every own check, the hand-off read-back last; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | revision 1 as `make signoff-base` does, then revision 2 as `make signoff-rev2` does; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff-base` | everything above, then `signoff run` and every own check on revision 1, the hand-off read-back last |
+| `make signoff-rev2` | revision 2 as a metal-only change of revision 1's routed database (eco/), its views, `signoff run signoff/binner_rev2.toml` and the own checks on it |
+| `make spare-check` | the revision ties by name and every spare cluster on a routed database (`SPARE_DB`), with utilization with and without the spares |
+| `make bench-rev2` | the testbench on the revision-2 sources, a copy of rtl/ and tb/ with eco/revision2.patch applied |
 | `make handoff-check` | reads every hand-off view back in the tool that consumes it and compares its timing with the sign-off report |
 | `make rules` | the manufacturability rule report on the routed database and its abstract |
 | `make trunk-image` | the picture above, from the routed database |
 | `make tree-report`, `make tree-power ACTIVITY=...` | the clock tree of a database (`TREE_DB`, default the clock-tree stage): gates, trunks and their pin windows, depth, insertion, skew, clock slew and gate-enable slack, and its clock power at TT with a workload's switching activity |
-| `make rules-selftest`, `make handoff-check-fault`, `make backend-checks-fault`, `make floorplan-check-fault`, `make scan-flush-selftest`, `make xcheck-selftest` | each own check run on a damaged input, where it must fail |
+| `make spare-check-fault`, `make rules-selftest`, `make handoff-check-fault`, `make backend-checks-fault`, `make floorplan-check-fault`, `make scan-flush-selftest`, `make xcheck-selftest` | each own check run on a damaged input, where it must fail |
 | `make model` | the two Murphi models of the list protocol (needs rumur) |
 | `make bench` | every testbench run in Verilator |
 | `make smoke`, `make latency`, `make unit-lane`, `make unit-walker`, `make unit-front` | integration, latency and unit tests |
