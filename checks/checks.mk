@@ -116,3 +116,15 @@ spare-check-fault:
 	grep -q "connected to logic at revision 1" $(CHECKS_DIR)/spare_fault/check.log
 	! $(MAKE) --no-print-directory spare-check SPARE_REVISION=2
 	@echo "spare-check-fault: every fault was caught"
+
+# The picture of the spare clusters (red, AXI4-Lite clusters blue) over the macros of a routed database.
+SPARE_IMAGE ?= runs/spares.png
+
+.PHONY: spare-image
+
+spare-image:
+	@test -f $(SPARE_DB) || { echo "spare-image: database $(SPARE_DB) is missing"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(OPENROAD) -no_init -python -exit flow/spare_boxes.py $(SPARE_DB) | grep -P '^\w+\t' \
+	  > $(CHECKS_DIR)/spare_boxes.tsv
+	klayout -zz -r flow/spare_image.py -rd boxes=$(CHECKS_DIR)/spare_boxes.tsv -rd image=$(SPARE_IMAGE) -rd width=360
