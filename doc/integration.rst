@@ -6,12 +6,12 @@ behind the hull-shader stage. It takes patches on a 256-bit AXI4-Stream from
 the west, writes tile lists and bound records to the GPU L2 on a 128-bit AXI4
 write master to the east, and is programmed over AXI4-Lite from the north. It
 runs at 850 MHz on ``clk`` and 425 MHz on ``lite_clk``, holds nine
-``fakeram_256x128`` SRAM macros and about 58,300 placed cells (r20), and routes its
+``fakeram_256x128`` SRAM macros and about 60,100 placed cells (r23), and routes its
 signals on M1 to M7. These notes give what the chip team needs to place,
 power, clock and time the block. The ports and their behaviour are specified
 in the interface note, and the floorplan and clocking in the plan.
 
-The block is signed off by the machine's sign-off command in run r20, and
+The block is signed off by the machine's sign-off command in run r23, and
 every own check passes (see the last section). Every figure below names the run
 that made it.
 
@@ -188,16 +188,16 @@ within the rest.
      - Left for the chip grid
      - Run
    * - VDD
-     - 1.15% (8.06 mV)
-     - 1.85%
-     - r20 sign-off
+     - 1.14% (8.0 mV)
+     - 1.86%
+     - r23 sign-off
    * - VSS
-     - 1.46% (10.2 mV)
-     - 1.54%
-     - r20 sign-off
+     - 1.54% (10.8 mV)
+     - 1.46%
+     - r23 sign-off
 
 The drop analysis takes 3 mW for each SRAM macro, the specification's figure
-at full load. On the workload run at TT the block draws 59.16 mW (r20
+at full load. On the workload run at TT the block draws 59.25 mW (r23
 sign-off). The macros' share of it rests on the typical SRAM model.
 
 SRAM model
@@ -234,26 +234,26 @@ farthest of the registers on port paths from that mean.
      - Farthest port register from the mean, ``clk`` and ``lite_clk``
      - Run
    * - SS
-     - 302.0 ps
-     - 289.9 ps
-     - -12.1 ps
-     - 21.0 ps, 12.4 ps
-     - r20 sign-off and ``make skew``
+     - 294.0 ps
+     - 307.2 ps
+     - +13.2 ps
+     - 24.7 ps, 12.7 ps
+     - r23 sign-off and ``make skew``
    * - TT
-     - 223.6 ps
-     - 215.8 ps
-     - -7.8 ps
-     - 16.3 ps, 8.3 ps
-     - r20 sign-off
+     - 217.9 ps
+     - 229.4 ps
+     - +11.5 ps
+     - 19.0 ps, 8.7 ps
+     - r23 sign-off
    * - FF
-     - 180.6 ps
-     - 173.9 ps
-     - -6.7 ps
-     - 16.8 ps, 6.2 ps
-     - r20 sign-off and ``make skew``
+     - 176.1 ps
+     - 185.8 ps
+     - +9.7 ps
+     - 16.1 ps, 6.6 ps
+     - r23 sign-off and ``make skew``
 
-Core skew was 47.8 ps at SS and 35.2 ps at FF against the 80 ps target, and
-the worst clock slew at a register 46.2 ps at TT (r20 sign-off and
+Core skew was 63.1 ps at SS and 38.9 ps at FF against the 80 ps target, and
+the worst clock slew at a register 42.5 ps at TT (r23 sign-off and
 ``make skew``).
 
 Resets
@@ -341,8 +341,8 @@ Scan
 ----
 
 The block has full scan with 48 chains from ``scan_in[i]`` to
-``scan_out[i]``: 47 chains of 353 or 354 ``clk`` flops and one chain of 186
-``lite_clk`` flops (r20). The chains invert, because the scan flops
+``scan_out[i]``: 47 chains of at most 356 ``clk`` flops and one chain of 190
+``lite_clk`` flops, spare flops included (r23). The chains invert, because the scan flops
 have only an inverted output. ``scan_en`` high shifts and opens every clock
 gate. In the functional mode ``scan_en`` must be held low.
 
@@ -387,37 +387,36 @@ same database.
      - Hold, hand-off views
      - Run
    * - func, SS
-     - +27.0 ps
-     - +26.9 ps
-     - +10.9 ps
-     - +10.9 ps
-     - r20
+     - +20.9 ps
+     - +20.0 ps
+     - +13.5 ps
+     - +13.4 ps
+     - r23
    * - func, FF
-     - +211.2 ps
-     - +211.2 ps
-     - +5.0 ps
-     - +5.0 ps
-     - r20
+     - +151.9 ps
+     - +151.9 ps
+     - +4.7 ps
+     - +4.7 ps
+     - r23
    * - shift, SS
-     - +3621.3 ps
-     - +3621.3 ps
-     - +10.9 ps
-     - +10.9 ps
-     - r20
+     - +3579.0 ps
+     - +3579.0 ps
+     - +13.5 ps
+     - +13.4 ps
+     - r23
    * - shift, FF
-     - +3756.3 ps
-     - +3756.3 ps
-     - +5.0 ps
-     - +5.0 ps
-     - r20
+     - +3695.9 ps
+     - +3695.9 ps
+     - +4.7 ps
+     - +4.7 ps
+     - r23
 
-The figures agree within 0.1 ps, inside the check's 5 ps tolerance. The worst
+The figures agree within 0.9 ps, inside the check's 5 ps tolerance. The worst
 setup path starts at the ``rst_n`` port, whose budget counts from the
 register nearest the mean clock arrival. Each timer picks that register on its
 own parasitics, and the registers near the mean differ in their arrival by a
 few picoseconds, which moves the slack of port paths with it: by 1.4 to 3.8
-ps between timers in r17 and r18 (their records); in r20 the worst hold path
-is between two registers.
+ps between timers in r17 and r18 (their records), and by 0.9 ps in r23.
 
 The timing models carry the block's clock insertion delay inside their arcs,
 and the chip's timer adds its own clock arrival at our clock pins. The model
@@ -427,16 +426,17 @@ and can be left unconnected in a netlist without supplies.
 What is open
 ------------
 
-The r20 sign-off ended in SIGNOFF PASS, every own check passed and the
-pending list is empty. The manufacturability rules read 0 on the r20
-database, and rule 3 on its abstract too, with each via judged by its own M7
+The r23 sign-off ended in SIGNOFF PASS and every own check passed. The
+pending list holds only the misses of the revision-2 trials. The
+manufacturability rules read 0 on the r23 database, and rule 3 on its
+abstract too, with each via judged by its own M7
 pad: the block's clock trunks run on M6 and M7 only, apart from via stacks
 within 0.5 um of their own pins, and every fourth M7 track carries none of the
 block's metal.
 
 Worth knowing at the top:
 
-* Setup at SS is +27.0 ps on the ``rst_n`` port path to an ungated register.
+* Setup at SS is +20.9 ps on the ``rst_n`` port path to an ungated register.
   Ungated registers are clocked a gate's delay ahead of the gated ones (the
   tree does not balance them with buffers below its last level), so a port
   path into one of them has that much less than its budget suggests.

@@ -46,3 +46,7 @@ r22_cts,2026-12-26,cts,10.4,0.0,3.3,,,23495,ae6e530
 r22_grt,2026-12-26,grt,6.5,0.0,-10.7,0,,23552,ae6e530
 r22_eco,2026-12-26,eco,13.4,0.0,5.0,,0,23617,ae6e530
 r22_signoff,2026-12-26,signoff,63.2,0.0,5.0,0,0,23617,ae6e530
+r23_cts,2026-12-26,cts,23.1,0.0,3.0,,,23479,3617e51
+r23_grt,2026-12-26,grt,11.0,0.0,0.5,0,,23533,3617e51
+r23_eco,2026-12-26,eco,30.5,0.0,4.7,,0,23603,3617e51
+r23_signoff,2026-12-26,signoff,20.9,0.0,4.7,0,0,23603,3617e51
