@@ -7,7 +7,9 @@ invocation at 8 threads, the checkout untouched while it ran. It carries the
 spare clusters of r21 (no clusters at the address pins), the move of early
 gates onto leaf nets, and the move of buffers between two trunks clear of the
 M6 straps. The release run used a second clone of ``b2226b1`` (the same flow,
-with runs/signoff.csv from this run) on the same build folder.
+with runs/signoff.csv from this run) on the same build folder and ended
+``SIGNOFF PASS binner: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``, the record check and the specification lock included.
 
 ::
 

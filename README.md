@@ -15,72 +15,79 @@ elaboration.
 <img src="runs/binner_trunks.png" width="240" alt="macros, cell area and the M6 and M7 clock trunks of the routed block">
 
 The picture shows the macros (dark), the cell area (grey) and the clock trunk
-wires on M6 (blue) and M7 (red) of the routed database of run r20.
+wires on M6 (blue) and M7 (red) of the routed database of run r23.
 
 ## Status
 
-The design is **signed off** by the machine's sign-off command, and every own
-check passes, the manufacturability rules included. The figures below come
-from run r20 (runs/r20_signoff.rst), `make signoff` from a clean clone of
-commit `e0c6cb2`, every stage from synthesis to the sign-off run and the own
-checks in one invocation at 8 threads, with the checkout untouched while it
-ran. It ended:
+Revision 1 with spare cells and a metal-programmable revision field is
+**signed off** by the machine's sign-off command in run r23
+(runs/r23_signoff.rst), `make signoff-base SIGNOFF_ARGS=--record` from a
+clean clone of commit `3617e51`, every stage from synthesis to the own checks
+in one invocation at 8 threads. It ended:
 
-    SIGNOFF PASS binner: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    OWN CHECKS PASSED: scan-flush xcheck latency slvt skew utilization rules clock-slew floorplan-check handoff-check
+    SIGNOFF PASS binner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    OWN CHECKS PASSED: scan-flush xcheck latency slvt skew utilization rules clock-slew floorplan-check spare-check handoff-check
 
-The lock was not applicable there only because that clone had no
-specification lock beside it; the release run below compared it. Later
-commits change only records, documents and the pending list, which is now
-empty. In r20 each clock gate is cloned to the leaves, so the tree builder
-builds only the levels above the gates: 41 trunk nets instead of r18's
-1,098, and rule 1 (trunks on M6 and M7 only) reads 0 shapes, against 2,679
-in r18. Setup at SS is +27.0 ps, 2.2 ps below r18's, on the `rst_n` port
-path to an ungated register, which now arrives a gate's delay ahead of the
-mean of the gated ones; hold at SS rose from +1.2 to +10.9 ps. The design is
-flat, so no flat timing across levels applies. Power and IR drop rest on the
-typical-only SRAM model with 3 mW per macro, so they are estimates. Release
-1.2 rests on r20: `signoff run signoff/binner.toml --release` on its
-database, with the specification lock compared, ended `SIGNOFF PASS binner:
-29 passed` (runs/r20_signoff.rst). Release 1.1 rested on
-r18, release 1.0 on r17.
+Later commits change only records, documents, pictures and the pending
+list. Release 1.3 rests on r23: `signoff run signoff/binner.toml --release`
+on its database from a clone of `b2226b1`, with the specification lock
+compared, ended `SIGNOFF PASS binner: 29 passed`. The block carries 1,076 spare cells in 49 clusters (1.80%
+of the core cells), every register within 20.3 um of one, and the low byte
+of `ID` comes from eight tie pairs that a metal change can swap
+(doc/plan.rst, doc/integration.rst). Setup at SS fell from r20's +27.0 to
++20.9 ps on the same `rst_n` port path into an ungated register, and hold at
+FF reads +4.7 ps, 0.3 ps inside the ECO's 5 ps margin; the record gives both
+causes. Power and IR drop rest on the typical-only SRAM model with 3 mW per
+macro, so they are estimates. Release 1.2 rested on r20, 1.1 on r18 and
+1.0 on r17.
 
-Open, with no check failing: the SRAM clocks lead their launching registers
-by 41 to 95 ps at FF at the clock-tree stage, against the 50 ps that the plan
-asks, since the cloned tree has fewer levels to hang a feed on (three trials
-did not close it; runs/r20_signoff.rst); the ECO's detailed route still stops
-once on a pin of a cell that it did not change (DRT-1231), and its
-clear-and-retry round costs about ten minutes, cause unknown; port budgets
-count from a register that each timer picks itself, which moved port-path
-slack by 1.4 to 3.8 ps between timers in r17 and r18; four mutants survive,
-with reasoning but no proof in doc/verification.rst.
+Revision 2 (SLVERR for unmapped or misaligned AXI4-Lite addresses, `ID`
+revision 2) exists as a patch on a copy of the RTL and bench (eco/) whose
+bench, coverage and mutant checks pass in CI, and as a metal-only ECO stage
+(`make signoff-rev2`). It is **not signed off**: on the routed databases of
+r21 and r22 the ECO used 30 to 32 spare cells and passed equivalence and the
+frozen check (no cell added, removed, resized or moved), but the held route
+lays each changed net anew, so long address nets and the spare flops' scan
+nets came back longer and broke the slew limit, and the new flop's
+`lite_rst_n` input missed hold at FF (runs/r22_signoff.rst, signoff/pending).
+No revision-2 run has been made on r23's database.
+
+Open, with no revision-1 check failing: the SRAM clocks lead their launching
+registers by more than the 50 ps that the plan asks at FF (up to 81 ps in
+r22); the ECO's detailed route still stops on pins of cells that it did not
+change (DRT-1231, twice in r23) and recovers by clearing and routing again;
+port budgets count from a register that each timer picks itself; four
+mutants survive, and a fifth (a revision tie stuck at its own value) is an
+equivalent mutant, with reasoning but no proof in doc/verification.rst.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 1.176 ns | >= 0 | +27.0 ps | r20 sign-off |
-| Hold at SS / TT / FF | >= 0 | +10.9 / +7.8 / +5.0 ps | r20 sign-off |
-| `lite_clk` at 2.352 ns, shift mode at 10 ns | >= 0 | setup and hold met at every corner | r20 sign-off |
-| Slew at SS | 320 ps | 0 pins over | r20 sign-off |
-| Ports meeting logic without a buffer | 0 | 0 | r20 sign-off |
-| Core skew, SS / FF | 80 ps | 47.8 / 35.2 ps | r20, `make skew` |
-| `lite_clk` insertion against `clk`, SS / FF | 40 ps | -12.1 / -6.7 ps | r20, `make skew` |
-| Clock slew at registers (TT) | 60 ps | 46.2 ps | r20 sign-off |
-| Throughput, 16-point patches, footprints up to 3x4 | 5.0 cycles a patch | 5.000 | r20 bench `test=workload` |
-| Same traffic with L2 back-pressure | reported only | 5.000 | r20 bench `test=backpressure` |
-| Last beat to first tile-state write | 18 cycles | 15 | r20, `make latency` |
-| Static IR drop, VDD / VSS (estimate) | 3% | 1.15% / 1.46% | r20 sign-off |
-| Power at the workload, TT (estimate) | | 59.16 mW, of which the clock 3.84 mW (r18: 59.63 and 4.34) | r20 sign-off |
-| Die area | 44,074 um2 | 44,073 um2 (177.429 x 248.400 um, 1.4:1) | r20 sign-off |
-| Starting utilization | 56% | 56.27% | r20, `make utilization` |
-| Scan chains | at most 400 flops | 47 clk chains of 353 or 354, 1 `lite_clk` chain of 186 | r20, `make floorplan-check` |
-| Scan flush through every chain | all pass | 48 of 48 on the routed netlist | r20, `make scan-flush` |
-| Four-state check after reset | no unknown control output | pass in both reset orders | r20, `make xcheck` |
-| SLVT share | at most 25% of cells | 8.9% | r20, `make slvt` |
-| Line and branch coverage | 90% | 99.40% and 99.18% | r20 sign-off |
-| Mutants, all and control | 85% and 70% | 28 of 30 and 18 of 20 | r20 sign-off |
-| Equivalence, DRC, LVS, routing | clean | pass | r20 sign-off |
-| Manufacturability rules 1 / 2 / 3 | 0 | 0 / 0 / 0 | r20, `make rules` |
-| Hand-off views read back | all read, timing within 5 ps of sign-off | pass: every view read; setup and hold within 0.1 ps of sign-off | r20, `make handoff-check` |
+| Setup at SS, 0.63 V, 100 C, 1.176 ns | >= 0 | +20.9 ps | r23 sign-off |
+| Hold at SS / TT / FF | >= 0 | +13.5 / +11.4 / +4.7 ps | r23 sign-off |
+| `lite_clk` at 2.352 ns, shift mode at 10 ns | >= 0 | setup and hold met at every corner | r23 sign-off |
+| Slew at SS | 320 ps | 0 pins over | r23 sign-off |
+| Ports meeting logic without a buffer | 0 | 0 | r23 sign-off |
+| Core skew, SS / FF | 80 ps | 63.1 / 38.9 ps | r23, `make skew` |
+| `lite_clk` insertion against `clk`, SS / FF | 40 ps | +13.2 / +9.7 ps | r23, `make skew` |
+| Clock slew at registers (TT) | 60 ps | 42.5 ps | r23 sign-off |
+| Throughput, 16-point patches, footprints up to 3x4 | 5.0 cycles a patch | 5.000 | r23 bench `test=workload` |
+| Same traffic with L2 back-pressure | reported only | 5.000 | r23 bench `test=backpressure` |
+| Last beat to first tile-state write | 18 cycles | 15 | r23, `make latency` |
+| Static IR drop, VDD / VSS (estimate) | 3% | 1.14% / 1.54% | r23 sign-off |
+| Power at the workload, TT (estimate) | | 59.25 mW, of which the clock 3.94 mW (r20: 59.16 and 3.84) | r23 sign-off |
+| Die area | 44,074 um2 | 44,073 um2 (177.429 x 248.400 um, 1.4:1) | r23 sign-off |
+| Starting utilization | 56% | 56.30%; final 59.41% with the spare cells, 59.07% without | r23, `make utilization`, `make spare-check` |
+| Scan chains | at most 400 flops | 47 clk chains of at most 356, 1 `lite_clk` chain of 190, spare flops included | r23, `make floorplan-check` |
+| Scan flush through every chain | all pass | 48 of 48 on the routed netlist (16,916 flops) | r23, `make scan-flush` |
+| Four-state check after reset | no unknown control output | pass in both reset orders | r23, `make xcheck` |
+| SLVT share | at most 25% of cells | 7.7% | r23, `make slvt` |
+| Line and branch coverage | 90% | 99.52% and 99.45% | r23 sign-off |
+| Mutants, all and control | 85% and 70% | 27 of 30 and 18 of 20 | r23 sign-off |
+| Equivalence, DRC, LVS, routing | clean | pass | r23 sign-off |
+| Spare cells | about 1 to 2% of the cells, every register within 25 um | 1,076 cells in 49 clusters, 1.80%; 20.3 um | r23, `make spare-check` |
+| Revision 2, metal-only | signed off with the base layers frozen | not signed off: equivalence and frozen pass, slew and hold fail (trials on r21 and r22) | runs/r22_signoff.rst |
+| Manufacturability rules 1 / 2 / 3 | 0 | 0 / 0 / 0 | r23, `make rules` |
+| Hand-off views read back | all read, timing within 5 ps of sign-off | pass: every view read; setup and hold within 0.9 ps of sign-off | r23, `make handoff-check` |
 
 ## RTL freeze
 
