@@ -1,5 +1,9 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/backend_settings.tcl
+# A changed net whose pins span more than eco_long_net um is laid on eco_long_layers (see LONG NETS). M7
+# stays out: its tracks beside the reserved clock tracks take no new via pads.
+set eco_long_net 20.0
+set eco_long_layers {M4 M6}
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set started [clock seconds]
@@ -133,14 +137,58 @@ puts "Metal route: $held nets held with $held_shapes shapes, $cleared nets to ro
 set top_layer [expr {[info exists ::env(METAL_ROUTE_TOP)] ? $::env(METAL_ROUTE_TOP) : [lindex $signal_layers 1]}]
 set signal_range [lindex $signal_layers 0]-$top_layer
 set clock_range $signal_range
+set clock_changed 0
 foreach name [dict keys $changed] {
   if {[[$block findNet $name] getSigType] eq "CLOCK"} {
     set clock_range [join $trunk_layers -]
+    set clock_changed 1
+  }
+}
+
+# LONG NETS
+# The held wires are obstructions to the detailed router but barely to the global router, which sees the
+# grid almost empty and lays every changed net on the lowest layers that run its way. A long net then
+# came back 100 um and more on M2 and M3, with four times the vias and slew over the limit at SS where
+# revision 1 had it on M4 and above. A changed net whose pins span more than eco_long_net um is therefore
+# routed on eco_long_layers: in this copy alone it is marked as a clock net, which global routing lays
+# on the clock range, and marked a signal again before the detailed route.
+set long_nets {}
+if {!$clock_changed} {
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    if {[llength $boxes] < 2} continue
+    set xs {}
+    set ys {}
+    foreach box $boxes {
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$span > $eco_long_net} {
+      lappend long_nets $net
+      $net setSigType CLOCK
+      puts [format "Metal route: %s spans %.1f um, routed on %s" $name $span [join $eco_long_layers -]]
+    }
+  }
+  if {[llength $long_nets]} {
+    set clock_range [join $eco_long_layers -]
   }
 }
 set_routing_layers -signal $signal_range -clock $clock_range
 global_route -allow_congestion -verbose
-puts "Metal route: global route done, [expr {[clock seconds] - $started}] s"
+foreach net $long_nets {
+  $net setSigType SIGNAL
+}
+puts "Metal route: global route done, [llength $long_nets] long nets on $clock_range,\
+  [expr {[clock seconds] - $started}] s"
 
 # DETAILED ROUTE
 # The pins keep the access points found above (-no_pin_access). With pin access computed again here, the

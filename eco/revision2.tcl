@@ -1,6 +1,7 @@
 # Revision 2 of the AXI4-Lite registers as connections between cells that are already placed: the revision
 # ties are swapped, and SLVERR for unmapped or misaligned addresses is built from the spare cells beside the
-# address pins. Sourced with the routed database of revision 1 loaded; leaves the changed nets in eco_nets.
+# AXI4-Lite registers. Sourced with the routed database of revision 1 loaded; leaves the changed nets in
+# eco_nets.
 
 set block [ord::get_db_block]
 set revision 2
@@ -44,6 +45,20 @@ proc rewire {inst pin net} {
   $net setDoNotTouch $net_kept
   $inst setDoNotTouch $kept
   changed $net
+}
+
+# Leaves one pin open, noting its old net as changed.
+proc release {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old_kept [$old isDoNotTouch]
+  $old setDoNotTouch 0
+  $iterm disconnect
+  $old setDoNotTouch $old_kept
+  $inst setDoNotTouch $kept
+  changed $old
 }
 
 # The output net of a cell, created under the given name when the pin is open.
@@ -145,27 +160,41 @@ proc response_bit {cluster prefix address ntake rst port} {
   set loaded [gate $cluster NOR2x1 ${prefix}_loaded [list A $ntake B $mapped]]
   set kept_n [gate $cluster AOI21x1 ${prefix}_next_n [list A1 $ntake A2 $held B $loaded]]
   set kept [gate $cluster INVx1 ${prefix}_next [list A $kept_n]]
-  set next_n [gate $cluster NAND2x1 ${prefix}_next_d [list A $rst B $kept]]
+  # The reset comes through two buffers of the cluster: straight from its port buffer it reached the flop
+  # 30 ps inside the hold limit at FF, since the port's earliest arrival is the mean lite_clk latency and
+  # this flop is clocked later than that.
+  set rst_late [gate $cluster BUFx2 ${prefix}_reset_delayed [list A [gate $cluster BUFx2 ${prefix}_reset_buffered [list A $rst]]]]
+  set next_n [gate $cluster NAND2x1 ${prefix}_next_d [list A $rst_late B $kept]]
   rewire $flop D $next_n
 
-  # The port buffer beside the cluster leaves its tie for the response bit.
-  rewire [output_buffer $port] A $held
+  # The port's buffer stands where placement left it, since at revision 1 a tie drives it: 100 um and more
+  # from the cluster, with the port's wire 260 um long. It therefore gives the port up, keeps its tie and
+  # is left without a load, and a BUFx4 of the cluster drives the port from the flop.
+  set old_buffer [output_buffer $port]
+  set port_net [[$old_buffer findITerm Y] getNet]
+  release $old_buffer Y
+  set driver [spare $cluster BUFx4]
+  rewire $driver A $held
+  rewire $driver Y $port_net
 }
 
 # CLUSTERS
-# The two AXI4-Lite clusters nearest the north edge stand beside the address pins. Every input of a response
-# bit is a port net there, so each bit is built in one of them: reads in the western, writes in the eastern.
-set edge {}
+# Release 1.3 has two AXI4-Lite clusters, either side of those registers, where the address, valid, ready and
+# reset nets already end. Each response bit is built in one of them: reads in the western, writes in the
+# eastern.
+set lite {}
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_lite\d+)_flop0$} [$inst getName]]} {
     lassign [$inst getLocation] x y
-    lappend edge [list $y $x [string range [$inst getName] 0 end-6]]
+    lappend lite [list $x [string range [$inst getName] 0 end-6]]
   }
 }
-set edge [lrange [lsort -integer -decreasing -index 0 $edge] 0 1]
-lassign [lsort -integer -index 1 $edge] west east
-set read_cluster [lindex $west 2]
-set write_cluster [lindex $east 2]
+if {[llength $lite] != 2} {
+  error "ECO: [llength $lite] AXI4-Lite spare clusters, where revision 2 is planned for two"
+}
+lassign [lsort -integer -index 0 $lite] west east
+set read_cluster [lindex $west 1]
+set write_cluster [lindex $east 1]
 puts "ECO: read response in $read_cluster, write response in $write_cluster"
 
 # RESPONSE BITS
