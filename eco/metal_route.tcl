@@ -31,21 +31,46 @@ set ::env(METAL_ROUTE_INPUT) $scratch/start.odb
 set ::env(METAL_ROUTE_NETS) $scratch/nets.txt
 set ::env(METAL_ROUTE_OUTPUT) $scratch/routed.odb
 set ::env(METAL_ROUTE_REPORT) $scratch/drc.rpt
-file delete -force $scratch/routed.odb
 set held_script [file join [file dirname [file normalize [info script]]] metal_route_held.tcl]
-if {[catch {exec openroad -no_init -exit $held_script |& tee $scratch/held.log >@ stdout} message]} {
-  error "METAL ROUTE: held route session failed, see $scratch/held.log: $message"
+
+# NEIGHBOURS
+# The detailed router can stop on a pin of a net that it is not routing (DRT-1231: none of the pin's access
+# points lies in the box that it works on). On r23's database it did so in round 2, every time, on the scan
+# enable pin of one flop. That pin's net then loses its wire in the copy as well and is routed again with
+# the changed nets, up to metal_route_attempts sessions; eco_neighbours names such nets.
+set metal_route_attempts 3
+set eco_neighbours {}
+for {set attempt 1} {$attempt <= $metal_route_attempts} {incr attempt} {
+  set channel [open $scratch/nets.txt w]
+  puts $channel [join $eco_nets \n]
+  close $channel
+  file delete -force $scratch/routed.odb
+  set log $scratch/held_$attempt.log
+  if {![catch {exec openroad -no_init -exit $held_script |& tee $log >@ stdout} message]} {
+    break
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    error "METAL ROUTE: held route session failed, see $log: $message"
+  }
+  set cut [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL"} {
+    error "METAL ROUTE: DRT-1231 names $pin, whose cell is not in the block"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [lsearch -exact $eco_nets [$net getName]] >= 0} {
+    error "METAL ROUTE: DRT-1231 on $pin, which no further routing can mend, see $log"
+  }
+  puts "Metal route: DRT-1231 on $pin in session $attempt; its net [$net getName] is routed again too"
+  lappend eco_nets [$net getName]
+  lappend eco_neighbours [$net getName]
 }
 if {![file exists $scratch/routed.odb]} {
-  error "METAL ROUTE: held route session wrote no database, see $scratch/held.log"
+  error "METAL ROUTE: no held route session of $metal_route_attempts wrote a database, see $scratch"
 }
-set metal_route_violations 0
-if {[file exists $scratch/drc.rpt]} {
-  set channel [open $scratch/drc.rpt]
-  set metal_route_violations [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-}
-
 # SPLICE
 # Each changed net takes the wire and guides of the routed copy, decoded and written again, so that layers,
 # vias and pins are found by name in this block.

@@ -1,9 +1,5 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/backend_settings.tcl
-# A changed net whose pins span more than eco_long_net um is laid on eco_long_layers (see LONG NETS). M7
-# stays out: its tracks beside the reserved clock tracks take no new via pads.
-set eco_long_net 20.0
-set eco_long_layers {M4 M6}
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set started [clock seconds]
@@ -22,6 +18,29 @@ close $channel
 # is therefore worked out here, while every net is still an ordinary one. Run on the held copy, the write-back
 # crashed on pins of special nets.
 pin_access -verbose 1
+
+# GLOBAL ROUTE
+# The changed nets lose their old wires, and the whole copy is routed globally as the flow's own stage does
+# it (the same layers, derates and rounds), so that the changed nets get guides where the grid has room
+# and on the layers that it has room on. Routed globally on a copy that held every other net, the router
+# saw the grid almost empty, since held wires barely count against its capacity, and laid the changed nets
+# on the lowest layers that run their way: the r22 trial brought 150 um address nets back on M2 and M3,
+# with slew over the limit at SS. Here the other nets' wires are still ordinary wires, which the router
+# counts, and it routes only the changed nets, which alone have no wire.
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    error "METAL ROUTE: changed net $name is missing or special"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+set_global_routing_layer_adjustment $reserved_layer $reserved_layer_adjustment
+global_route -congestion_iterations $grt_iterations -allow_congestion -verbose
+puts "Metal route: global route done, [expr {[clock seconds] - $started}] s"
 
 # HELD NETS
 # The detailed router may rip up and reroute any ordinary net beside a change, whatever its wire type or
@@ -108,11 +127,15 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {[dict exists $changed [$net getName]]} {
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    $net clearGuides
     incr cleared
+    # A net left with one pin (a tie that lost its load) has nothing to route and takes no guide. Held as
+    # a special net, its pin drew a short from the new wire on the tie's other pin (r23 trial).
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins < 2} {
+      $net clearGuides
+    } elseif {[llength [$net getGuides]] == 0} {
+      error "METAL ROUTE: changed net [$net getName] has $pins pins and no guides"
+    }
     continue
   }
   if {$wire ne "NULL"} {
@@ -128,66 +151,6 @@ if {$cleared != [dict size $changed]} {
   error "METAL ROUTE: [expr {[dict size $changed] - $cleared}] changed nets are missing or special"
 }
 puts "Metal route: $held nets held with $held_shapes shapes, $cleared nets to route,\
-  [expr {[clock seconds] - $started}] s"
-
-# GLOBAL ROUTE
-# Only the changed nets get guides, and the held wires take their capacity from the grid. Global routing
-# gave a signal net guides up to the top of the clock range, which the detailed router refuses below a
-# lowered top layer (DRT-0155), so the clock range follows the signal range unless a clock net changes.
-set top_layer [expr {[info exists ::env(METAL_ROUTE_TOP)] ? $::env(METAL_ROUTE_TOP) : [lindex $signal_layers 1]}]
-set signal_range [lindex $signal_layers 0]-$top_layer
-set clock_range $signal_range
-set clock_changed 0
-foreach name [dict keys $changed] {
-  if {[[$block findNet $name] getSigType] eq "CLOCK"} {
-    set clock_range [join $trunk_layers -]
-    set clock_changed 1
-  }
-}
-
-# LONG NETS
-# The held wires are obstructions to the detailed router but barely to the global router, which sees the
-# grid almost empty and lays every changed net on the lowest layers that run its way. A long net then
-# came back 100 um and more on M2 and M3, with four times the vias and slew over the limit at SS where
-# revision 1 had it on M4 and above. A changed net whose pins span more than eco_long_net um is therefore
-# routed on eco_long_layers: in this copy alone it is marked as a clock net, which global routing lays
-# on the clock range, and marked a signal again before the detailed route.
-set long_nets {}
-if {!$clock_changed} {
-  foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    set boxes {}
-    foreach iterm [$net getITerms] {
-      lappend boxes [$iterm getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend boxes [$bterm getBBox]
-    }
-    if {[llength $boxes] < 2} continue
-    set xs {}
-    set ys {}
-    foreach box $boxes {
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-    if {$span > $eco_long_net} {
-      lappend long_nets $net
-      $net setSigType CLOCK
-      puts [format "Metal route: %s spans %.1f um, routed on %s" $name $span [join $eco_long_layers -]]
-    }
-  }
-  if {[llength $long_nets]} {
-    set clock_range [join $eco_long_layers -]
-  }
-}
-set_routing_layers -signal $signal_range -clock $clock_range
-global_route -allow_congestion -verbose
-foreach net $long_nets {
-  $net setSigType SIGNAL
-}
-puts "Metal route: global route done, [llength $long_nets] long nets on $clock_range,\
   [expr {[clock seconds] - $started}] s"
 
 # DETAILED ROUTE

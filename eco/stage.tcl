@@ -24,6 +24,9 @@ source $::env(ECO_DIR)/metal_route.tcl
 if {$metal_route_violations} {
   error "ECO: the changed nets route with $metal_route_violations violations"
 }
+set channel [open $reports/eco_edits.txt a]
+puts $channel "neighbours [join $eco_neighbours]"
+close $channel
 
 # VIEWS
 write_stage 6_final
