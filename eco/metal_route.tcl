@@ -71,6 +71,13 @@ for {set attempt 1} {$attempt <= $metal_route_attempts} {incr attempt} {
 if {![file exists $scratch/routed.odb]} {
   error "METAL ROUTE: no held route session of $metal_route_attempts wrote a database, see $scratch"
 }
+set metal_route_violations 0
+if {[file exists $scratch/drc.rpt]} {
+  set channel [open $scratch/drc.rpt]
+  set metal_route_violations [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+
 # SPLICE
 # Each changed net takes the wire and guides of the routed copy, decoded and written again, so that layers,
 # vias and pins are found by name in this block.
