@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/backend_settings.tcl
+# A changed net whose pins span more than eco_long_net um is laid on eco_long_layers (see LONG NETS).
+set eco_long_net 20.0
+set eco_long_layers {M4 M7}
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set started [clock seconds]
@@ -36,10 +39,50 @@ foreach name [dict keys $changed] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+
+# LONG NETS
+# Even so, global routing laid some 150 um address nets on M2 and M3 with up to 90 vias, where revision 1
+# had them on M4 to M7; six loads of one of them then saw 351 ps at SS (r23 trial, limit 320). A changed
+# net whose pins span more than eco_long_net um is therefore routed on eco_long_layers: in this copy
+# alone it is marked a clock net, which global routing lays on the clock range, and it is marked a signal
+# again before the detailed route. Only nets without a wire are routed here, so the trunks, which are
+# clock nets too, keep theirs.
+set long_nets {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK"} {
+    error "METAL ROUTE: changed net $name is a clock net"
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] < 4} continue
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  if {$span > $eco_long_net} {
+    lappend long_nets $net
+    $net setSigType CLOCK
+  }
+}
+puts "Metal route: [llength $long_nets] changed nets span more than $eco_long_net um, routed on\
+  [join $eco_long_layers -]"
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $eco_long_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 set_global_routing_layer_adjustment $reserved_layer $reserved_layer_adjustment
 global_route -congestion_iterations $grt_iterations -allow_congestion -verbose
+foreach net $long_nets {
+  $net setSigType SIGNAL
+}
 puts "Metal route: global route done, [expr {[clock seconds] - $started}] s"
 
 # HELD NETS
