@@ -371,8 +371,8 @@ requirements, the sign-off command's checks and the flow of release 1.2.
        constant-output allowance fails the structure check
      - serious
      - At revision 2 the allowance names those two bits, with the reason
-     - structure check of the revision-2 configuration on the trials of
-       runs r21 and r22 (passed). No full revision-2 sign-off run yet
+     - structure check of the revision-2 sign-off in run r26 (passed), and
+       of the trials on r21 and r22
    * - MR3
      - The record check reads rows under the configuration's own name, so a
        new configuration without rows fails it, and the spare cells move
@@ -380,8 +380,8 @@ requirements, the sign-off command's checks and the flow of release 1.2.
      - serious
      - Both releases rest on ``make signoff`` with ``--record``, and the
        new rows are committed before ``--release``
-     - runs/signoff.csv rows of the revision-1 run. Revision 2 has no rows
-       yet, so its record check stays open
+     - runs/signoff.csv rows of runs r23 (``binner``) and r26
+       (``binner-rev2``), and the ``--release`` runs of both configurations
    * - MR4
      - Synthesis merges constants into one tie, the floorplan stage replaces
        each tie by one per load, and an unloaded partner keeps no net and can
@@ -397,9 +397,14 @@ requirements, the sign-off command's checks and the flow of release 1.2.
        edit sits beside the ``lite_clk`` delay chain and trunks that reach
        rule 1 = 0 only after a trunk-first pass and a repair
      - serious
-     - The untouched nets are held as special nets while the changed nets
-       are routed, the unchanged metal layers are named in the frozen table,
-       and the rules run on the revision-2 database and abstract
-     - frozen check of the revision-2 trials on r21 and r22 (0 cells
-       changed, V7 to V9 unchanged). The rules have not yet run on a
-       revision-2 database
+     - The changed nets are routed on a copy in which every untouched net is
+       a special net, and only the changed nets' wires come back into the
+       block; the unchanged metal layers are named in the frozen table, and
+       the rules run on the revision-2 database and abstract. Where the
+       router stops on an untouched net's pin (DRT-1231), that net is routed
+       again too and named as a neighbour
+     - frozen check of run r26 (0 cells added, removed, resized or moved; 71
+       nets rerouted, of which one neighbour; clock tree and V7 to V9
+       unchanged), ``make eco-compare`` on r23 against r26 (no net
+       outside the edit list changed), and rules 1 to 3 at 0 on r26's
+       database and abstract

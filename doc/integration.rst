@@ -370,6 +370,16 @@ buffer (``u_regs.u_revision.g_bit[i].u_load``) between a tie-high
 buffer's input from one tie to the other. The interface note lists what each
 revision means.
 
+Revision 2 is such a change of release 1.3 (run r26, release 1.4). Its views
+come from ``make signoff-rev2`` into build/binner_rev2/handoff, with the same
+names, pins, abstract outline, clock tree and layers V7 to M9 as revision 1.
+It uses 36 spare cells of ``spare_lite00`` (reads) and ``spare_lite01``
+(writes), among them each cluster's ``flop0``, which now holds a response
+bit and stays in its scan chain; ``s_axil_rresp[1]`` and ``s_axil_bresp[1]``
+are driven by those clusters' ``bufx4_0``, and the ports' revision-1 buffers
+stay in place with a tie on their input and no load. The other spare cells
+are still free for a later revision (runs/r26_edits.txt lists the used ones).
+
 Timing
 ------
 
@@ -426,10 +436,10 @@ and can be left unconnected in a netlist without supplies.
 What is open
 ------------
 
-The r23 sign-off ended in SIGNOFF PASS and every own check passed. The
-pending list holds only the misses of the revision-2 trials. The
-manufacturability rules read 0 on the r23 database, and rule 3 on its
-abstract too, with each via judged by its own M7
+The r23 sign-off of revision 1 and the r26 sign-off of revision 2 ended in
+SIGNOFF PASS and every own check passed; the pending list is empty. The
+manufacturability rules read 0 on both databases, and rule 3 on their
+abstracts too, with each via judged by its own M7
 pad: the block's clock trunks run on M6 and M7 only, apart from via stacks
 within 0.5 um of their own pins, and every fourth M7 track carries none of the
 block's metal.

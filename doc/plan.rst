@@ -346,6 +346,53 @@ without the legalizer. Spare cells are named ``spare_<cluster>_<cell>``,
 with ``spare_lite00`` and ``spare_lite01`` at the AXI4-Lite registers and
 ``spare_c*`` for the others.
 
+Revision 2 in metal
+-------------------
+
+Revision 2 (SLVERR for unmapped or misaligned AXI4-Lite addresses, ``ID``
+revision 2) is made by ``make eco-rev2`` on the routed database of revision
+1 with connections alone (eco/revision2.tcl, eco/stage.tcl):
+
+* The ties of revision bits 0 and 1 swap: each bit's buffer moves to its
+  other tie, and the tie that it leaves keeps one pin and no wire.
+* Each response bit is built in one AXI4-Lite cluster, reads in
+  ``spare_lite00`` (west) and writes in ``spare_lite01`` (east), where the
+  address, valid, ready and reset nets already end. A mapped address is
+  aligned and lies in 0x000 to 0x034 or 0x040 to 0x04C: two NOR3, one
+  OAI21, one NAND3, three NOR2 and two NAND2 decode it from the twelve
+  address bits behind their port buffers. A NAND2 (reads) or NAND3 (writes)
+  of the port's ready and the valid inputs marks the handshake. The bit is
+  held in the cluster's first ``lite_clk`` scan flop, whose D takes the
+  inverse of the next state (NOR2, AOI21 and INV for the hold multiplexer,
+  NAND2 for the synchronous reset), so that QN is the bit itself. The reset
+  reaches that NAND2 through the cluster's two BUFx2, since straight from its
+  port buffer it missed hold at FF by 29.7 ps in the r22 trial.
+* The response port's own buffer stands where placement left it at revision
+  1, when a tie drove it: over 100 um from the cluster, with 260 um of wire
+  to the pin. The buffer gives the port up, keeps its tie and is left without
+  a load, and the cluster's BUFx4 drives the port from the flop.
+
+That is 18 spare cells a bit, 36 in all, and no cell is added, removed,
+moved or resized. The changed nets are routed on a copy of the database in a
+session of its own (eco/metal_route_held.tcl), and only their wires come back
+into the block (eco/metal_route.tcl), so every other net keeps its wire:
+
+1. Pin access is worked out while every net is an ordinary one.
+2. The changed nets lose their wires and are routed globally with the flow's
+   own layers and derates, the other nets' wires counting against the grid.
+   Changed nets whose pins span more than 20 um are laid on M4 to M7, as
+   revision 1 laid such nets: left to choose, global routing put three
+   150 um address nets mostly on M2 and M3, and seven pins then missed the
+   slew limit by up to 31 ps.
+3. Every other net becomes a special net whose special wires are exactly its
+   shapes, so that the detailed router cannot move it, and the changed nets
+   are routed in full.
+4. The detailed router can stop on a pin of a net that it is not routing
+   (DRT-1231). The session is then repeated with that pin's net routed as
+   well, up to three sessions, and the stage names such nets as neighbours.
+   On r23's database this happened once, on a 32-load scan-enable net, which
+   came back 0.7 um longer.
+
 Manufacturability rules
 -----------------------
 

@@ -9,7 +9,7 @@ REV2_KEEP := -o $(REV2_OUT)/6_final.odb
 REV2_REVISION = $(shell sed -n "s/.*localparam logic \[7:0\] *REVISION *= *8'd\([0-9]*\);.*/\1/p" $(REV2_DIR)/rtl/lite_regs.sv)
 REV2_OWN := scan-flush skew rules spare-check handoff-check
 
-.PHONY: eco-rev2 synth-rev2 handoff-rev2 signoff-rev2 signoff-rev2-run signoff-rev2-own
+.PHONY: eco-rev2 synth-rev2 handoff-rev2 signoff-rev2 signoff-rev2-run signoff-rev2-own eco-compare eco-compare-fault eco-edit-list
 
 synth-rev2: rev2-source
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(REV2_DESIGN) OUT_DIR=$(REV2_SYNTH) RTL_FILES="$(REV2_RTL)"
@@ -36,13 +36,36 @@ signoff-rev2-run: synth-rev2 handoff-rev2
 
 signoff-rev2-own: signoff-rev2-run
 	@failed=""; \
+	$(MAKE) --no-print-directory $(REV2_KEEP) eco-compare || failed=" eco-compare"; \
 	for check in $(REV2_OWN); do \
 	    $(MAKE) --no-print-directory $(REV2_KEEP) OUT_DIR=$(REV2_OUT) SCAN_DB=$(REV2_OUT)/6_final.odb \
 	      SCAN_WORK=$(REV2_OUT)/scan_flush SPARE_DB=$(REV2_OUT)/6_final.odb SPARE_REVISION=$(REV2_REVISION) \
 	      SIGNOFF_REPORT=build/signoff/binner-rev2/report.json $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "REVISION 2 OWN CHECKS FAILED:$$failed"; exit 1; fi; \
-	echo "REVISION 2 OWN CHECKS PASSED: $(REV2_OWN)"
+	echo "REVISION 2 OWN CHECKS PASSED: eco-compare $(REV2_OWN)"
 
 signoff-rev2: signoff-rev2-own
 	@test ! -e build/signoff/binner-rev2/FAILED || { echo "revision 2 sign-off failed: build/signoff/binner-rev2/report.json"; exit 1; }
+
+# EDIT LIST
+# Every net whose wire differs between revision 1 and revision 2 must be a changed net or a named neighbour
+# of the stage (reports/eco_edits.txt), and no cell may differ. The fault target drops the last neighbour, or
+# else the last changed net, from the list, and the comparison must then fail.
+REV2_EDITS = $(REV2_OUT)/reports/eco_edits.txt
+
+eco-compare: eco-rev2
+	sed -n 's/^\(nets\|neighbours\) //p' $(REV2_EDITS) | tr ' ' '\n' | sed '/^$$/d' > $(REV2_OUT)/reports/eco_allowed.txt
+	set -o pipefail; $(OPENROAD) -no_init -python -exit eco/metal_compare.py $(REV2_START) $(REV2_OUT)/6_final.odb \
+	  --allow-file $(REV2_OUT)/reports/eco_allowed.txt | tee $(REV2_OUT)/reports/metal_compare.txt
+
+eco-compare-fault: eco-compare
+	sed '$$d' $(REV2_OUT)/reports/eco_allowed.txt > $(REV2_OUT)/reports/eco_allowed_short.txt
+	! $(OPENROAD) -no_init -python -exit eco/metal_compare.py $(REV2_START) $(REV2_OUT)/6_final.odb \
+	  --allow-file $(REV2_OUT)/reports/eco_allowed_short.txt > $(REV2_OUT)/reports/metal_compare_short.txt
+	grep "^METAL COMPARE FAIL" $(REV2_OUT)/reports/metal_compare_short.txt
+	@echo "eco-compare-fault: the shortened edit list was refused"
+
+eco-edit-list: eco-rev2
+	EDIT_DB=$(REV2_OUT)/6_final.odb EDIT_LIST=$(REV2_EDITS) EDIT_OUT=$(REV2_OUT)/reports/eco_edit_list.txt \
+	  $(OPENROAD) -no_init -exit eco/edit_list.tcl

@@ -50,3 +50,6 @@ r23_cts,2026-12-26,cts,23.1,0.0,3.0,,,23479,3617e51
 r23_grt,2026-12-26,grt,11.0,0.0,0.5,0,,23533,3617e51
 r23_eco,2026-12-26,eco,30.5,0.0,4.7,,0,23603,3617e51
 r23_signoff,2026-12-26,signoff,20.9,0.0,4.7,0,0,23603,3617e51
+r24_signoff,2026-12-26,signoff,54.8,0.0,4.2,0,0,,1d1445a
+r25_signoff,2026-12-26,signoff,56.2,0.0,4.1,0,0,,08b6ba4
+r26_signoff,2026-12-26,signoff,21.1,0.0,4.7,0,0,,56793cc

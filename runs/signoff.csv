@@ -16,3 +16,20 @@ binner,setup_slack_ns,0.020904
 binner,synth_cells,50940
 binner,timed_endpoints,90153
 binner,wire_length_um,574713
+binner-rev2,bench_backpressure_patch_cycles,5
+binner-rev2,bench_cycles,4440
+binner-rev2,bench_patch_cycles,5
+binner-rev2,bench_workload_from_ns,412.2
+binner-rev2,bench_workload_to_ns,5198.5
+binner-rev2,cell_area_um2,10792.2
+binner-rev2,core_area_um2,39730.5
+binner-rev2,die_area_um2,44073.4
+binner-rev2,excepted_endpoints,0
+binner-rev2,exceptions,1
+binner-rev2,hold_slack_ns,0.004707
+binner-rev2,period_ns,1.176
+binner-rev2,power_mw,59.2462
+binner-rev2,setup_slack_ns,0.021137
+binner-rev2,synth_cells,50839
+binner-rev2,timed_endpoints,90161
+binner-rev2,wire_length_um,575437

@@ -28,8 +28,9 @@ in one invocation at 8 threads. It ended:
     SIGNOFF PASS binner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     OWN CHECKS PASSED: scan-flush xcheck latency slvt skew utilization rules clock-slew floorplan-check spare-check handoff-check
 
-Later commits change only records, documents, pictures and the pending
-list. Release 1.3 rests on r23: `signoff run signoff/binner.toml --release`
+Later commits leave revision 1's RTL, constraints and flow as they were and
+change only records, documents, pictures, the pending list and the
+revision-2 files under eco/. Release 1.3 rests on r23: `signoff run signoff/binner.toml --release`
 on its database from a clone of `b2226b1`, with the specification lock
 compared, ended `SIGNOFF PASS binner: 29 passed`. The block carries 1,076 spare cells in 49 clusters (1.80%
 of the core cells), every register within 20.3 um of one, and the low byte
@@ -42,17 +43,30 @@ macro, so they are estimates. Release 1.2 rested on r20, 1.1 on r18 and
 1.0 on r17.
 
 Revision 2 (SLVERR for unmapped or misaligned AXI4-Lite addresses, `ID`
-revision 2) exists as a patch on a copy of the RTL and bench (eco/) whose
-bench, coverage and mutant checks pass in CI, and as a metal-only ECO stage
-(`make signoff-rev2`). It is **not signed off**: on the routed databases of
-r21 and r22 the ECO used 30 to 32 spare cells and passed equivalence and the
-frozen check (no cell added, removed, resized or moved), but the held route
-lays each changed net anew, so long address nets and the spare flops' scan
-nets came back longer and broke the slew limit, and the new flop's
-`lite_rst_n` input missed hold at FF (runs/r22_signoff.rst, signoff/pending).
-No revision-2 run has been made on r23's database.
+revision 2) is **signed off** as a metal-only change of release 1.3's own
+routed database in run r26 (runs/r26_signoff.rst): `make signoff-rev2
+SIGNOFF_ARGS=--record` from a clean clone of commit `56793cc`, with
+build/binner being r23's build folder. It ended:
 
-Open, with no revision-1 check failing: the SRAM clocks lead their launching
+    SIGNOFF PASS binner-rev2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    REVISION 2 OWN CHECKS PASSED: scan-flush skew rules spare-check handoff-check
+
+The ECO connects 36 spare cells of the two AXI4-Lite clusters and swaps two
+revision ties. Sign-off's frozen check read 0 cells added, removed, resized
+or moved and 71 nets rerouted (70 changed nets and one scan-enable net that
+the router stopped on, DRT-1231), with the clock tree, the base layers and
+V7 to M9 unchanged; `make eco-compare` finds no other net changed. Release
+1.4 rests on r26 and its `--release` run (runs/r26_signoff.rst). One step of
+the plan is not as written: revision 1 is not rebuilt in the same run. The
+flow does not repeat itself (runs/r24_r25_rebuilds.rst): two rebuilds from
+r23's inputs gave other databases, because `optimize_mirroring` breaks ties
+differently, and both failed rule 1 where the signal route or the ECO moved
+a clock trunk. A metal change of release 1.3 must start from release 1.3's
+own database, so r26 starts from r23's.
+
+Open: rebuilds of revision 1 differ from r23 and failed rule 1 in three of
+four builds since r22 (the detailed routes of the signal stage and the ECO
+can move a trunk); the SRAM clocks lead their launching
 registers by more than the 50 ps that the plan asks at FF (up to 81 ps in
 r22); the ECO's detailed route still stops on pins of cells that it did not
 change (DRT-1231, twice in r23) and recovers by clearing and routing again;
@@ -85,7 +99,8 @@ equivalent mutant, with reasoning but no proof in doc/verification.rst.
 | Mutants, all and control | 85% and 70% | 27 of 30 and 18 of 20 | r23 sign-off |
 | Equivalence, DRC, LVS, routing | clean | pass | r23 sign-off |
 | Spare cells | about 1 to 2% of the cells, every register within 25 um | 1,076 cells in 49 clusters, 1.80%; 20.3 um | r23, `make spare-check` |
-| Revision 2, metal-only | signed off with the base layers frozen | not signed off: equivalence and frozen pass, slew and hold fail (trials on r21 and r22) | runs/r22_signoff.rst |
+| Revision 2, metal-only | signed off with the base layers frozen | SIGNOFF PASS; 0 cells added, removed, resized or moved, 71 nets rerouted, V7 to M9 unchanged | r26 sign-off |
+| Revision 2 timing at SS / TT / FF | >= 0 | setup +21.1 / +158.1 / +183.9 ps, hold +13.4 / +11.4 / +4.7 ps | r26 sign-off |
 | Manufacturability rules 1 / 2 / 3 | 0 | 0 / 0 / 0 | r23, `make rules` |
 | Hand-off views read back | all read, timing within 5 ps of sign-off | pass: every view read; setup and hold within 0.9 ps of sign-off | r23, `make handoff-check` |
 
@@ -126,13 +141,14 @@ Other targets:
 | `make signoff` | revision 1 as `make signoff-base` does, then revision 2 as `make signoff-rev2` does; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make signoff-base` | everything above, then `signoff run` and every own check on revision 1, the hand-off read-back last |
 | `make signoff-rev2` | revision 2 as a metal-only change of revision 1's routed database (eco/), its views, `signoff run signoff/binner_rev2.toml` and the own checks on it |
+| `make eco-compare`, `make eco-edit-list` | revision 1's and revision 2's routed databases compared cell by cell and net by net against the ECO's edit list (part of `make signoff-rev2` after r26), and the list of spare cells used with their nets |
 | `make spare-check` | the revision ties by name and every spare cluster on a routed database (`SPARE_DB`), with utilization with and without the spares |
 | `make bench-rev2` | the testbench on the revision-2 sources, a copy of rtl/ and tb/ with eco/revision2.patch applied |
 | `make handoff-check` | reads every hand-off view back in the tool that consumes it and compares its timing with the sign-off report |
 | `make rules` | the manufacturability rule report on the routed database and its abstract |
 | `make trunk-image` | the picture above, from the routed database |
 | `make tree-report`, `make tree-power ACTIVITY=...` | the clock tree of a database (`TREE_DB`, default the clock-tree stage): gates, trunks and their pin windows, depth, insertion, skew, clock slew and gate-enable slack, and its clock power at TT with a workload's switching activity |
-| `make spare-check-fault`, `make rules-selftest`, `make handoff-check-fault`, `make backend-checks-fault`, `make floorplan-check-fault`, `make scan-flush-selftest`, `make xcheck-selftest` | each own check run on a damaged input, where it must fail |
+| `make eco-compare-fault`, `make spare-check-fault`, `make rules-selftest`, `make handoff-check-fault`, `make backend-checks-fault`, `make floorplan-check-fault`, `make scan-flush-selftest`, `make xcheck-selftest` | each own check run on a damaged input, where it must fail |
 | `make model` | the two Murphi models of the list protocol (needs rumur) |
 | `make bench` | every testbench run in Verilator |
 | `make smoke`, `make latency`, `make unit-lane`, `make unit-walker`, `make unit-front` | integration, latency and unit tests |
