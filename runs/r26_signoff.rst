@@ -8,8 +8,11 @@ link to r23's build folder: the routed database of release 1.3 itself, whose
 built the revision-2 sources and their netlist, made the ECO on r23's
 database, wrote the revision-2 GDS and hand-off views, ran ``signoff run
 signoff/binner_rev2.toml`` and the own checks. The release run used a second
-clone of the commit that carries this run's rows in runs/signoff.csv, on the
-same build folder.
+clone of ``69724e7``, the commit that carries this run's rows in
+runs/signoff.csv, on the same build folder, and ended ``SIGNOFF PASS
+binner-rev2: 30 passed; not applicable: antenna, rebuilt, levels, faults``,
+the record check (19 items) and the specification lock included. Release
+1.4 rests on these two runs.
 
 ::
 

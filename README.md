@@ -56,7 +56,9 @@ revision ties. Sign-off's frozen check read 0 cells added, removed, resized
 or moved and 71 nets rerouted (70 changed nets and one scan-enable net that
 the router stopped on, DRT-1231), with the clock tree, the base layers and
 V7 to M9 unchanged; `make eco-compare` finds no other net changed. Release
-1.4 rests on r26 and its `--release` run (runs/r26_signoff.rst). One step of
+1.4 rests on r26: `signoff run signoff/binner_rev2.toml --release` on its
+database from a clone of `69724e7`, with the specification lock compared,
+ended `SIGNOFF PASS binner-rev2: 30 passed`. One step of
 the plan is not as written: revision 1 is not rebuilt in the same run. The
 flow does not repeat itself (runs/r24_r25_rebuilds.rst): two rebuilds from
 r23's inputs gave other databases, because `optimize_mirroring` breaks ties
@@ -101,6 +103,9 @@ equivalent mutant, with reasoning but no proof in doc/verification.rst.
 | Spare cells | about 1 to 2% of the cells, every register within 25 um | 1,076 cells in 49 clusters, 1.80%; 20.3 um | r23, `make spare-check` |
 | Revision 2, metal-only | signed off with the base layers frozen | SIGNOFF PASS; 0 cells added, removed, resized or moved, 71 nets rerouted, V7 to M9 unchanged | r26 sign-off |
 | Revision 2 timing at SS / TT / FF | >= 0 | setup +21.1 / +158.1 / +183.9 ps, hold +13.4 / +11.4 / +4.7 ps | r26 sign-off |
+| Revision 2 slew, power, IR drop | 320 ps; reported; 3% | worst 311.4 ps at SS; 59.25 mW at TT; 1.14% / 1.54% | r26 sign-off |
+| Revision 2 coverage and mutants | 90%; 85% and 70% | 99.53% and 99.46%; 27 of 30 and 18 of 20 | r26 sign-off (revision-2 sources) |
+| Revision 2 rules 1 / 2 / 3, hand-off read-back | 0; within 5 ps | 0 / 0 / 0; within 0.2 ps | r26, `make rules`, `make handoff-check` |
 | Manufacturability rules 1 / 2 / 3 | 0 | 0 / 0 / 0 | r23, `make rules` |
 | Hand-off views read back | all read, timing within 5 ps of sign-off | pass: every view read; setup and hold within 0.9 ps of sign-off | r23, `make handoff-check` |
 
