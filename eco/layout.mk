@@ -9,7 +9,7 @@ REV2_KEEP := -o $(REV2_OUT)/6_final.odb
 REV2_REVISION = $(shell sed -n "s/.*localparam logic \[7:0\] *REVISION *= *8'd\([0-9]*\);.*/\1/p" $(REV2_DIR)/rtl/lite_regs.sv)
 REV2_OWN := scan-flush skew rules spare-check handoff-check
 
-.PHONY: eco-rev2 synth-rev2 handoff-rev2 signoff-rev2 signoff-rev2-run signoff-rev2-own eco-compare eco-compare-fault eco-edit-list
+.PHONY: eco-rev2 synth-rev2 handoff-rev2 signoff-rev2 signoff-rev2-run signoff-rev2-own eco-compare eco-compare-fault eco-edit-list eco-image
 
 synth-rev2: rev2-source
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(REV2_DESIGN) OUT_DIR=$(REV2_SYNTH) RTL_FILES="$(REV2_RTL)"
@@ -69,3 +69,11 @@ eco-compare-fault: eco-compare
 eco-edit-list: eco-rev2
 	EDIT_DB=$(REV2_OUT)/6_final.odb EDIT_LIST=$(REV2_EDITS) EDIT_OUT=$(REV2_OUT)/reports/eco_edit_list.txt \
 	  $(OPENROAD) -no_init -exit eco/edit_list.tcl
+
+# The picture of the edit: the changed nets' wires (red) and the spare cells used (blue) over die and macros.
+ECO_IMAGE ?= $(REV2_OUT)/reports/eco.png
+
+eco-image: eco-rev2
+	IMAGE_DB=$(REV2_OUT)/6_final.odb IMAGE_EDITS=$(REV2_EDITS) IMAGE_BOXES=$(REV2_OUT)/reports/eco_boxes.tsv \
+	  $(OPENROAD) -no_init -exit eco/eco_boxes.tcl
+	klayout -zz -r eco/eco_image.py -rd boxes=$(REV2_OUT)/reports/eco_boxes.tsv -rd image=$(ECO_IMAGE) -rd width=360

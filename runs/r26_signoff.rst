@@ -47,6 +47,15 @@ as it is (``-o``) and which the frozen check compares against.
 The edit
 --------
 
+.. image:: r26_eco.png
+   :width: 240
+
+runs/r26_eco.png (``make eco-image``) draws the wires of the 71 rerouted
+nets (red) and the 36 spare cells used (blue) over the die and its macros:
+the address, valid, ready and response nets run from the pins on the north
+edge to the two AXI4-Lite clusters near the middle of the die.
+
+
 runs/r26_edits.txt (written by ``make eco-edit-list``) lists each of the 36
 spare cells with the net on every pin; every cell is in ``spare_lite00``
 (read response) or ``spare_lite01`` (write response). For each bit:

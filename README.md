@@ -146,7 +146,7 @@ Other targets:
 | `make signoff` | revision 1 as `make signoff-base` does, then revision 2 as `make signoff-rev2` does; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make signoff-base` | everything above, then `signoff run` and every own check on revision 1, the hand-off read-back last |
 | `make signoff-rev2` | revision 2 as a metal-only change of revision 1's routed database (eco/), its views, `signoff run signoff/binner_rev2.toml` and the own checks on it |
-| `make eco-compare`, `make eco-edit-list` | revision 1's and revision 2's routed databases compared cell by cell and net by net against the ECO's edit list (part of `make signoff-rev2` after r26), and the list of spare cells used with their nets |
+| `make eco-compare`, `make eco-edit-list`, `make eco-image` | revision 1's and revision 2's routed databases compared cell by cell and net by net against the ECO's edit list (part of `make signoff-rev2` after r26), the list of spare cells used with their nets, and the picture of the edit (runs/r26_eco.png) |
 | `make spare-check` | the revision ties by name and every spare cluster on a routed database (`SPARE_DB`), with utilization with and without the spares |
 | `make bench-rev2` | the testbench on the revision-2 sources, a copy of rtl/ and tb/ with eco/revision2.patch applied |
 | `make handoff-check` | reads every hand-off view back in the tool that consumes it and compares its timing with the sign-off report |
