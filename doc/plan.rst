@@ -409,7 +409,17 @@ them on the routed database.
   alike, so each window is open to every trunk: the tree stage keeps the
   windows of different clock cells apart, and a trunk that strays into the
   window of its driver's or load's other pin is routed again alone with only
-  its own windows open.
+  its own windows open, one trunk to a session until none strays (with
+  several routed again together, each could stray into another's window).
+
+  The detailed router rips up any net beside a marker, so the trunks are
+  then held as special nets, with special wires of exactly their shapes,
+  through the signal route and the timing ECO's route (flow/held_wires.tcl);
+  the router cannot move them, and each gets its own wire back afterwards.
+  Without that, the signal route laid a 0.7 um M5 jog into a trunk in r24
+  and the ECO's route took another down to M2 to M5 in r25. The router
+  writes a copy of each held net's shapes back as an ordinary wire; the
+  stage drops it only where every shape of it lies within the held shapes.
 
   A clock cell's pins are M1 strips 18 nm wide. A stack to M6 lands V1 on
   the pin and then one via per layer on the nearest track of the layer

@@ -1,6 +1,6 @@
 # CLOCK TREE, ROUTING AND FINISH
 BACKEND_COMMON := $(OPENROAD_COMMON) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/backend_settings.tcl $(FLOW_DIR)/clock_nets.tcl \
-  $(FLOW_DIR)/scan_order.tcl
+  $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/held_wires.tcl
 KLAYOUT ?= klayout
 PYTHON ?= python3
 HANDOFF_DIR := $(OUT_DIR)/handoff
@@ -26,6 +26,8 @@ $(OUT_DIR)/grt.stamp: $(OUT_DIR)/4_cts.odb FORCE
 
 # With trunk_first_route, grt.tcl leaves 5_1_grt_trunks.odb, and trunk_repair.tcl, in a session of its own,
 # routes again any trunk that left its own windows and writes 5_1_grt.odb.
+# Each repair session routes one stray trunk again (trunk_repair.tcl), up to TRUNK_REPAIR_ROUNDS sessions.
+TRUNK_REPAIR_ROUNDS ?= 8
 TRUNK_FIRST_ROUTE = $(shell sed -n 's/^set trunk_first_route *\([0-9]*\).*/\1/p' $(FLOW_DIR)/backend_settings.tcl)
 
 $(OUT_DIR)/5_1_grt.odb: $(OUT_DIR)/grt.stamp
@@ -33,8 +35,14 @@ $(OUT_DIR)/5_1_grt.odb: $(OUT_DIR)/grt.stamp
 	@test -n "$(TRUNK_FIRST_ROUTE)" || { echo "trunk_first_route is not set in backend_settings.tcl"; exit 1; }
 	rm -f $(OUT_DIR)/5_1_grt.odb $(OUT_DIR)/5_1_grt_trunks.odb
 	set -o pipefail; $(OPENROAD) -no_init -exit $(FLOW_DIR)/grt.tcl 2>&1 | tee $(OUT_DIR)/logs/grt.log
-	if [ "$(TRUNK_FIRST_ROUTE)" = 1 ]; then set -o pipefail; \
-	  $(OPENROAD) -no_init -exit $(FLOW_DIR)/trunk_repair.tcl 2>&1 | tee $(OUT_DIR)/logs/trunk_repair.log; fi
+	rm -f $(OUT_DIR)/trunk_repair.next
+	if [ "$(TRUNK_FIRST_ROUTE)" = 1 ]; then set -o pipefail; for round in $$(seq 1 $(TRUNK_REPAIR_ROUNDS)); do \
+	  TRUNK_REPAIR_ROUND=$$round $(OPENROAD) -no_init -exit $(FLOW_DIR)/trunk_repair.tcl 2>&1 \
+	    | tee $(OUT_DIR)/logs/trunk_repair_$$round.log || exit 1; \
+	  test -e $(OUT_DIR)/trunk_repair.next || break; \
+	done; fi
+	@test ! -e $(OUT_DIR)/trunk_repair.next || { echo "trunks still leave their windows after $(TRUNK_REPAIR_ROUNDS) rounds:"; \
+	  cat $(OUT_DIR)/trunk_repair.next; rm -f $(OUT_DIR)/5_1_grt.odb; exit 1; }
 	@test -e $(OUT_DIR)/5_1_grt.odb
 
 grt: $(OUT_DIR)/5_1_grt.odb
@@ -126,6 +134,13 @@ utilization: $(OUT_DIR)/2_1_floorplan.odb
 	$(OPENROAD) -no_init -python -exit checks/utilization.py $(OUT_DIR)/2_1_floorplan.odb $(UTILIZATION_TARGET) $(UTILIZATION_TOLERANCE)
 
 backend-checks: rules skew slvt utilization clock-slew
+
+# release_trunks must drop a wire that the router gives a held trunk within its held shapes, and refuse one
+# with a shape outside them (tests/cases/held_wires/selftest.tcl, on the trunks of the global-route stage).
+.PHONY: held-wires-selftest
+held-wires-selftest: $(OUT_DIR)/5_1_grt.odb
+	set -o pipefail; HELD_DB=$(OUT_DIR)/5_1_grt.odb $(OPENROAD) -no_init -exit tests/cases/held_wires/selftest.tcl 2>&1 \
+	  | grep '^held-wires selftest\|^Held trunks'
 
 # Each check must fail once its limit is tightened past the measured figure.
 backend-checks-fault:

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/clock_nets.tcl
+source $::env(FLOW_DIR)/held_wires.tcl
 
 resume 5_2_eco_repair
 set block [ord::get_db_block]
@@ -7,9 +8,14 @@ set reports $out/reports
 
 # DETAILED ROUTE
 # The same layers as the route stage, since the router stops at old guides outside its layer range.
+# The trunks that keep their wires are held, as in the route stage: in r25 this route took a trunk down to
+# M2 to M5 over 3 um.
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 file delete -force $reports/5_2_eco_drc.rpt
-detailed_route -droute_end_iter $drt_iterations -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+pin_access -verbose 1
+set held [hold_trunks [trunk_nets]]
+detailed_route -droute_end_iter $drt_iterations -output_drc $reports/5_2_eco_drc.rpt -verbose 1 -no_pin_access
+release_trunks $held
 set markers 0
 if {[file exists $reports/5_2_eco_drc.rpt]} {
   set channel [open $reports/5_2_eco_drc.rpt]

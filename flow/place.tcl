@@ -40,8 +40,10 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 
 # DETAILED PLACEMENT
+# No optimize_mirroring: it breaks ties differently from run to run, so that r23, r24 and r25 placed three
+# flops with other orientations from byte-identical global placements, and every later figure differed with
+# them. Without it, two runs of this stage from r23's global placement wrote byte-identical databases.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # REVISION TIES

@@ -10,20 +10,27 @@ source $::env(FLOW_DIR)/clock_nets.tcl
 # rejects guides on a special net, and all nets take their guides back from a file written first. This runs
 # in a session of its own: in r20's trial a second detailed route in one session found its guides no longer
 # covering their pins (DRT-0218), and in r18 a global route after a detailed route in one session crashed.
-read_db $out/5_1_grt_trunks.odb
+#
+# One trunk is routed again in each session, the first that strays, with only its own windows open; the make
+# rule runs sessions until none strays. With all strays of a round routed together, every one of their windows
+# was open to each of them: in a rebuild without optimize_mirroring, clk_regs came back with a via stack down
+# to M4 in the window of clknet_0_clk_regs, routed in the same round.
+set round [expr {[info exists ::env(TRUNK_REPAIR_ROUND)] ? $::env(TRUNK_REPAIR_ROUND) : 1}]
+file delete -force $out/trunk_repair.next
+read_db $out/[expr {$round == 1 ? "5_1_grt_trunks" : "5_1_grt"}].odb
 set block [ord::get_db_block]
 set reports $out/reports
 set tech [ord::get_db_tech]
 
 set trunks [trunk_nets]
 set strays [trunk_strays $trunks]
-puts "Trunks: [expr {[llength $strays] / 2}] of [llength $trunks] trunks leave their own windows:\
+puts "Trunks: round $round, [expr {[llength $strays] / 2}] of [llength $trunks] trunks leave their own windows:\
   [join [lmap {net count} $strays {format "%s (%d shapes)" [$net getName] $count}] {, }]"
 if {![llength $strays]} {
   write_stage 5_1_grt
   return
 }
-set repair [dict keys $strays]
+set repair [lrange [dict keys $strays] 0 0]
 set repair_ids [dict create]
 foreach net $repair {
   dict set repair_ids [$net getId] 1
@@ -146,6 +153,11 @@ foreach net [$block getNets] {
 }
 read_guides $out/5_1_guides.txt
 set left [trunk_strays $trunks]
-puts "Trunks: after the repair, [count_markers $report] markers against its obstructions,\
-  [expr {[llength $left] / 2}] trunks leave their own windows"
+puts "Trunks: after the repair of [[lindex $repair 0] getName], [count_markers $report] markers against its\
+  obstructions, [expr {[llength $left] / 2}] trunks leave their own windows"
 write_stage 5_1_grt
+if {[llength $left]} {
+  set channel [open $out/trunk_repair.next w]
+  puts $channel [join [lmap {net count} $left {format "%s (%d shapes)" [$net getName] $count}] \n]
+  close $channel
+}
