@@ -95,6 +95,44 @@ proc input_net {port} {
   error "ECO: $port has no port buffer"
 }
 
+# An input read near a cluster: of the nets that carry the port's value behind its port buffer, through any
+# chain or tree of buffers that revision 1 put in, the one with a pin nearest the cluster's first flop. Read
+# from the port buffer's own net, six read-address bits brought a new branch of 65 to 160 um from the north
+# edge while revision 1 had a buffer within 20 um of the cluster; in r27 those branches ran beside each other
+# and beside net163, the port net of bit 5, and two of its loads then saw 381 ps of slew at SS (limit 320)
+# against 268 ps at revision 1.
+proc input_net_near {port cluster} {
+  global block
+  lassign [[$block findInst ${cluster}_flop0] getLocation] x y
+  set nets [list [input_net $port]]
+  set best ""
+  set best_distance 0
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    set net [lindex $nets $i]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] \
+          && ![string match spare_* [$inst getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL" && [lsearch -exact $nets $out] < 0} {
+          lappend nets $out
+        }
+      }
+      set box [$iterm getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best ne [lindex $nets 0]} {
+    puts "ECO: $port read from [$best getName], one of [llength $nets] nets behind its port buffer,\
+      [format %.1f [expr {$best_distance / 1000.0}]] um from $cluster"
+  }
+  return $best
+}
+
 proc output_buffer {port} {
   global block
   set net [[$block findBTerm $port] getNet]
@@ -139,7 +177,7 @@ proc gate {cluster master name inputs} {
 proc response_bit {cluster prefix address ntake rst port} {
   set a {}
   for {set index 0} {$index < 12} {incr index} {
-    lappend a [input_net "$address\[$index\]"]
+    lappend a [input_net_near "$address\[$index\]" $cluster]
   }
 
   # Mapped: aligned, 0x000 to 0x034 or 0x040 to 0x04C.
