@@ -381,7 +381,9 @@ requirements, the sign-off command's checks and the flow of release 1.2.
      - Both releases rest on ``make signoff`` with ``--record``, and the
        new rows are committed before ``--release``
      - runs/signoff.csv rows of runs r23 (``binner``) and r26
-       (``binner-rev2``), and the ``--release`` runs of both configurations
+       (``binner-rev2``), and the ``--release`` runs of both configurations;
+       then both configurations' rows from the one ``make signoff`` of run
+       r27 and their ``--release`` runs
    * - MR4
      - Synthesis merges constants into one tie, the floorplan stage replaces
        each tie by one per load, and an unloaded partner keeps no net and can
@@ -407,4 +409,6 @@ requirements, the sign-off command's checks and the flow of release 1.2.
        nets rerouted, of which one neighbour; clock tree and V7 to V9
        unchanged), ``make eco-compare`` on r23 against r26 (no net
        outside the edit list changed), and rules 1 to 3 at 0 on r26's
-       database and abstract
+       database and abstract; the same checks on run r27, whose revision 1
+       holds its trunks as special nets through its own signal and ECO
+       routes as well

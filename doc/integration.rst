@@ -6,13 +6,14 @@ behind the hull-shader stage. It takes patches on a 256-bit AXI4-Stream from
 the west, writes tile lists and bound records to the GPU L2 on a 128-bit AXI4
 write master to the east, and is programmed over AXI4-Lite from the north. It
 runs at 850 MHz on ``clk`` and 425 MHz on ``lite_clk``, holds nine
-``fakeram_256x128`` SRAM macros and about 60,100 placed cells (r23), and routes its
+``fakeram_256x128`` SRAM macros and 59,663 cells in the core (r27), and routes its
 signals on M1 to M7. These notes give what the chip team needs to place,
 power, clock and time the block. The ports and their behaviour are specified
 in the interface note, and the floorplan and clocking in the plan.
 
-The block is signed off by the machine's sign-off command in run r23, and
-every own check passes (see the last section). Every figure below names the run
+The block is signed off by the machine's sign-off command in run r27, which
+built revision 1 and revision 2 from one clean checkout, and every own check
+passes (see the last section). Every figure below names the run
 that made it.
 
 Hand-off views
@@ -188,16 +189,16 @@ within the rest.
      - Left for the chip grid
      - Run
    * - VDD
-     - 1.14% (8.0 mV)
-     - 1.86%
-     - r23 sign-off
+     - 1.18% (8.2 mV)
+     - 1.82%
+     - r27 sign-off
    * - VSS
-     - 1.54% (10.8 mV)
-     - 1.46%
-     - r23 sign-off
+     - 1.55% (10.8 mV)
+     - 1.45%
+     - r27 sign-off
 
 The drop analysis takes 3 mW for each SRAM macro, the specification's figure
-at full load. On the workload run at TT the block draws 59.25 mW (r23
+at full load. On the workload run at TT the block draws 59.23 mW (r27
 sign-off). The macros' share of it rests on the typical SRAM model.
 
 SRAM model
@@ -234,26 +235,26 @@ farthest of the registers on port paths from that mean.
      - Farthest port register from the mean, ``clk`` and ``lite_clk``
      - Run
    * - SS
-     - 294.0 ps
-     - 307.2 ps
-     - +13.2 ps
-     - 24.7 ps, 12.7 ps
-     - r23 sign-off and ``make skew``
+     - 296.7 ps
+     - 301.4 ps
+     - +4.7 ps
+     - 31.3 ps, 13.0 ps
+     - r27 sign-off and ``make skew``
    * - TT
-     - 217.9 ps
-     - 229.4 ps
-     - +11.5 ps
-     - 19.0 ps, 8.7 ps
-     - r23 sign-off
+     - 219.5 ps
+     - 224.5 ps
+     - +5.0 ps
+     - 23.9 ps, 8.9 ps
+     - r27 sign-off
    * - FF
-     - 176.1 ps
-     - 185.8 ps
-     - +9.7 ps
-     - 16.1 ps, 6.6 ps
-     - r23 sign-off and ``make skew``
+     - 177.2 ps
+     - 181.2 ps
+     - +4.0 ps
+     - 19.6 ps, 6.8 ps
+     - r27 sign-off and ``make skew``
 
-Core skew was 63.1 ps at SS and 38.9 ps at FF against the 80 ps target, and
-the worst clock slew at a register 42.5 ps at TT (r23 sign-off and
+Core skew was 65.9 ps at SS and 41.3 ps at FF against the 80 ps target, and
+the worst clock slew at a register 46.7 ps at TT (r27 sign-off and
 ``make skew``).
 
 Resets
@@ -342,7 +343,7 @@ Scan
 
 The block has full scan with 48 chains from ``scan_in[i]`` to
 ``scan_out[i]``: 47 chains of at most 356 ``clk`` flops and one chain of 190
-``lite_clk`` flops, spare flops included (r23). The chains invert, because the scan flops
+``lite_clk`` flops, spare flops included (r23 and r27). The chains invert, because the scan flops
 have only an inverted output. ``scan_en`` high shifts and opens every clock
 gate. In the functional mode ``scan_en`` must be held low.
 
@@ -370,7 +371,10 @@ buffer (``u_regs.u_revision.g_bit[i].u_load``) between a tie-high
 buffer's input from one tie to the other. The interface note lists what each
 revision means.
 
-Revision 2 is such a change of release 1.3 (run r26, release 1.4). Its views
+Revision 2 is such a change of release 1.3 (run r26, release 1.4). Made
+on the revision 1 of run r27, a new layout of the same RTL, it missed the
+slew limit at SS on two read-address nets; the ECO now reads the address
+where it runs nearest the cluster (README, Status). Its views
 come from ``make signoff-rev2`` into build/binner_rev2/handoff, with the same
 names, pins, abstract outline, clock tree and layers V7 to M9 as revision 1.
 It uses 36 spare cells of ``spare_lite00`` (reads) and ``spare_lite01``
@@ -397,36 +401,38 @@ same database.
      - Hold, hand-off views
      - Run
    * - func, SS
-     - +20.9 ps
-     - +20.0 ps
-     - +13.5 ps
-     - +13.4 ps
-     - r23
+     - +53.5 ps
+     - +53.5 ps
+     - +10.1 ps
+     - +10.0 ps
+     - r27
    * - func, FF
-     - +151.9 ps
-     - +151.9 ps
-     - +4.7 ps
-     - +4.7 ps
-     - r23
+     - +157.4 ps
+     - +157.4 ps
+     - +3.7 ps
+     - +3.7 ps
+     - r27
    * - shift, SS
-     - +3579.0 ps
-     - +3579.0 ps
-     - +13.5 ps
-     - +13.4 ps
-     - r23
+     - +3557.7 ps
+     - +3557.7 ps
+     - +10.1 ps
+     - +10.0 ps
+     - r27
    * - shift, FF
-     - +3695.9 ps
-     - +3695.9 ps
-     - +4.7 ps
-     - +4.7 ps
-     - r23
+     - +3701.4 ps
+     - +3701.4 ps
+     - +3.7 ps
+     - +3.7 ps
+     - r27
 
-The figures agree within 0.9 ps, inside the check's 5 ps tolerance. The worst
-setup path starts at the ``rst_n`` port, whose budget counts from the
-register nearest the mean clock arrival. Each timer picks that register on its
+The figures agree within 0.1 ps, inside the check's 5 ps tolerance. The worst
+setup path starts at the ``lite_rst_n`` port, and the worst port-to-port
+path at ``rst_n``; a port's budget counts from the register nearest the mean
+clock arrival. Each timer picks that register on its
 own parasitics, and the registers near the mean differ in their arrival by a
 few picoseconds, which moves the slack of port paths with it: by 1.4 to 3.8
-ps between timers in r17 and r18 (their records), and by 0.9 ps in r23.
+ps between timers in r17 and r18 (their records), by 0.9 ps in r23 and by
+0.1 ps in r27.
 
 The timing models carry the block's clock insertion delay inside their arcs,
 and the chip's timer adds its own clock arrival at our clock pins. The model
@@ -436,8 +442,11 @@ and can be left unconnected in a netlist without supplies.
 What is open
 ------------
 
-The r23 sign-off of revision 1 and the r26 sign-off of revision 2 ended in
-SIGNOFF PASS and every own check passed; the pending list is empty. The
+Both sign-offs of run r27, of revision 1 and of revision 2 made on its
+routed database, ended in SIGNOFF PASS and every own check passed; the
+pending list is empty. (Before r27, revision 1 was signed off in r23 and
+revision 2 on r23's database in r26; r27's revision 1 is another layout of
+the same RTL, see the README.) The
 manufacturability rules read 0 on both databases, and rule 3 on their
 abstracts too, with each via judged by its own M7
 pad: the block's clock trunks run on M6 and M7 only, apart from via stacks
@@ -446,10 +455,14 @@ block's metal.
 
 Worth knowing at the top:
 
-* Setup at SS is +20.9 ps on the ``rst_n`` port path to an ungated register.
-  Ungated registers are clocked a gate's delay ahead of the gated ones (the
-  tree does not balance them with buffers below its last level), so a port
-  path into one of them has that much less than its budget suggests.
+* Setup at SS is +53.5 ps on the ``lite_rst_n`` port path to the enable of
+  a clock gate (r27; r23 read +20.9 ps on an ``rst_n`` path to an ungated
+  register). Ungated registers are clocked a gate's delay ahead of the gated
+  ones (the tree does not balance them with buffers below its last level),
+  so a port path into one of them has that much less than its budget
+  suggests.
+* Hold at FF is +3.7 ps (r27) on a register-to-SRAM data input, 1.3 ps
+  inside the 5 ps that the block's own timing ECO aims for.
 * Port budgets count from a register that each timer picks itself; a chip
   timer that picks another may read port paths a few picoseconds apart from
   the figures above.

@@ -360,7 +360,11 @@ revision 2) is made by ``make eco-rev2`` on the routed database of revision
   address, valid, ready and reset nets already end. A mapped address is
   aligned and lies in 0x000 to 0x034 or 0x040 to 0x04C: two NOR3, one
   OAI21, one NAND3, three NOR2 and two NAND2 decode it from the twelve
-  address bits behind their port buffers. A NAND2 (reads) or NAND3 (writes)
+  address bits. Each bit is read from the net that carries it nearest the
+  cluster: its port buffer's own net or the output of a buffer that
+  revision 1 put behind it. Read at the port buffers, six bits brought new
+  branches of 65 to 160 um from the north edge in r27, and two read-address
+  nets then missed the slew limit at SS. A NAND2 (reads) or NAND3 (writes)
   of the port's ready and the valid inputs marks the handshake. The bit is
   held in the cluster's first ``lite_clk`` scan flop, whose D takes the
   inverse of the next state (NOR2, AOI21 and INV for the hold multiplexer,
@@ -433,3 +437,21 @@ them on the routed database.
 * Scan flops and cells with five or more pins keep one empty site on each
   side. Only filler cells may stand there.
 * Every fourth M7 track across the block carries no metal of the block.
+
+Repeatable builds
+-----------------
+
+The flow builds the same database every time at a fixed thread count (8, the
+flow's default), so that the commit of a release rebuilds that release's
+layout and a metal revision can be remade on it by the same make:
+
+* Placement ends with ``detailed_placement`` and no ``optimize_mirroring``.
+  That command broke ties differently from run to run: r23, r24 and r25 placed
+  three flops with other orientations from one global placement, and every
+  later figure differed with them (runs/r24_r25_rebuilds.rst). Without it, two
+  placement runs from r23's global placement wrote byte-identical databases,
+  and two builds with this flow from there agreed byte for byte after
+  placement, the clock tree, global routing and detailed routing.
+* The trunk repair, the held trunks in the signal route and in the ECO's
+  route (Manufacturability rules, above) keep rule 1 at 0 whatever the router's choice
+  near a trunk, which r22, r24 and r25 did not.

@@ -15,99 +15,97 @@ elaboration.
 <img src="runs/binner_trunks.png" width="240" alt="macros, cell area and the M6 and M7 clock trunks of the routed block">
 
 The picture shows the macros (dark), the cell area (grey) and the clock trunk
-wires on M6 (blue) and M7 (red) of the routed database of run r23.
+wires on M6 (blue) and M7 (red) of revision 1's routed database in run r27.
 
 ## Status
 
 Revision 1 with spare cells and a metal-programmable revision field is
-**signed off** by the machine's sign-off command in run r23
-(runs/r23_signoff.rst), `make signoff-base SIGNOFF_ARGS=--record` from a
-clean clone of commit `3617e51`, every stage from synthesis to the own checks
-in one invocation at 8 threads. It ended:
+**signed off** from one clean checkout in run r27 (runs/r27_signoff.rst):
+`make signoff SIGNOFF_ARGS=--record` of commit `7ebdf3e` in a clean clone, at
+8 threads, every stage from synthesis to the own checks, then revision 2 on
+the routed database that the same run built. Revision 1 ended:
 
     SIGNOFF PASS binner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     OWN CHECKS PASSED: scan-flush xcheck latency slvt skew utilization rules clock-slew floorplan-check spare-check handoff-check
 
-Later commits leave revision 1's RTL, constraints and flow as they were and
-change only records, documents, pictures, the pending list and the
-revision-2 files under eco/. Release 1.3 rests on r23: `signoff run signoff/binner.toml --release`
-on its database from a clone of `b2226b1`, with the specification lock
-compared, ended `SIGNOFF PASS binner: 29 passed`. The block carries 1,076 spare cells in 49 clusters (1.80%
-of the core cells), every register within 20.3 um of one, and the low byte
-of `ID` comes from eight tie pairs that a metal change can swap
-(doc/plan.rst, doc/integration.rst). Setup at SS fell from r20's +27.0 to
-+20.9 ps on the same `rst_n` port path into an ungated register, and hold at
-FF reads +4.7 ps, 0.3 ps inside the ECO's 5 ps margin; the record gives both
-causes. Power and IR drop rest on the typical-only SRAM model with 3 mW per
-macro, so they are estimates. Release 1.2 rested on r20, 1.1 on r18 and
-1.0 on r17.
+From `7ebdf3e` on, the flow repeats itself at 8 threads: placement ends
+without `optimize_mirroring`, whose ties fell differently from run to run, and
+a trial build of the same flow matched r27 byte for byte at every stage from
+placement to the finished database and the revision-2 ECO (doc/plan.rst,
+Repeatable builds). Rule 1 no longer rests on the router's luck: each trunk
+that strays from its pin windows after the trunk pass is routed again alone,
+one a session, and the trunks are held as special nets through the signal
+route and the timing ECO's route (r22, r24 and r25 had failed rule 1 there).
 
 Revision 2 (SLVERR for unmapped or misaligned AXI4-Lite addresses, `ID`
-revision 2) is **signed off** as a metal-only change of release 1.3's own
-routed database in run r26 (runs/r26_signoff.rst): `make signoff-rev2
-SIGNOFF_ARGS=--record` from a clean clone of commit `56793cc`, with
-build/binner being r23's build folder. It ended:
+revision 2), made in r27 as a metal-only ECO of r27's revision 1, is **not
+signed off** there: sign-off's frozen check, equivalence, timing, rules and
+every own check passed (0 cells added, removed, resized or moved, 70 nets
+rerouted, V7 to M9 and the clock tree unchanged), but eight pins on two
+read-address nets missed the 320 ps slew limit at SS (worst 381 ps). The ECO
+read each address bit at its port buffer, 65 to 160 um from the cluster, where
+r27's revision 1 has a buffer of the same bit within 20 um; commit `711e3a2`
+reads it there instead, and run r28 signs that off on r27's revision 1
+(not yet recorded here).
 
-    SIGNOFF PASS binner-rev2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    REVISION 2 OWN CHECKS PASSED: scan-flush skew rules spare-check handoff-check
+Releases are unchanged: release 1.3 rests on r23 and release 1.4 on r26, the
+metal-only change of r23's own database (runs/r23_signoff.rst,
+runs/r26_signoff.rst), both with `--release` passed. r27's revision 1 is a new
+layout of the same RTL and constraints, not release 1.3's database; release
+1.3's flow did not repeat itself (runs/r24_r25_rebuilds.rst), so its
+database cannot be rebuilt byte for byte from any commit. Release 1.2 rested
+on r20, 1.1 on r18 and 1.0 on r17.
 
-The ECO connects 36 spare cells of the two AXI4-Lite clusters and swaps two
-revision ties. Sign-off's frozen check read 0 cells added, removed, resized
-or moved and 71 nets rerouted (70 changed nets and one scan-enable net that
-the router stopped on, DRT-1231), with the clock tree, the base layers and
-V7 to M9 unchanged; `make eco-compare` finds no other net changed. Release
-1.4 rests on r26: `signoff run signoff/binner_rev2.toml --release` on its
-database from a clone of `69724e7`, with the specification lock compared,
-ended `SIGNOFF PASS binner-rev2: 30 passed`. One step of
-the plan is not as written: revision 1 is not rebuilt in the same run. The
-flow does not repeat itself (runs/r24_r25_rebuilds.rst): two rebuilds from
-r23's inputs gave other databases, because `optimize_mirroring` breaks ties
-differently, and both failed rule 1 where the signal route or the ECO moved
-a clock trunk. A metal change of release 1.3 must start from release 1.3's
-own database, so r26 starts from r23's.
+Revision 1 in r27: 1,076 spare cells in 49 clusters (1.80% of the core
+cells), every register within 20.3 um of one; the low byte of `ID` from eight
+tie pairs that a metal change can swap (doc/plan.rst, doc/integration.rst).
+Hold at FF reads +3.7 ps, 1.3 ps inside the ECO's 5 ps margin, on a register
+into the bound FIFO's SRAM: the timing ECO repairs hold to 5 ps and accepts a
+routed result above 2 ps. Power and IR drop rest on the typical-only SRAM
+model with 3 mW per macro, so they are estimates.
 
-Open: rebuilds of revision 1 differ from r23 and failed rule 1 in three of
-four builds since r22 (the detailed routes of the signal stage and the ECO
-can move a trunk); the SRAM clocks lead their launching
-registers by more than the 50 ps that the plan asks at FF (up to 81 ps in
-r22); the ECO's detailed route still stops on pins of cells that it did not
-change (DRT-1231, twice in r23) and recovers by clearing and routing again;
-port budgets count from a register that each timer picks itself; four
-mutants survive, and a fifth (a revision tie stuck at its own value) is an
-equivalent mutant, with reasoning but no proof in doc/verification.rst.
+Open: revision 2 on r27's revision 1 (r28); the SRAM clocks lead their
+launching registers by more than the 50 ps that the plan asks at FF (up to
+81 ps in r22); detailed routes of the ECOs still stop on pins of cells that
+they did not change (DRT-1231, once in r27's timing ECO) and recover by
+clearing and routing again; port budgets count from a register that each
+timer picks itself; four mutants survive, and a fifth (a revision tie stuck
+at its own value) is an equivalent mutant, with reasoning but no proof in
+doc/verification.rst.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 1.176 ns | >= 0 | +20.9 ps | r23 sign-off |
-| Hold at SS / TT / FF | >= 0 | +13.5 / +11.4 / +4.7 ps | r23 sign-off |
-| `lite_clk` at 2.352 ns, shift mode at 10 ns | >= 0 | setup and hold met at every corner | r23 sign-off |
-| Slew at SS | 320 ps | 0 pins over | r23 sign-off |
-| Ports meeting logic without a buffer | 0 | 0 | r23 sign-off |
-| Core skew, SS / FF | 80 ps | 63.1 / 38.9 ps | r23, `make skew` |
-| `lite_clk` insertion against `clk`, SS / FF | 40 ps | +13.2 / +9.7 ps | r23, `make skew` |
-| Clock slew at registers (TT) | 60 ps | 42.5 ps | r23 sign-off |
-| Throughput, 16-point patches, footprints up to 3x4 | 5.0 cycles a patch | 5.000 | r23 bench `test=workload` |
-| Same traffic with L2 back-pressure | reported only | 5.000 | r23 bench `test=backpressure` |
-| Last beat to first tile-state write | 18 cycles | 15 | r23, `make latency` |
-| Static IR drop, VDD / VSS (estimate) | 3% | 1.14% / 1.54% | r23 sign-off |
-| Power at the workload, TT (estimate) | | 59.25 mW, of which the clock 3.94 mW (r20: 59.16 and 3.84) | r23 sign-off |
-| Die area | 44,074 um2 | 44,073 um2 (177.429 x 248.400 um, 1.4:1) | r23 sign-off |
-| Starting utilization | 56% | 56.30%; final 59.41% with the spare cells, 59.07% without | r23, `make utilization`, `make spare-check` |
-| Scan chains | at most 400 flops | 47 clk chains of at most 356, 1 `lite_clk` chain of 190, spare flops included | r23, `make floorplan-check` |
-| Scan flush through every chain | all pass | 48 of 48 on the routed netlist (16,916 flops) | r23, `make scan-flush` |
-| Four-state check after reset | no unknown control output | pass in both reset orders | r23, `make xcheck` |
-| SLVT share | at most 25% of cells | 7.7% | r23, `make slvt` |
-| Line and branch coverage | 90% | 99.52% and 99.45% | r23 sign-off |
-| Mutants, all and control | 85% and 70% | 27 of 30 and 18 of 20 | r23 sign-off |
-| Equivalence, DRC, LVS, routing | clean | pass | r23 sign-off |
-| Spare cells | about 1 to 2% of the cells, every register within 25 um | 1,076 cells in 49 clusters, 1.80%; 20.3 um | r23, `make spare-check` |
-| Revision 2, metal-only | signed off with the base layers frozen | SIGNOFF PASS; 0 cells added, removed, resized or moved, 71 nets rerouted, V7 to M9 unchanged | r26 sign-off |
+| Setup at SS, 0.63 V, 100 C, 1.176 ns | >= 0 | +53.5 ps (r23: +20.9) | r27 sign-off |
+| Hold at SS / TT / FF | >= 0 | +10.1 / +10.3 / +3.7 ps (r23: +13.5 / +11.4 / +4.7) | r27 sign-off |
+| `lite_clk` at 2.352 ns, shift mode at 10 ns | >= 0 | setup and hold met at every corner | r27 sign-off |
+| Slew at SS | 320 ps | 0 pins over, worst 303.2 ps | r27 sign-off |
+| Ports meeting logic without a buffer | 0 | 0 | r27 sign-off |
+| Core skew, SS / FF | 80 ps | 65.9 / 41.3 ps | r27, `make skew` |
+| `lite_clk` insertion against `clk`, SS / FF | 40 ps | +4.6 / +4.0 ps | r27, `make skew` |
+| Clock slew at registers (TT) | 60 ps | 46.7 ps | r27 sign-off |
+| Throughput, 16-point patches, footprints up to 3x4 | 5.0 cycles a patch | 5.000 | r27 bench `test=workload` |
+| Same traffic with L2 back-pressure | reported only | 5.000 | r27 bench `test=backpressure` |
+| Last beat to first tile-state write | 18 cycles | 15 | r27, `make latency` |
+| Static IR drop, VDD / VSS (estimate) | 3% | 1.18% / 1.55% | r27 sign-off |
+| Power at the workload, TT (estimate) | | 59.23 mW, of which the clock 3.93 mW (r23: 59.25 and 3.94) | r27 sign-off |
+| Die area | 44,074 um2 | 44,073 um2 (177.429 x 248.400 um, 1.4:1) | r27 sign-off |
+| Starting utilization | 56% | 56.30%; final 59.34% with the spare cells, 59.00% without | r27, `make utilization`, `make spare-check` |
+| Scan chains | at most 400 flops | 47 clk chains of at most 356, 1 `lite_clk` chain of 190, spare flops included | r27 placement log, `make floorplan-check` |
+| Scan flush through every chain | all pass | 48 of 48 on the routed netlist (16,916 flops) | r27, `make scan-flush` |
+| Four-state check after reset | no unknown control output | pass in both reset orders | r27, `make xcheck` |
+| SLVT share | at most 25% of cells | 7.8% | r27, `make slvt` |
+| Line and branch coverage | 90% | 99.52% and 99.45% | r27 sign-off |
+| Mutants, all and control | 85% and 70% | 27 of 30 and 18 of 20 | r27 sign-off |
+| Equivalence, DRC, LVS, routing | clean | pass | r27 sign-off |
+| Spare cells | about 1 to 2% of the cells, every register within 25 um | 1,076 cells in 49 clusters, 1.80%; 20.3 um | r27, `make spare-check` |
+| Revision 2 on r27's revision 1 | signed off | SIGNOFF FAIL on slew at SS (8 pins, worst 381.2 ps); every other check and own check passed | r27 sign-off |
+| Revision 2, metal-only, on r23 (release 1.4) | signed off with the base layers frozen | SIGNOFF PASS; 0 cells added, removed, resized or moved, 71 nets rerouted, V7 to M9 unchanged | r26 sign-off |
 | Revision 2 timing at SS / TT / FF | >= 0 | setup +21.1 / +158.1 / +183.9 ps, hold +13.4 / +11.4 / +4.7 ps | r26 sign-off |
 | Revision 2 slew, power, IR drop | 320 ps; reported; 3% | worst 311.4 ps at SS; 59.25 mW at TT; 1.14% / 1.54% | r26 sign-off |
 | Revision 2 coverage and mutants | 90%; 85% and 70% | 99.53% and 99.46%; 27 of 30 and 18 of 20 | r26 sign-off (revision-2 sources) |
 | Revision 2 rules 1 / 2 / 3, hand-off read-back | 0; within 5 ps | 0 / 0 / 0; within 0.2 ps | r26, `make rules`, `make handoff-check` |
-| Manufacturability rules 1 / 2 / 3 | 0 | 0 / 0 / 0 | r23, `make rules` |
-| Hand-off views read back | all read, timing within 5 ps of sign-off | pass: every view read; setup and hold within 0.9 ps of sign-off | r23, `make handoff-check` |
+| Manufacturability rules 1 / 2 / 3 | 0 | 0 / 0 / 0 | r27, `make rules` |
+| Hand-off views read back | all read, timing within 5 ps of sign-off | pass: every view read; setup and hold within 0.1 ps of sign-off | r27, `make handoff-check` |
 
 ## RTL freeze
 
@@ -142,7 +140,7 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make place` | synthesis, floorplan, power grid and placement into build/binner |
-| `make finish handoff` | clock tree with the clock gates cloned to the leaves, global routing with the trunks routed first (and any trunk that strays from its own pin windows routed again alone), detailed routing, the ECO on extracted parasitics (repeated on its own routed result while a limit is missed, at most three passes), fill, GDS and the hand-off views |
+| `make finish handoff` | clock tree with the clock gates cloned to the leaves, global routing with the trunks routed first (and each trunk that strays from its own pin windows routed again alone, one a session), detailed routing with the trunks held as special nets, the ECO on extracted parasitics with the trunks held again (repeated on its own routed result while a limit is missed, at most three passes), fill, GDS and the hand-off views |
 | `make signoff` | revision 1 as `make signoff-base` does, then revision 2 as `make signoff-rev2` does; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make signoff-base` | everything above, then `signoff run` and every own check on revision 1, the hand-off read-back last |
 | `make signoff-rev2` | revision 2 as a metal-only change of revision 1's routed database (eco/), its views, `signoff run signoff/binner_rev2.toml` and the own checks on it |
@@ -153,7 +151,7 @@ Other targets:
 | `make rules` | the manufacturability rule report on the routed database and its abstract |
 | `make trunk-image` | the picture above, from the routed database |
 | `make tree-report`, `make tree-power ACTIVITY=...` | the clock tree of a database (`TREE_DB`, default the clock-tree stage): gates, trunks and their pin windows, depth, insertion, skew, clock slew and gate-enable slack, and its clock power at TT with a workload's switching activity |
-| `make eco-compare-fault`, `make spare-check-fault`, `make rules-selftest`, `make handoff-check-fault`, `make backend-checks-fault`, `make floorplan-check-fault`, `make scan-flush-selftest`, `make xcheck-selftest` | each own check run on a damaged input, where it must fail |
+| `make eco-compare-fault`, `make held-wires-selftest`, `make spare-check-fault`, `make rules-selftest`, `make handoff-check-fault`, `make backend-checks-fault`, `make floorplan-check-fault`, `make scan-flush-selftest`, `make xcheck-selftest` | each own check run on a damaged input, where it must fail |
 | `make model` | the two Murphi models of the list protocol (needs rumur) |
 | `make bench` | every testbench run in Verilator |
 | `make smoke`, `make latency`, `make unit-lane`, `make unit-walker`, `make unit-front` | integration, latency and unit tests |
