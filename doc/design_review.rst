@@ -382,8 +382,9 @@ requirements, the sign-off command's checks and the flow of release 1.2.
        new rows are committed before ``--release``
      - runs/signoff.csv rows of runs r23 (``binner``) and r26
        (``binner-rev2``), and the ``--release`` runs of both configurations;
-       then both configurations' rows from the one ``make signoff`` of run
-       r27 and their ``--release`` runs
+       then the ``binner`` rows of the one ``make signoff`` of run r27
+       (its revision 2 failed on slew, so its ``binner-rev2`` rows were not
+       kept)
    * - MR4
      - Synthesis merges constants into one tie, the floorplan stage replaces
        each tie by one per load, and an unloaded partner keeps no net and can
@@ -409,6 +410,8 @@ requirements, the sign-off command's checks and the flow of release 1.2.
        nets rerouted, of which one neighbour; clock tree and V7 to V9
        unchanged), ``make eco-compare`` on r23 against r26 (no net
        outside the edit list changed), and rules 1 to 3 at 0 on r26's
-       database and abstract; the same checks on run r27, whose revision 1
-       holds its trunks as special nets through its own signal and ECO
-       routes as well
+       database and abstract; the frozen check (0 cells changed, 70 nets
+       rerouted), ``make eco-compare`` and rules 1 to 3 at 0 again on run
+       r27, whose revision 1 holds its trunks as special nets through its
+       own signal and ECO routes as well (r27's revision 2 missed the slew
+       limit; runs/r27_signoff.rst)
