@@ -41,7 +41,11 @@ Commit ``7ebdf3e`` changes revision 1's flow, not its RTL or constraints:
   afterwards. The router writes each held net's shapes back as an ordinary
   wire as well; the stage drops that copy only where every shape of it lies
   within the held shapes, and fails otherwise (``make held-wires-selftest``
-  shows both outcomes on r23's trunks).
+  shows both outcomes on r23's trunks). A build whose trunks still stray
+  after ``TRUNK_REPAIR_ROUNDS`` sessions fails the stage and leaves no
+  ``5_1_grt.odb``: with ``TRUNK_REPAIR_ROUNDS=1`` on the trial build's clock
+  tree, the stage stopped with ``trunks still leave their windows after 1
+  rounds`` and named the two trunks left.
 
 Before this run, the changes were tried on earlier databases:
 
