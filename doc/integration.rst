@@ -373,8 +373,9 @@ revision means.
 
 Revision 2 is such a change of release 1.3 (run r26, release 1.4). Made
 on the revision 1 of run r27, a new layout of the same RTL, it missed the
-slew limit at SS on two read-address nets; the ECO now reads the address
-where it runs nearest the cluster (README, Status). Its views
+slew limit at SS on two read-address nets, and with the address read
+nearer the clusters on five port-buffer nets (runs r27 and r28; README,
+Status). Its views
 come from ``make signoff-rev2`` into build/binner_rev2/handoff, with the same
 names, pins, abstract outline, clock tree and layers V7 to M9 as revision 1.
 It uses 36 spare cells of ``spare_lite00`` (reads) and ``spare_lite01``

@@ -364,7 +364,10 @@ revision 2) is made by ``make eco-rev2`` on the routed database of revision
   cluster: its port buffer's own net or the output of a buffer that
   revision 1 put behind it. Read at the port buffers, six bits brought new
   branches of 65 to 160 um from the north edge in r27, and two read-address
-  nets then missed the slew limit at SS. A NAND2 (reads) or NAND3 (writes)
+  nets then missed the slew limit at SS. Read nearer, r28 still missed it on
+  five nets from BUFx2 port buffers that the ECO loads and routes again
+  (runs/r28_signoff.rst); revision 2 on this flow's revision 1 is not signed
+  off. A NAND2 (reads) or NAND3 (writes)
   of the port's ready and the valid inputs marks the handshake. The bit is
   held in the cluster's first ``lite_clk`` scan flop, whose D takes the
   inverse of the next state (NOR2, AOI21 and INV for the hold multiplexer,

@@ -163,10 +163,10 @@ read-address bits have a revision-1 buffer within 20 um of the cluster but
 their port-buffer nets 65 to 160 um from it, so the ECO laid six new long
 branches from the north edge, routed beside each other and beside
 ``net163`` on M4 to M7: the added coupling is the likely cause of the rise on
-``net163``, which the two spare inputs alone do not explain. The fix
-(commit ``711e3a2``) reads each address bit from the net of its buffer tree
-that has a pin nearest the cluster; run r28 signs it off on r27's revision 1
-(runs/r28_signoff.rst).
+``net163``, which the two spare inputs alone do not explain. Commit ``711e3a2``
+reads each address bit from the net of its buffer tree that has a pin
+nearest the cluster; run r28 made that ECO on r27's revision 1 and failed
+the slew limit too, on five other nets (runs/r28_signoff.rst).
 
 Against r23 and r26
 -------------------

@@ -44,9 +44,15 @@ every own check passed (0 cells added, removed, resized or moved, 70 nets
 rerouted, V7 to M9 and the clock tree unchanged), but eight pins on two
 read-address nets missed the 320 ps slew limit at SS (worst 381 ps). The ECO
 read each address bit at its port buffer, 65 to 160 um from the cluster, where
-r27's revision 1 has a buffer of the same bit within 20 um; commit `711e3a2`
-reads it there instead, and run r28 signs that off on r27's revision 1
-(not yet recorded here).
+r27's revision 1 has a buffer of the same bit within 20 um. Commit `711e3a2`
+reads it there instead; run r28 made that ECO on r27's revision 1 and missed
+the limit on five other nets (21 pins, worst 352.5 ps), each a 130 to 165 um
+net from a BUFx2 port buffer that met the limit at revision 1 and that the
+ECO loads and routes again (runs/r28_signoff.rst). The ECO's slew therefore
+depends on how the changed nets happen to route: r26 passed at 311.4 ps on
+r23's layout. What it needs (slew headroom at revision 1 on the nets that
+an ECO will load, a slew check or re-buffering inside the ECO stage, or
+keeping revision-1 wires and routing only new branches) is in that record.
 
 Releases are unchanged: release 1.3 rests on r23 and release 1.4 on r26, the
 metal-only change of r23's own database (runs/r23_signoff.rst,
@@ -64,7 +70,9 @@ into the bound FIFO's SRAM: the timing ECO repairs hold to 5 ps and accepts a
 routed result above 2 ps. Power and IR drop rest on the typical-only SRAM
 model with 3 mW per macro, so they are estimates.
 
-Open: revision 2 on r27's revision 1 (r28); the SRAM clocks lead their
+Open: revision 2 on the repeatable flow's revision 1 misses the slew limit
+(r27, r28), so one `make signoff` that builds both revisions does not yet
+pass; the SRAM clocks lead their
 launching registers by more than the 50 ps that the plan asks at FF (up to
 81 ps in r22); detailed routes of the ECOs still stop on pins of cells that
 they did not change (DRT-1231, once in r27's timing ECO) and recover by
@@ -99,6 +107,7 @@ doc/verification.rst.
 | Equivalence, DRC, LVS, routing | clean | pass | r27 sign-off |
 | Spare cells | about 1 to 2% of the cells, every register within 25 um | 1,076 cells in 49 clusters, 1.80%; 20.3 um | r27, `make spare-check` |
 | Revision 2 on r27's revision 1 | signed off | SIGNOFF FAIL on slew at SS (8 pins, worst 381.2 ps); every other check and own check passed | r27 sign-off |
+| Same, address read near the clusters | signed off | SIGNOFF FAIL on slew at SS (21 pins on five nets, worst 352.5 ps) | r28 sign-off |
 | Revision 2, metal-only, on r23 (release 1.4) | signed off with the base layers frozen | SIGNOFF PASS; 0 cells added, removed, resized or moved, 71 nets rerouted, V7 to M9 unchanged | r26 sign-off |
 | Revision 2 timing at SS / TT / FF | >= 0 | setup +21.1 / +158.1 / +183.9 ps, hold +13.4 / +11.4 / +4.7 ps | r26 sign-off |
 | Revision 2 slew, power, IR drop | 320 ps; reported; 3% | worst 311.4 ps at SS; 59.25 mW at TT; 1.14% / 1.54% | r26 sign-off |
