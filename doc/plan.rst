@@ -455,6 +455,6 @@ layout and a metal revision can be remade on it by the same make:
   placement runs from r23's global placement wrote byte-identical databases,
   and two builds with this flow from there agreed byte for byte after
   placement, the clock tree, global routing and detailed routing.
-* The trunk repair, the held trunks in the signal route and in the ECO's
-  route (Manufacturability rules, above) keep rule 1 at 0 whatever the router's choice
-  near a trunk, which r22, r24 and r25 did not.
+* The trunk repair and the held trunks in the signal route and the ECO's
+  route (Manufacturability rules, above) kept rule 1 at 0 in r27 and its
+  trial build, where r22, r24 and r25 had failed it.
