@@ -30,6 +30,48 @@ foreach net $kept {
   $net setDoNotTouch 0
 }
 
+# ECO HEADROOM
+# The AXI4-Lite inputs that a metal-only fix of those registers reads leave their port buffers on the north
+# edge and run 130 to 170 um to the registers and the spare cells beside them. On BUFx2, revision 2 of r28
+# added loads to five such nets and routed them again, and their slew at SS rose from within the timing ECO's
+# 288 ps to 328-353 ps, over the 320 ps limit. The same nets and parasitics read 251-272 ps with BUFx4 (OpenSTA
+# on r28's revision-2 views). These buffers are held against resizing, so that no repair takes the headroom
+# back.
+set resized 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set planned 0
+  foreach pattern $eco_read_ports {
+    if {[string match $pattern $name]} {
+      set planned 1
+    }
+  }
+  if {!$planned} {
+    continue
+  }
+  if {[$bterm getIoType] ne "INPUT"} {
+    error "PORT BUFFERS: $name is not an input"
+  }
+  set buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    error "PORT BUFFERS: $name has no port buffer"
+  }
+  if {![$buffer swapMaster [[ord::get_db] findMaster $eco_port_buffer]]} {
+    error "PORT BUFFERS: [$buffer getName] of $name cannot take $eco_port_buffer"
+  }
+  $buffer setDoNotTouch 1
+  incr resized
+}
+if {$resized != 30} {
+  error "PORT BUFFERS: $resized AXI4-Lite inputs matched, where 30 are planned"
+}
+puts "Port buffers: $resized AXI4-Lite inputs on $eco_port_buffer"
+
 # REPAIR
 # A fanout limit on scan_en makes the resizer build a tree for its 17,000 loads. Slew repair alone strings
 # about 40 buffers in series, 2.3 ns deep.

@@ -74,6 +74,11 @@ set ready_resets {
 }
 set ready_buffer BUFx6f_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
+# AXI4-Lite inputs that a metal-only fix of the AXI4-Lite registers reads, and the port buffer they take
+# instead: one with the drive to carry an added load and a longer route after such a fix (doc/plan.rst,
+# Spare cells). BUFx4's input is BUFx2's size, so the port's load is unchanged.
+set eco_read_ports {s_axil_araddr* s_axil_awaddr* s_axil_arvalid s_axil_awvalid s_axil_wvalid s_axil_rready s_axil_bready lite_rst_n}
+set eco_port_buffer BUFx4_ASAP7_75t_L
 set chain_limit 400
 set padding_sites 1
 set padding_min_pins 5
