@@ -4,32 +4,32 @@ binner,bench_cycles,4440
 binner,bench_patch_cycles,5
 binner,bench_workload_from_ns,412.2
 binner,bench_workload_to_ns,5198.5
-binner,cell_area_um2,10764.7
+binner,cell_area_um2,10763.2
 binner,core_area_um2,39730.5
 binner,die_area_um2,44073.4
 binner,excepted_endpoints,0
 binner,exceptions,1
-binner,hold_slack_ns,0.003696
+binner,hold_slack_ns,0.005016
 binner,period_ns,1.176
-binner,power_mw,59.2255
-binner,setup_slack_ns,0.053465
+binner,power_mw,59.2348
+binner,setup_slack_ns,0.081141
 binner,synth_cells,50940
 binner,timed_endpoints,90144
-binner,wire_length_um,573852
+binner,wire_length_um,573894
 binner-rev2,bench_backpressure_patch_cycles,5
 binner-rev2,bench_cycles,4440
 binner-rev2,bench_patch_cycles,5
 binner-rev2,bench_workload_from_ns,412.2
 binner-rev2,bench_workload_to_ns,5198.5
-binner-rev2,cell_area_um2,10792.2
+binner-rev2,cell_area_um2,10763.2
 binner-rev2,core_area_um2,39730.5
 binner-rev2,die_area_um2,44073.4
 binner-rev2,excepted_endpoints,0
 binner-rev2,exceptions,1
-binner-rev2,hold_slack_ns,0.004707
+binner-rev2,hold_slack_ns,0.005009
 binner-rev2,period_ns,1.176
-binner-rev2,power_mw,59.2462
-binner-rev2,setup_slack_ns,0.021137
+binner-rev2,power_mw,59.2351
+binner-rev2,setup_slack_ns,0.067719
 binner-rev2,synth_cells,50839
-binner-rev2,timed_endpoints,90161
-binner-rev2,wire_length_um,575437
+binner-rev2,timed_endpoints,90152
+binner-rev2,wire_length_um,573987
