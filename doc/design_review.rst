@@ -364,15 +364,17 @@ requirements, the sign-off command's checks and the flow of release 1.2.
        registers on ``lite_clk``. Each cluster keeps gates for a reset and a
        hold multiplexer per flop
      - ``make spare-check`` (clock root and chain of every spare flop),
-       ``make scan-flush`` and sign-off of runs r21 to r23
+       ``make scan-flush`` and sign-off of runs r21 to r23 and r29; in
+       r29's revision 2 one ``lite_clk`` spare flop in each AXI4-Lite
+       cluster holds a response bit and passes the scan flush
    * - MR2
      - SLVERR is 2'b10, so bit 0 of ``s_axil_rresp`` and ``s_axil_bresp``
        stays low at revision 2, and dropping both buses from the
        constant-output allowance fails the structure check
      - serious
      - At revision 2 the allowance names those two bits, with the reason
-     - structure check of the revision-2 sign-off in run r26 (passed), and
-       of the trials on r21 and r22
+     - structure check of the revision-2 sign-offs in runs r26 and r29
+       (passed), and of the trials on r21 and r22
    * - MR3
      - The record check reads rows under the configuration's own name, so a
        new configuration without rows fails it, and the spare cells move
@@ -382,9 +384,10 @@ requirements, the sign-off command's checks and the flow of release 1.2.
        new rows are committed before ``--release``
      - runs/signoff.csv rows of runs r23 (``binner``) and r26
        (``binner-rev2``), and the ``--release`` runs of both configurations;
-       then the ``binner`` rows of the one ``make signoff`` of run r27
-       (its revision 2 failed on slew, so its ``binner-rev2`` rows were not
-       kept)
+       then the rows of both configurations from the one ``make signoff``
+       of run r29, committed as ``294cb8c`` before its ``--release`` runs
+       (r27's ``binner-rev2`` rows were not kept, since its revision 2
+       failed on slew)
    * - MR4
      - Synthesis merges constants into one tie, the floorplan stage replaces
        each tie by one per load, and an unloaded partner keeps no net and can
@@ -393,8 +396,9 @@ requirements, the sign-off command's checks and the flow of release 1.2.
      - The pairs are kit cells in ``revision_field`` with one kept buffer per
        bit, dont_touch from the floorplan stage, placed beside the buffer
        and fixed, and found by name on the routed database
-     - ``make spare-check`` on the routed databases of runs r21 to r23, and
-       ``make spare-check-fault``
+     - ``make spare-check`` on the routed databases of runs r21 to r23 and
+       of both revisions of r29 (revision 1 and revision 2 read by name),
+       and ``make spare-check-fault``
    * - MR5
      - An incremental ECO route moves neighbours and clock trunks, and the
        edit sits beside the ``lite_clk`` delay chain and trunks that reach
@@ -414,4 +418,8 @@ requirements, the sign-off command's checks and the flow of release 1.2.
        rerouted), ``make eco-compare`` and rules 1 to 3 at 0 again on run
        r27, whose revision 1 holds its trunks as special nets through its
        own signal and ECO routes as well (r27's revision 2 missed the slew
-       limit; runs/r27_signoff.rst)
+       limit; runs/r27_signoff.rst); and in run r29, from one clean
+       checkout: frozen check 0 cells changed and 70 nets rerouted, no
+       neighbour, ``make eco-compare`` passed, rules 1 to 3 at 0 on the
+       revision-2 database and abstract, SIGNOFF PASS
+       (runs/r29_signoff.rst)

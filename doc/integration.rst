@@ -6,12 +6,12 @@ behind the hull-shader stage. It takes patches on a 256-bit AXI4-Stream from
 the west, writes tile lists and bound records to the GPU L2 on a 128-bit AXI4
 write master to the east, and is programmed over AXI4-Lite from the north. It
 runs at 850 MHz on ``clk`` and 425 MHz on ``lite_clk``, holds nine
-``fakeram_256x128`` SRAM macros and 59,663 cells in the core (r27), and routes its
+``fakeram_256x128`` SRAM macros and 59,634 cells in the core (r29), and routes its
 signals on M1 to M7. These notes give what the chip team needs to place,
 power, clock and time the block. The ports and their behaviour are specified
 in the interface note, and the floorplan and clocking in the plan.
 
-The block is signed off by the machine's sign-off command in run r27, which
+The block is signed off by the machine's sign-off command in run r29, which
 built revision 1 and revision 2 from one clean checkout, and every own check
 passes (see the last section). Every figure below names the run
 that made it.
@@ -189,16 +189,16 @@ within the rest.
      - Left for the chip grid
      - Run
    * - VDD
-     - 1.18% (8.2 mV)
-     - 1.82%
-     - r27 sign-off
+     - 1.17% (8.2 mV)
+     - 1.83%
+     - r29 sign-off
    * - VSS
-     - 1.55% (10.8 mV)
-     - 1.45%
-     - r27 sign-off
+     - 1.54% (10.8 mV)
+     - 1.46%
+     - r29 sign-off
 
 The drop analysis takes 3 mW for each SRAM macro, the specification's figure
-at full load. On the workload run at TT the block draws 59.23 mW (r27
+at full load. On the workload run at TT the block draws 59.23 mW (r29
 sign-off). The macros' share of it rests on the typical SRAM model.
 
 SRAM model
@@ -235,26 +235,26 @@ farthest of the registers on port paths from that mean.
      - Farthest port register from the mean, ``clk`` and ``lite_clk``
      - Run
    * - SS
-     - 296.7 ps
      - 301.4 ps
-     - +4.7 ps
-     - 31.3 ps, 13.0 ps
-     - r27 sign-off and ``make skew``
+     - 304.3 ps
+     - +2.9 ps
+     - 32.2 ps, 12.6 ps
+     - r29 sign-off and ``make skew``
    * - TT
-     - 219.5 ps
-     - 224.5 ps
-     - +5.0 ps
-     - 23.9 ps, 8.9 ps
-     - r27 sign-off
+     - 222.8 ps
+     - 227.0 ps
+     - +4.2 ps
+     - 24.5 ps, 8.6 ps
+     - r29 sign-off
    * - FF
-     - 177.2 ps
-     - 181.2 ps
-     - +4.0 ps
-     - 19.6 ps, 6.8 ps
-     - r27 sign-off and ``make skew``
+     - 180.0 ps
+     - 183.6 ps
+     - +3.6 ps
+     - 20.1 ps, 6.4 ps
+     - r29 sign-off and ``make skew``
 
-Core skew was 65.9 ps at SS and 41.3 ps at FF against the 80 ps target, and
-the worst clock slew at a register 46.7 ps at TT (r27 sign-off and
+Core skew was 65.8 ps at SS and 43.0 ps at FF against the 80 ps target, and
+the worst clock slew at a register 50.5 ps at TT (r29 sign-off and
 ``make skew``).
 
 Resets
@@ -342,9 +342,9 @@ Scan
 ----
 
 The block has full scan with 48 chains from ``scan_in[i]`` to
-``scan_out[i]``: 47 chains of at most 356 ``clk`` flops and one chain of 190
-``lite_clk`` flops, spare flops included (r23 and r27). The chains invert, because the scan flops
-have only an inverted output. ``scan_en`` high shifts and opens every clock
+``scan_out[i]``: 47 chains of at most 362 ``clk`` flops and one chain of 190
+``lite_clk`` flops, spare flops included (r29). The chains invert, because
+the scan flops have only an inverted output. ``scan_en`` high shifts and opens every clock
 gate. In the functional mode ``scan_en`` must be held low.
 
 Shift runs at 100 MHz on both clocks, with rising edges aligned. The shift
@@ -371,11 +371,14 @@ buffer (``u_regs.u_revision.g_bit[i].u_load``) between a tie-high
 buffer's input from one tie to the other. The interface note lists what each
 revision means.
 
-Revision 2 is such a change of release 1.3 (run r26, release 1.4). Made
-on the revision 1 of run r27, a new layout of the same RTL, it missed the
-slew limit at SS on two read-address nets, and with the address read
-nearer the clusters on five port-buffer nets (runs r27 and r28; README,
-Status). Its views
+The 30 AXI4-Lite inputs that a fix of those registers reads (both address
+buses, the three valids, ``s_axil_rready``, ``s_axil_bready`` and
+``lite_rst_n``) meet BUFx4 port buffers, held against resizing, so that a
+metal change can load and reroute their nets within the slew limit; their
+input capacitance is that of the BUFx2 on the other inputs.
+
+Revision 2 is such a change, made in run r29 on the revision-1 database that
+the same run built (release 1.4; runs/r29_signoff.rst). Its views
 come from ``make signoff-rev2`` into build/binner_rev2/handoff, with the same
 names, pins, abstract outline, clock tree and layers V7 to M9 as revision 1.
 It uses 36 spare cells of ``spare_lite00`` (reads) and ``spare_lite01``
@@ -383,7 +386,7 @@ It uses 36 spare cells of ``spare_lite00`` (reads) and ``spare_lite01``
 bit and stays in its scan chain; ``s_axil_rresp[1]`` and ``s_axil_bresp[1]``
 are driven by those clusters' ``bufx4_0``, and the ports' revision-1 buffers
 stay in place with a tie on their input and no load. The other spare cells
-are still free for a later revision (runs/r26_edits.txt lists the used ones).
+are still free for a later revision (runs/r29_edits.txt lists the used ones).
 
 Timing
 ------
@@ -402,29 +405,29 @@ same database.
      - Hold, hand-off views
      - Run
    * - func, SS
-     - +53.5 ps
-     - +53.5 ps
-     - +10.1 ps
-     - +10.0 ps
-     - r27
+     - +81.1 ps
+     - +81.1 ps
+     - +8.9 ps
+     - +8.9 ps
+     - r29
    * - func, FF
-     - +157.4 ps
-     - +157.4 ps
-     - +3.7 ps
-     - +3.7 ps
-     - r27
+     - +169.8 ps
+     - +169.8 ps
+     - +5.0 ps
+     - +5.0 ps
+     - r29
    * - shift, SS
-     - +3557.7 ps
-     - +3557.7 ps
-     - +10.1 ps
-     - +10.0 ps
-     - r27
+     - +3624.1 ps
+     - +3624.1 ps
+     - +8.9 ps
+     - +8.9 ps
+     - r29
    * - shift, FF
-     - +3701.4 ps
-     - +3701.4 ps
-     - +3.7 ps
-     - +3.7 ps
-     - r27
+     - +3713.8 ps
+     - +3713.8 ps
+     - +5.0 ps
+     - +5.0 ps
+     - r29
 
 The figures agree within 0.1 ps, inside the check's 5 ps tolerance. The worst
 setup path starts at the ``lite_rst_n`` port, and the worst port-to-port
@@ -433,7 +436,7 @@ clock arrival. Each timer picks that register on its
 own parasitics, and the registers near the mean differ in their arrival by a
 few picoseconds, which moves the slack of port paths with it: by 1.4 to 3.8
 ps between timers in r17 and r18 (their records), by 0.9 ps in r23 and by
-0.1 ps in r27.
+0.1 ps or less in r27 and r29.
 
 The timing models carry the block's clock insertion delay inside their arcs,
 and the chip's timer adds its own clock arrival at our clock pins. The model
@@ -443,11 +446,11 @@ and can be left unconnected in a netlist without supplies.
 What is open
 ------------
 
-Both sign-offs of run r27, of revision 1 and of revision 2 made on its
+Both sign-offs of run r29, of revision 1 and of revision 2 made on its
 routed database, ended in SIGNOFF PASS and every own check passed; the
-pending list is empty. (Before r27, revision 1 was signed off in r23 and
-revision 2 on r23's database in r26; r27's revision 1 is another layout of
-the same RTL, see the README.) The
+pending list is empty. (Before r29, revision 1 was signed off in r23 and
+r27, and revision 2 on r23's database in r26; on r27's and r28's revision 1
+it missed the slew limit at SS, see the README.) The
 manufacturability rules read 0 on both databases, and rule 3 on their
 abstracts too, with each via judged by its own M7
 pad: the block's clock trunks run on M6 and M7 only, apart from via stacks
@@ -456,14 +459,14 @@ block's metal.
 
 Worth knowing at the top:
 
-* Setup at SS is +53.5 ps on the ``lite_rst_n`` port path to the enable of
-  a clock gate (r27; r23 read +20.9 ps on an ``rst_n`` path to an ungated
+* Setup at SS is +81.1 ps on the ``lite_rst_n`` port path to the enable of
+  a clock gate (r29; r23 read +20.9 ps on an ``rst_n`` path to an ungated
   register). Ungated registers are clocked a gate's delay ahead of the gated
   ones (the tree does not balance them with buffers below its last level),
   so a port path into one of them has that much less than its budget
   suggests.
-* Hold at FF is +3.7 ps (r27) on a register-to-SRAM data input, 1.3 ps
-  inside the 5 ps that the block's own timing ECO aims for.
+* Hold at FF is +5.0 ps (r29) on a scan input between two registers, at
+  the 5 ps that the block's own timing ECO aims for.
 * Port budgets count from a register that each timer picks itself; a chip
   timer that picks another may read port paths a few picoseconds apart from
   the figures above.

@@ -340,6 +340,23 @@ bin where run r20 routed 70% or more of the tracks of any of M2 to M5 (six
 bins, listed in the flow's settings). In the narrow channels between macros a
 cluster takes four or eight shorter rows.
 
+A fix of the AXI4-Lite registers reads their inputs, and a metal-only
+change routes every net that it loads again among the nets that it keeps,
+so those nets need slew headroom at revision 1. Their port buffers stand on
+the north edge, 130 to 170 um from the registers and the clusters beside
+them. On BUFx2, revision 2 in r28 added one or two loads to five of them and
+routed them again 7 to 24 um longer, and their slew at SS rose from within
+the timing ECO's 288 ps to 328 to 353 ps, over the 320 ps limit. With BUFx4
+the same nets and parasitics read 251 to 272 ps (OpenSTA on r28's revision-2
+views). So both address buses, the three valids, the two response readies
+and ``lite_rst_n`` take BUFx4 port buffers, 30 in all, held against resizing
+from placement on. BUFx4's input has BUFx2's capacitance (0.53 against
+0.52 fF at SS), so the load that each port shows is unchanged. In r29 the
+nets that revision 2 changes read at most 260 ps at SS. The write-data and
+strobe inputs keep BUFx2, since no planned fix reads them; r29's revision 2
+raised the slew of one of them, which it did not change, from 264.7 to
+305.4 ps, most likely through its new wires beside it.
+
 In each row padded cells (the scan flops, AOI22 and OAI22) alternate with
 unpadded ones, with one empty site between cells, so the padding rule holds
 without the legalizer. Spare cells are named ``spare_<cluster>_<cell>``,
@@ -362,12 +379,14 @@ revision 2) is made by ``make eco-rev2`` on the routed database of revision
   OAI21, one NAND3, three NOR2 and two NAND2 decode it from the twelve
   address bits. Each bit is read from the net that carries it nearest the
   cluster: its port buffer's own net or the output of a buffer that
-  revision 1 put behind it. Read at the port buffers, six bits brought new
+  revision 1 put behind it. Read at BUFx2 port buffers, six bits brought new
   branches of 65 to 160 um from the north edge in r27, and two read-address
-  nets then missed the slew limit at SS. Read nearer, r28 still missed it on
+  nets then missed the slew limit at SS; read nearer, r28 still missed it on
   five nets from BUFx2 port buffers that the ECO loads and routes again
-  (runs/r28_signoff.rst); revision 2 on this flow's revision 1 is not signed
-  off. A NAND2 (reads) or NAND3 (writes)
+  (runs/r28_signoff.rst). With the BUFx4 port buffers of Spare cells and
+  revision field, above, r29 read every bit at its port buffer and the
+  changed nets stayed at or under 260 ps (runs/r29_signoff.rst).
+  A NAND2 (reads) or NAND3 (writes)
   of the port's ready and the valid inputs marks the handshake. The bit is
   held in the cluster's first ``lite_clk`` scan flop, whose D takes the
   inverse of the next state (NOR2, AOI21 and INV for the hold multiplexer,
@@ -456,5 +475,7 @@ layout and a metal revision can be remade on it by the same make:
   and two builds with this flow from there agreed byte for byte after
   placement, the clock tree, global routing and detailed routing.
 * The trunk repair and the held trunks in the signal route and the ECO's
-  route (Manufacturability rules, above) kept rule 1 at 0 in r27 and its
-  trial build, where r22, r24 and r25 had failed it.
+  route (Manufacturability rules, above) kept rule 1 at 0 in r27, its
+  trial build and r29, where r22, r24 and r25 had failed it.
+* The revision-2 stage, run twice from r29's revision 1 in folders of their
+  own, wrote byte-identical databases (runs/r29_signoff.rst).

@@ -262,7 +262,8 @@ queues, so its figure equals the workload's.
 
 The mutant check caught 27 of 30 mutants over all modules and 18 of 20 in
 control logic at revision 1 (the ``test=slverr`` run included), and 27 of 30
-and 18 of 20 on the revision-2 sources (sign-off of r26). We read each survivor against the RTL
+and 18 of 20 on the revision-2 sources (sign-off of r26 and of r29; r29 reads the same
+figures at revision 1). We read each survivor against the RTL
 and found no stimulus at the ports that can show it. This rests on
 reasoning, not on a proof, and the survivors stay listed here.
 

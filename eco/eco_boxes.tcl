@@ -24,7 +24,8 @@ set channel [open $::env(IMAGE_EDITS)]
 set cells {}
 set nets {}
 foreach line [split [read $channel] \n] {
-  set fields [split $line " "]
+  # A list with no names (no neighbour, as in r29) ends in one space, which split turns into an empty name.
+  set fields [lsearch -all -inline -not -exact [split $line " "] ""]
   switch -- [lindex $fields 0] {
     cells { set cells [lrange $fields 1 end] }
     nets - neighbours { lappend nets {*}[lrange $fields 1 end] }

@@ -56,3 +56,5 @@ r26_signoff,2026-12-26,signoff,21.1,0.0,4.7,0,0,,56793cc
 r27_signoff,2026-12-26,signoff,53.5,0.0,3.7,0,0,,7ebdf3e
 r27_rev2,2026-12-26,signoff,52.9,0.0,3.8,0,0,,7ebdf3e
 r28_rev2,2026-12-26,signoff,13.9,0.0,4.3,0,0,,711e3a2
+r29_signoff,2026-12-26,signoff,81.1,0.0,5.0,0,0,,24a8022
+r29_rev2,2026-12-26,signoff,67.7,0.0,5.0,0,0,,24a8022

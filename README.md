@@ -15,67 +15,65 @@ elaboration.
 <img src="runs/binner_trunks.png" width="240" alt="macros, cell area and the M6 and M7 clock trunks of the routed block">
 
 The picture shows the macros (dark), the cell area (grey) and the clock trunk
-wires on M6 (blue) and M7 (red) of revision 1's routed database in run r27.
+wires on M6 (blue) and M7 (red) of revision 1's routed database in run r29.
 
 ## Status
 
-Revision 1 with spare cells and a metal-programmable revision field is
-**signed off** from one clean checkout in run r27 (runs/r27_signoff.rst):
-`make signoff SIGNOFF_ARGS=--record` of commit `7ebdf3e` in a clean clone, at
-8 threads, every stage from synthesis to the own checks, then revision 2 on
-the routed database that the same run built. Revision 1 ended:
+Both revisions are **signed off** from one clean checkout in run r29
+(runs/r29_signoff.rst): `make signoff SIGNOFF_ARGS=--record` of commit
+`24a8022` in a clean clone, at 8 threads, built revision 1 from synthesis to
+its own checks and then revision 2 as a metal-only ECO of the routed database
+that the same run built. It ended:
 
     SIGNOFF PASS binner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     OWN CHECKS PASSED: scan-flush xcheck latency slvt skew utilization rules clock-slew floorplan-check spare-check handoff-check
-
-From `7ebdf3e` on, the flow repeats itself at 8 threads: placement ends
-without `optimize_mirroring`, whose ties fell differently from run to run, and
-a trial build of the same flow matched r27 byte for byte at every stage from
-placement to the finished database and the revision-2 ECO (doc/plan.rst,
-Repeatable builds). Rule 1 no longer rests on the router's luck: each trunk
-that strays from its pin windows after the trunk pass is routed again alone,
-one a session, and the trunks are held as special nets through the signal
-route and the timing ECO's route (r22, r24 and r25 had failed rule 1 there).
+    SIGNOFF PASS binner-rev2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    REVISION 2 OWN CHECKS PASSED: eco-compare scan-flush skew rules spare-check handoff-check
 
 Revision 2 (SLVERR for unmapped or misaligned AXI4-Lite addresses, `ID`
-revision 2), made in r27 as a metal-only ECO of r27's revision 1, is **not
-signed off** there: sign-off's frozen check, equivalence, timing, rules and
-every own check passed (0 cells added, removed, resized or moved, 70 nets
-rerouted, V7 to M9 and the clock tree unchanged), but eight pins on two
-read-address nets missed the 320 ps slew limit at SS (worst 381 ps). The ECO
-read each address bit at its port buffer, 65 to 160 um from the cluster, where
-r27's revision 1 has a buffer of the same bit within 20 um. Commit `711e3a2`
-reads it there instead; run r28 made that ECO on r27's revision 1 and missed
-the limit on five other nets (21 pins, worst 352.5 ps), each a 130 to 165 um
-net from a BUFx2 port buffer that met the limit at revision 1 and that the
-ECO loads and routes again (runs/r28_signoff.rst). The ECO's slew therefore
-depends on how the changed nets happen to route: r26 passed at 311.4 ps on
-r23's layout. What it needs (slew headroom at revision 1 on the nets that
-an ECO will load, a slew check or re-buffering inside the ECO stage, or
-keeping revision-1 wires and routing only new branches) is in that record.
+revision 2) changed 0 cells (none added, removed, resized or moved, fill and
+taps included) and rerouted 70 nets, with the base layers, ports, pins, pin
+order, outline, clock tree and V7 to M9 unchanged; it uses 36 spare cells of
+the two AXI4-Lite clusters (runs/r29_edits.txt). The rows of
+runs/signoff.csv for both configurations come from r29 (commit `294cb8c`).
 
-Releases are unchanged: release 1.3 rests on r23 and release 1.4 on r26, the
-metal-only change of r23's own database (runs/r23_signoff.rst,
-runs/r26_signoff.rst), both with `--release` passed. r27's revision 1 is a new
-layout of the same RTL and constraints, not release 1.3's database; release
-1.3's flow did not repeat itself (runs/r24_r25_rebuilds.rst), so its
-database cannot be rebuilt byte for byte from any commit. Release 1.2 rested
-on r20, 1.1 on r18 and 1.0 on r17.
+What made revision 2 pass on the repeatable flow: the 30 AXI4-Lite inputs
+that a fix of those registers reads now take BUFx4 port buffers, held
+against resizing (commit `24a8022`). On BUFx2, the ECO's added loads and new
+routes took five such nets over the 320 ps slew limit at SS in run r28
+(runs/r28_signoff.rst) and two in r27; in r29 the changed nets read at most
+260 ps. BUFx4's input is BUFx2's size, so the ports' load is unchanged.
 
-Revision 1 in r27: 1,076 spare cells in 49 clusters (1.80% of the core
+The flow repeats itself at 8 threads: placement ends without
+`optimize_mirroring`, each trunk that strays from its pin windows is routed
+again alone, and the trunks are held as special nets through the signal
+route and the timing ECO's route (doc/plan.rst, Repeatable builds). The
+revision-2 stage, made a second time from a copy of r29's revision 1,
+wrote a byte-identical database.
+
+Releases: release 1.4 rests on r29, both revision 2 and the revision-1
+database that it is a metal change of, each with `signoff run ... --release`
+passed on r29's build (runs/r29_signoff.rst). Earlier, release 1.3 rested on r23 and the first release 1.4 on r26,
+the metal change of r23's own database; r23's flow did not repeat itself
+(runs/r24_r25_rebuilds.rst), so those databases cannot be rebuilt byte for
+byte from any commit, and r29's revision 1 is a new layout of the same RTL
+and constraints with its AXI4-Lite port buffers one size up. Release 1.2
+rested on r20, 1.1 on r18 and 1.0 on r17.
+
+Revision 1 in r29: 1,076 spare cells in 49 clusters (1.80% of the core
 cells), every register within 20.3 um of one; the low byte of `ID` from eight
 tie pairs that a metal change can swap (doc/plan.rst, doc/integration.rst).
-Hold at FF reads +3.7 ps, 1.3 ps inside the ECO's 5 ps margin, on a register
-into the bound FIFO's SRAM: the timing ECO repairs hold to 5 ps and accepts a
-routed result above 2 ps. Power and IR drop rest on the typical-only SRAM
-model with 3 mW per macro, so they are estimates.
+Hold at FF reads +5.0 ps in both revisions, at the ECO's 5 ps margin. Power
+and IR drop rest on the typical-only SRAM model with 3 mW per macro, so they
+are estimates.
 
-Open: revision 2 on the repeatable flow's revision 1 misses the slew limit
-(r27, r28), so one `make signoff` that builds both revisions does not yet
-pass; the SRAM clocks lead their
+Open: revision 2's worst slew at SS, 305.4 ps, is on a write-data port net
+that the ECO does not change, whose extracted capacitance rose from 30.7 to
+36.0 fF, most likely from the ECO's new wires beside it (not traced further), so a later fix near the write-data inputs has
+less headroom than one near the address inputs; the SRAM clocks lead their
 launching registers by more than the 50 ps that the plan asks at FF (up to
 81 ps in r22); detailed routes of the ECOs still stop on pins of cells that
-they did not change (DRT-1231, once in r27's timing ECO) and recover by
+they did not change (DRT-1231, once in r29's timing ECO) and recover by
 clearing and routing again; port budgets count from a register that each
 timer picks itself; four mutants survive, and a fifth (a revision tie stuck
 at its own value) is an equivalent mutant, with reasoning but no proof in
@@ -83,38 +81,37 @@ doc/verification.rst.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 1.176 ns | >= 0 | +53.5 ps (r23: +20.9) | r27 sign-off |
-| Hold at SS / TT / FF | >= 0 | +10.1 / +10.3 / +3.7 ps (r23: +13.5 / +11.4 / +4.7) | r27 sign-off |
-| `lite_clk` at 2.352 ns, shift mode at 10 ns | >= 0 | setup and hold met at every corner | r27 sign-off |
-| Slew at SS | 320 ps | 0 pins over, worst 303.2 ps | r27 sign-off |
-| Ports meeting logic without a buffer | 0 | 0 | r27 sign-off |
-| Core skew, SS / FF | 80 ps | 65.9 / 41.3 ps | r27, `make skew` |
-| `lite_clk` insertion against `clk`, SS / FF | 40 ps | +4.6 / +4.0 ps | r27, `make skew` |
-| Clock slew at registers (TT) | 60 ps | 46.7 ps | r27 sign-off |
-| Throughput, 16-point patches, footprints up to 3x4 | 5.0 cycles a patch | 5.000 | r27 bench `test=workload` |
-| Same traffic with L2 back-pressure | reported only | 5.000 | r27 bench `test=backpressure` |
-| Last beat to first tile-state write | 18 cycles | 15 | r27, `make latency` |
-| Static IR drop, VDD / VSS (estimate) | 3% | 1.18% / 1.55% | r27 sign-off |
-| Power at the workload, TT (estimate) | | 59.23 mW, of which the clock 3.93 mW (r23: 59.25 and 3.94) | r27 sign-off |
-| Die area | 44,074 um2 | 44,073 um2 (177.429 x 248.400 um, 1.4:1) | r27 sign-off |
-| Starting utilization | 56% | 56.30%; final 59.34% with the spare cells, 59.00% without | r27, `make utilization`, `make spare-check` |
-| Scan chains | at most 400 flops | 47 clk chains of at most 356, 1 `lite_clk` chain of 190, spare flops included | r27 placement log, `make floorplan-check` |
-| Scan flush through every chain | all pass | 48 of 48 on the routed netlist (16,916 flops) | r27, `make scan-flush` |
-| Four-state check after reset | no unknown control output | pass in both reset orders | r27, `make xcheck` |
-| SLVT share | at most 25% of cells | 7.8% | r27, `make slvt` |
-| Line and branch coverage | 90% | 99.52% and 99.45% | r27 sign-off |
-| Mutants, all and control | 85% and 70% | 27 of 30 and 18 of 20 | r27 sign-off |
-| Equivalence, DRC, LVS, routing | clean | pass | r27 sign-off |
-| Spare cells | about 1 to 2% of the cells, every register within 25 um | 1,076 cells in 49 clusters, 1.80%; 20.3 um | r27, `make spare-check` |
-| Revision 2 on r27's revision 1 | signed off | SIGNOFF FAIL on slew at SS (8 pins, worst 381.2 ps); every other check and own check passed | r27 sign-off |
-| Same, address read near the clusters | signed off | SIGNOFF FAIL on slew at SS (21 pins on five nets, worst 352.5 ps) | r28 sign-off |
-| Revision 2, metal-only, on r23 (release 1.4) | signed off with the base layers frozen | SIGNOFF PASS; 0 cells added, removed, resized or moved, 71 nets rerouted, V7 to M9 unchanged | r26 sign-off |
-| Revision 2 timing at SS / TT / FF | >= 0 | setup +21.1 / +158.1 / +183.9 ps, hold +13.4 / +11.4 / +4.7 ps | r26 sign-off |
-| Revision 2 slew, power, IR drop | 320 ps; reported; 3% | worst 311.4 ps at SS; 59.25 mW at TT; 1.14% / 1.54% | r26 sign-off |
-| Revision 2 coverage and mutants | 90%; 85% and 70% | 99.53% and 99.46%; 27 of 30 and 18 of 20 | r26 sign-off (revision-2 sources) |
-| Revision 2 rules 1 / 2 / 3, hand-off read-back | 0; within 5 ps | 0 / 0 / 0; within 0.2 ps | r26, `make rules`, `make handoff-check` |
-| Manufacturability rules 1 / 2 / 3 | 0 | 0 / 0 / 0 | r27, `make rules` |
-| Hand-off views read back | all read, timing within 5 ps of sign-off | pass: every view read; setup and hold within 0.1 ps of sign-off | r27, `make handoff-check` |
+| Setup at SS, 0.63 V, 100 C, 1.176 ns | >= 0 | +81.1 ps (r27: +53.5, r23: +20.9) | r29 sign-off |
+| Hold at SS / TT / FF | >= 0 | +8.9 / +11.1 / +5.0 ps | r29 sign-off |
+| `lite_clk` at 2.352 ns, shift mode at 10 ns | >= 0 | setup and hold met at every corner | r29 sign-off |
+| Slew at SS | 320 ps | 0 pins over, worst 298.4 ps | r29 sign-off |
+| Ports meeting logic without a buffer | 0 | 0 | r29 sign-off |
+| Core skew, SS / FF | 80 ps | 65.8 / 43.0 ps | r29, `make skew` |
+| `lite_clk` insertion against `clk`, SS / FF | 40 ps | +2.9 / +3.6 ps | r29, `make skew` |
+| Clock slew at registers (TT) | 60 ps | 50.5 ps | r29 sign-off |
+| Throughput, 16-point patches, footprints up to 3x4 | 5.0 cycles a patch | 5.000 | r29 bench `test=workload` |
+| Same traffic with L2 back-pressure | reported only | 5.000 | r29 bench `test=backpressure` |
+| Last beat to first tile-state write | 18 cycles | 15 | r29, `make latency` |
+| Static IR drop, VDD / VSS (estimate) | 3% | 1.17% / 1.54% | r29 sign-off |
+| Power at the workload, TT (estimate) | | 59.23 mW, of which the clock 3.93 mW | r29 sign-off |
+| Die area | 44,074 um2 | 44,073 um2 (177.429 x 248.400 um, 1.4:1) | r29 sign-off |
+| Starting utilization | 56% | 56.30%; final 59.33% with the spare cells, 59.00% without | r29, `make utilization`, `make spare-check` |
+| Scan chains | at most 400 flops | 48 chains of 190 to 362 flops (47 on `clk`, 1 on `lite_clk`), spare flops included | r29, `make floorplan-check` |
+| Scan flush through every chain | all pass | 48 of 48 on the routed netlist (16,916 flops) | r29, `make scan-flush` |
+| Four-state check after reset | no unknown control output | pass in both reset orders | r29, `make xcheck` |
+| SLVT share | at most 25% of cells | 7.8% | r29, `make slvt` |
+| Line and branch coverage | 90% | 99.52% and 99.45% | r29 sign-off |
+| Mutants, all and control | 85% and 70% | 27 of 30 and 18 of 20 | r29 sign-off |
+| Equivalence, DRC, LVS, routing | clean | pass | r29 sign-off |
+| Spare cells | about 1 to 2% of the cells, every register within 25 um | 1,076 cells in 49 clusters, 1.80%; 20.3 um | r29, `make spare-check` |
+| Manufacturability rules 1 / 2 / 3 | 0 | 0 / 0 / 0 | r29, `make rules` |
+| Hand-off views read back | all read, timing within 5 ps of sign-off | pass: every view read; setup and hold within 0.1 ps of sign-off | r29, `make handoff-check` |
+| Revision 2, metal-only, on r29's revision 1 | signed off with the base layers frozen | SIGNOFF PASS; 0 cells added, removed, resized or moved, 70 nets rerouted, V7 to M9 and the clock tree unchanged | r29 sign-off |
+| Revision 2 timing at SS / TT / FF | >= 0 | setup +67.7 / +221.1 / +307.6 ps, hold +9.5 / +11.1 / +5.0 ps | r29 sign-off |
+| Revision 2 slew, power, IR drop | 320 ps; reported; 3% | worst 305.4 ps at SS; 59.24 mW at TT; 1.17% / 1.54% | r29 sign-off |
+| Revision 2 coverage and mutants | 90%; 85% and 70% | 99.53% and 99.46%; 27 of 30 and 18 of 20 | r29 sign-off (revision-2 sources) |
+| Revision 2 rules 1 / 2 / 3, hand-off read-back | 0; within 5 ps | 0 / 0 / 0; within 0.1 ps | r29, `make rules`, `make handoff-check` |
+| Revision 2 on r27's and r28's revision 1, BUFx2 port buffers | signed off | SIGNOFF FAIL on slew at SS (8 pins, worst 381.2 ps; 21 pins, worst 352.5 ps) | r27, r28 sign-off |
 
 ## RTL freeze
 
@@ -153,7 +150,7 @@ Other targets:
 | `make signoff` | revision 1 as `make signoff-base` does, then revision 2 as `make signoff-rev2` does; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make signoff-base` | everything above, then `signoff run` and every own check on revision 1, the hand-off read-back last |
 | `make signoff-rev2` | revision 2 as a metal-only change of revision 1's routed database (eco/), its views, `signoff run signoff/binner_rev2.toml` and the own checks on it |
-| `make eco-compare`, `make eco-edit-list`, `make eco-image` | revision 1's and revision 2's routed databases compared cell by cell and net by net against the ECO's edit list (part of `make signoff-rev2` after r26), the list of spare cells used with their nets, and the picture of the edit (runs/r26_eco.png) |
+| `make eco-compare`, `make eco-edit-list`, `make eco-image` | revision 1's and revision 2's routed databases compared cell by cell and net by net against the ECO's edit list (part of `make signoff-rev2`), the list of spare cells used with their nets, and the picture of the edit (runs/r29_eco.png) |
 | `make spare-check` | the revision ties by name and every spare cluster on a routed database (`SPARE_DB`), with utilization with and without the spares |
 | `make bench-rev2` | the testbench on the revision-2 sources, a copy of rtl/ and tb/ with eco/revision2.patch applied |
 | `make handoff-check` | reads every hand-off view back in the tool that consumes it and compares its timing with the sign-off report |
