@@ -20,7 +20,7 @@ all, with exit status 0.
 ``--record`` wrote rows for both configurations into runs/signoff.csv of the
 clone; they are committed as ``294cb8c``. The release runs
 (``signoff run ... --release``) used a second clone of ``294cb8c`` on the
-same build folder; their outcome is at the end of this record.
+same build folder and passed for both configurations (Release runs, below).
 
 What changed against r27 and r28
 --------------------------------
@@ -245,7 +245,16 @@ this headroom.
 Release runs
 ------------
 
-Recorded when the runs end; see the Release 1.4 commit.
+Both ran from a second clone of ``294cb8c`` (the commit with r29's rows in
+runs/signoff.csv) on r29's build folder, side by side from about 17:52 to 18:16 UTC::
+
+    signoff run signoff/binner.toml --release -j 6 --out build/signoff/binner-release
+    SIGNOFF PASS binner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/binner_rev2.toml --release -j 6 --out build/signoff/binner-rev2-release
+    SIGNOFF PASS binner-rev2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check (19 items each) and the specification lock passed in
+both. Release 1.4 rests on these two runs and on r29.
 
 Not done or not seen
 --------------------

@@ -53,7 +53,12 @@ wrote a byte-identical database.
 
 Releases: release 1.4 rests on r29, both revision 2 and the revision-1
 database that it is a metal change of, each with `signoff run ... --release`
-passed on r29's build (runs/r29_signoff.rst). Earlier, release 1.3 rested on r23 and the first release 1.4 on r26,
+passed on r29's build from a clone of `294cb8c` (`SIGNOFF PASS binner: 29
+passed` and `SIGNOFF PASS binner-rev2: 30 passed`, the record check and the
+specification lock included; runs/r29_signoff.rst). `make signoff` at the
+release commit rebuilds both revisions with the same flow (a second full
+rebuild at `24a8022` was not made; the revision-2 stage was repeated and
+matched byte for byte). Earlier, release 1.3 rested on r23 and the first release 1.4 on r26,
 the metal change of r23's own database; r23's flow did not repeat itself
 (runs/r24_r25_rebuilds.rst), so those databases cannot be rebuilt byte for
 byte from any commit, and r29's revision 1 is a new layout of the same RTL
