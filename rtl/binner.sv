@@ -1,6 +1,7 @@
 // Tessellated-patch tile binner top level.
 module binner #(
-  parameter int LANES = 8
+  parameter int          LANES = 8,
+  parameter logic [23:0] BLOCK_ID = 24'h424E00    // ID[31:8]
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -64,11 +65,15 @@ module binner #(
 );
 
   // LANE COUNT
-  // The four-lane variant, with two banks a lane and 2x2 groups, is not
-  // implemented, so any other count stops elaboration.
-  if (LANES != 8) begin : g_lanes_unsupported
-    $fatal(1, "binner: LANES = %0d is not implemented, only LANES = 8", LANES);
+  // Eight lanes own one bank each and take 4x2 groups. Four lanes own two
+  // banks each and take 2x2 groups. No other count is implemented.
+  if (LANES != 8 && LANES != 4) begin : g_lanes_unsupported
+    $fatal(1, "binner: LANES = %0d is not implemented, only 4 or 8", LANES);
   end
+
+  localparam int SINGLE_BANK_LANES = LANES == 8 ? LANES : 0;
+  localparam int DUAL_BANK_LANES = LANES == 4 ? LANES : 0;
+  localparam int GROUP_COL_BITS = LANES == 4 ? 5 : 4;
 
   // CONFIGURATION
   logic [10:0] reg_origin_x;
@@ -171,7 +176,7 @@ module binner #(
   // GROUPS
   logic        group_valid;
   logic        group_flush;
-  logic [3:0]  group_col;
+  logic [GROUP_COL_BITS-1:0] group_col;    // four lanes add the bank in bit 0
   logic [3:0]  group_row;
   logic [5:0]  group_tx0;
   logic [5:0]  group_tx1;
@@ -347,7 +352,7 @@ module binner #(
   );
 
   // APPEND LANES
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+  for (genvar lane = 0; lane < SINGLE_BANK_LANES; lane++) begin : g_lane
     append_lane #(
       .LANE (lane)
     ) u_lane (
@@ -360,6 +365,39 @@ module binner #(
       .group_valid     (group_valid),
       .group_flush     (group_flush),
       .group_col       (group_col),
+      .group_row       (group_row),
+      .group_tx0       (group_tx0),
+      .group_tx1       (group_tx1),
+      .group_ty0       (group_ty0),
+      .group_ty1       (group_ty1),
+      .group_id        (group_id),
+      .chunk_request   (chunk_request[lane]),
+      .chunk_grant     (chunk_grant[lane]),
+      .granule_valid   (granule_valid[lane]),
+      .granule_ready   (granule_ready[lane]),
+      .granule_data    (granule_data[128*lane +: 128]),
+      .granule_pointer (granule_pointer[30*lane +: 30]),
+      .granule_link    (granule_link[lane]),
+      .granule_link_pointer (granule_link_pointer[30*lane +: 30]),
+      .queue_free      (queue_free[4*lane +: 4]),
+      .lane_idle       (lane_idle[lane])
+    );
+  end
+
+  for (genvar lane = 0; lane < DUAL_BANK_LANES; lane++) begin : g_dual_lane
+    dual_bank_lane #(
+      .LANE (lane)
+    ) u_lane (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .cfg_chunk_log2  (cfg_chunk_log2[lane]),
+      .clear_valid     (clear_valid),
+      .clear_addr      (clear_addr),
+      .group_valid     (group_valid),
+      .group_flush     (group_flush),
+      .group_bank      (group_col[0]),
+      .group_col       (group_col[4:1]),
       .group_row       (group_row),
       .group_tx0       (group_tx0),
       .group_tx1       (group_tx1),
@@ -492,7 +530,9 @@ module binner #(
   );
 
   // REGISTERS
-  lite_regs u_regs (
+  lite_regs #(
+    .BLOCK_ID (BLOCK_ID)
+  ) u_regs (
     .lite_clk            (lite_clk),
     .lite_rst_n          (lite_rst_n),
     .rst_n               (rst_n),

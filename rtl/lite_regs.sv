@@ -1,5 +1,7 @@
 // AXI4-Lite register block and interrupt on lite_clk.
-module lite_regs (
+module lite_regs #(
+  parameter logic [23:0] BLOCK_ID = 24'h424E00    // ID[31:8]
+) (
   input  logic        lite_clk,
   input  logic        lite_rst_n,
   input  logic        rst_n,
@@ -254,6 +256,13 @@ module lite_regs (
     end
   end
 
+  // BLOCK IDENTIFIER
+  // Each lane count has its own identifier, and every one keeps the family
+  // code of ID[31:16].
+  if (BLOCK_ID[23:8] != ID_PREFIX[23:8]) begin : g_foreign_block_id
+    $fatal(1, "lite_regs: BLOCK_ID %h is outside the family %h", BLOCK_ID, ID_PREFIX[23:8]);
+  end
+
   // REVISION
   // The low byte of ID comes from tie cells that a metal change can swap.
   revision_field #(
@@ -265,7 +274,7 @@ module lite_regs (
   // READ DATA
   always_comb begin
     case (s_axil_araddr)
-      ID_OFFSET:         read_value = {ID_PREFIX, revision};
+      ID_OFFSET:         read_value = {BLOCK_ID, revision};
       STATUS_OFFSET:     read_value = {27'd0, |{start_request ^ start_ack, abort_request ^ abort_ack, pool_update_request ^ pool_update_ack}, oom_level, pass_state};
       IRQ_STATUS_OFFSET: read_value = {27'd0, irq_status};
       IRQ_ENABLE_OFFSET: read_value = {27'd0, irq_enable};

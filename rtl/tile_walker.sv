@@ -1,6 +1,7 @@
-// Steps each bound record's footprint in 4x2 tile groups for the append lanes.
+// Steps each bound record's footprint in tile groups for the append lanes.
 module tile_walker #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  localparam int COL_BITS = LANES == 4 ? 5 : 4    // group column, tx[5:1] or tx[5:2]
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -30,7 +31,7 @@ module tile_walker #(
 
   output logic               group_valid,
   output logic               group_flush,
-  output logic [3:0]         group_col,
+  output logic [COL_BITS-1:0] group_col,
   output logic [3:0]         group_row,
   output logic [5:0]         group_tx0,
   output logic [5:0]         group_tx1,
@@ -47,8 +48,8 @@ module tile_walker #(
 );
 
   logic        parity;
-  logic [3:0]  issued;                 // group_valid of the last four cycles
-  logic [1:0]  groups_ahead;
+  logic [3:0]  issued;                 // eight lanes, group_valid of the last four cycles
+  logic [1:0]  groups_ahead;           // eight lanes
   logic [3:0]  entries_needed;
   logic        credit_next;
   logic        credit_ok;
@@ -60,7 +61,7 @@ module tile_walker #(
   logic [5:0]  current_tx1;
   logic [4:0]  current_ty0;
   logic [4:0]  current_ty1;
-  logic [3:0]  current_col;
+  logic [COL_BITS-1:0] current_col;
   logic [3:0]  current_row;
 
   logic        record_space;
@@ -73,11 +74,11 @@ module tile_walker #(
   logic [5:0]  next_tx1;
   logic [4:0]  next_ty0;
   logic [4:0]  next_ty1;
-  logic [3:0]  next_col;
+  logic [COL_BITS-1:0] next_col;
   logic [3:0]  next_row;
   logic        last_col;
   logic        last_group;
-  logic [3:0]  step_col;
+  logic [COL_BITS-1:0] step_col;
   logic [3:0]  step_row;
 
   logic        issue;
@@ -94,7 +95,6 @@ module tile_walker #(
   logic        sequence_clk;
 
   // ISSUE PARITY
-  // Groups leave on parity 0, so the group register is loaded while parity is 1.
   always_ff @(posedge clk) begin
     if (!rst_n)
       parity <= 1'b0;
@@ -105,17 +105,35 @@ module tile_walker #(
   // QUEUE CREDITS
   // A group takes at most one entry of each lane queue, counted in queue_free
   // from the end of the fifth cycle after its group_valid cycle, so the groups
-  // of the last five cycles are not yet in queue_free. Only every other cycle can hold one. The flag is registered a
-  // cycle early, which loses nothing because no group's push lands in between.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      issued <= '0;
-    else
-      issued <= {issued[2:0], group_valid};
-  end
+  // of the last five cycles are not yet in queue_free.
+  if (LANES == 4) begin : g_bank_issue
+    logic [4:0] recent;                // group_valid of the last five cycles
+    logic [2:0] in_flight;
 
-  assign groups_ahead = 2'(group_valid) + 2'(issued[1]) + 2'(issued[3]);
-  assign entries_needed = {2'b00, groups_ahead} + 4'd1;
+    // The flag is registered a cycle early, so it also counts a group issued
+    // in the cycle that computes it.
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        recent <= '0;
+      else
+        recent <= {recent[3:0], group_valid};
+    end
+
+    assign in_flight = 3'(group_valid) + 3'(recent[0]) + 3'(recent[1]) + 3'(recent[2]) + 3'(recent[3]) + 3'(recent[4]);
+    assign entries_needed = {1'b0, in_flight} + 4'd2;
+  end else begin : g_parity_issue
+    // Only every other cycle can hold a group. The flag is registered a
+    // cycle early, which loses nothing because no group's push lands in between.
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        issued <= '0;
+      else
+        issued <= {issued[2:0], group_valid};
+    end
+
+    assign groups_ahead = 2'(group_valid) + 2'(issued[1]) + 2'(issued[3]);
+    assign entries_needed = {2'b00, groups_ahead} + 4'd1;
+  end
 
   always_comb begin
     credit_next = 1'b1;
@@ -146,18 +164,25 @@ module tile_walker #(
   assign next_tx1 = current_valid ? current_tx1 : record_tx1;
   assign next_ty0 = current_valid ? current_ty0 : record_ty0;
   assign next_ty1 = current_valid ? current_ty1 : record_ty1;
-  assign next_col = current_valid ? current_col : record_tx0[5:2];
+  assign next_col = current_valid ? current_col : record_tx0[5:6-COL_BITS];
   assign next_row = current_valid ? current_row : record_ty0[4:1];
 
-  assign last_col = next_col == next_tx1[5:2];
+  assign last_col = next_col == next_tx1[5:6-COL_BITS];
   assign last_group = last_col && next_row == next_ty1[4:1];
-  assign step_col = last_col ? next_tx0[5:2] : next_col + 4'd1;
+  assign step_col = last_col ? next_tx0[5:6-COL_BITS] : next_col + COL_BITS'(1);
   assign step_row = last_col ? next_row + 4'd1 : next_row;
 
   // ISSUE AND TAKE
   // The next record is taken while the last group of the current one issues,
   // so back-to-back footprints leave no empty slot.
-  assign issue = parity && credit_ok && next_valid && (next_flush || pool_headroom) && !walk_stop;
+  // Eight-lane groups leave on parity 0, so the group register is loaded
+  // while parity is 1. At four lanes bit 0 of the group column is the bank,
+  // and bank 0 groups leave on even cycles, bank 1 groups on odd ones.
+  if (LANES == 4) begin : g_bank_slot
+    assign issue = (parity ^ next_col[0]) && credit_ok && next_valid && (next_flush || pool_headroom) && !walk_stop;
+  end else begin : g_parity_slot
+    assign issue = parity && credit_ok && next_valid && (next_flush || pool_headroom) && !walk_stop;
+  end
   assign current_free = !current_valid || (issue && last_group && !current_flush);
   assign take = record_valid && current_free && (record_marker || record_space) && !walk_stop;
   assign take_record = take && !record_marker;
@@ -223,7 +248,7 @@ module tile_walker #(
 
   always_ff @(posedge clk) begin
     if (load_first) begin
-      current_col <= record_tx0[5:2];
+      current_col <= record_tx0[5:6-COL_BITS];
       current_row <= record_ty0[4:1];
     end else if (issue) begin
       current_col <= step_col;
