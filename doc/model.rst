@@ -78,6 +78,8 @@ applies the field masks, sign extension and the ``CHUNK_LOG2`` limits, and
      - pool headroom, see below
    * - ``beats_used``, ``collisions``
      - beats up to the end-of-pass beat, addresses written twice
+   * - ``lanes``
+     - the lane count of the run, 8 or 4
 
 ``make model-test`` runs the unit tests in tests/model, which check the model
 against values worked by hand from the interface note. ``make cases`` writes
@@ -104,6 +106,32 @@ groups still in flight, so the model gives two figures:
 Between the two, a stall depends on how closely the last groups follow each
 other. ``OOM`` is reported when the configured ``POOL_END`` is below
 ``pool_end_safe``. The cases use ``POOL_END = pool_end_safe``.
+
+Four lanes
+----------
+
+``run_pass(config, beats, lanes=4)`` gives the pass of the four-lane block
+``binner4``. Only the walk, the chunk order and the headroom figures change.
+
+* Tile (tx, ty) goes to lane ``tx%2 + 2*(ty%2)``, bank ``tx[1]`` of that
+  lane, at bank address ``{ty[4:1], tx[5:2]}`` as at eight lanes.
+  ``tile_place(tx, ty, lanes)`` returns the three.
+* Each footprint is walked in 2x2 groups, group rows (``ty >> 1``) outside
+  and group columns (``tx >> 1``) inside, lanes in number order inside a
+  group. The bank of a group, bit 0 of its column, is kept in ``Group.bank``.
+* Chunks go by group in issue order and then by lane within a group. A
+  stream that links several tiles of one 4x2 group can therefore take its
+  pool chunks in another order than at eight lanes. Of the committed cases
+  only ``chunks`` differs.
+* The registered flag can miss the grants of six groups, so
+  ``pool_end_hang`` is the ``POOL_NEXT`` six groups before the last plus 32.
+
+The flush, records, counters and events are as at eight lanes.
+``id_value(lanes, revision)`` gives the ``ID`` register: 0x424E0001 and
+0x424E0002 at eight lanes, and 0x424E0402 at four lanes, which starts at
+revision 2. ``gen_cases.py --lanes 4 DIRECTORY`` writes the pass cases with
+their four-lane images, and the tests in tests/model/test_four_lanes.py check
+the four-lane model against values worked by hand.
 
 Decisions
 ---------

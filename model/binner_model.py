@@ -10,6 +10,11 @@ HEAD_CHUNKS = 2048
 POOL_GUARD = 32                 # chunks of headroom the walker needs per group
 WHOLE_PASS_MARGIN = 1 << 23     # 2^15 pixels in 1/256 pixel
 LANES = 8
+LANE_COUNTS = (8, 4)
+BLOCK_ID = {8: 0x424E00, 4: 0x424E04}
+
+# Groups the registered headroom flag can miss, besides the group it lets through
+MISSED_GROUPS = {8: 3, 4: 6}
 
 # REGISTER MAP
 REG_IRQ_ENABLE = 0x010
@@ -55,6 +60,34 @@ OOM = "OOM"
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def check_lanes(lanes):
+    if lanes not in LANE_COUNTS:
+        raise ValueError(f"{lanes} lanes is not a built configuration")
+
+
+def id_value(lanes=LANES, revision=1):
+    """ID register of the block with this lane count at this metal revision."""
+    check_lanes(lanes)
+    if lanes == 4 and revision < 2:
+        raise ValueError("the four-lane block starts at revision 2")
+    return BLOCK_ID[lanes] << 8 | revision & 0xFF
+
+
+# TILE PLACEMENT
+
+def group_width(lanes):
+    return lanes // 2
+
+
+def tile_place(tx, ty, lanes=LANES):
+    """Lane, bank and bank address of tile (tx, ty) of the pass."""
+    check_lanes(lanes)
+    address = (ty >> 1) << 4 | tx >> 2
+    if lanes == 8:
+        return tx % 4 + 4 * (ty % 2), 0, address
+    return tx % 2 + 2 * (ty % 2), tx >> 1 & 1, address
 
 
 # CONFIGURATION
@@ -352,11 +385,12 @@ class Granule:
 @dataclass
 class Group:
     patch_id: int               # None for the end-of-pass walk
-    column: int                 # tx >> 2
+    column: int                 # tx >> 2, or tx >> 1 at four lanes
     row: int                    # ty >> 1
     tiles: list                 # (lane, tx, ty) inside the footprint
     pool_next: int              # allocator pointer before the group
     chunks: list                # chunks granted, in lane order
+    bank: int = 0               # bit 0 of the column at four lanes
 
 
 def granule_data(entries):
@@ -389,6 +423,7 @@ class PassResult:
     pool_next: int
     events: set
     beats_used: int
+    lanes: int
     collisions: list            # addresses written twice
     pool_end_safe: int          # smallest POOL_END that never holds a group back
     pool_end_hang: int          # below this a group is held back for sure
@@ -401,8 +436,10 @@ class PassResult:
 
 
 class Binner:
-    def __init__(self, config):
+    def __init__(self, config, lanes=LANES):
+        check_lanes(lanes)
         self.config = config
+        self.lanes = lanes
         self.pool_next = HEAD_CHUNKS
         self.tiles = {}
         self.granules = []
@@ -444,12 +481,15 @@ class Binner:
             state.pointer = target
 
     def walk(self, patch_id, box):
+        width = group_width(self.lanes)
+        shift = width.bit_length() - 1
         for row in range(box.ty0 >> 1, (box.ty1 >> 1) + 1):
-            for column in range(box.tx0 >> 2, (box.tx1 >> 2) + 1):
-                group = Group(patch_id, column, row, [], self.pool_next, [])
-                for lane in range(LANES):
-                    tx = 4 * column + lane % 4
-                    ty = 2 * row + lane // 4
+            for column in range(box.tx0 >> shift, (box.tx1 >> shift) + 1):
+                bank = column & 1 if self.lanes == 4 else 0
+                group = Group(patch_id, column, row, [], self.pool_next, [], bank)
+                for lane in range(self.lanes):
+                    tx = width * column + lane % width
+                    ty = 2 * row + lane // width
                     if box.tx0 <= tx <= box.tx1 and box.ty0 <= ty <= box.ty1:
                         group.tiles.append((lane, tx, ty))
                         self.append(tx, ty, patch_id, group)
@@ -471,11 +511,11 @@ class Binner:
                 self.write_granule("last", (tx, ty), state.pointer, granule_data(entries))
 
 
-def run_pass(config, beats):
+def run_pass(config, beats, lanes=LANES):
     """Bin one pass: its configuration and its beats as (tdata, tlast) pairs."""
     # The pass runs on the fields as the register block stores them
     config = Config.from_register_writes(config.register_writes())
-    binner = Binner(config)
+    binner = Binner(config, lanes)
     packets, beats_used = decode(beats)
     patch_count = cull_count = error_count = 0
     events = set()
@@ -497,12 +537,12 @@ def run_pass(config, beats):
 
     # Pool headroom
     # The walker sees POOL_NEXT through registers that can miss the chunks of
-    # the two groups before the one it issues, so between the two thresholds
-    # whether a group is held back depends on timing.
+    # the groups issued just before, so between the two thresholds whether a
+    # group is held back depends on timing.
     starts = [group.pool_next for group in binner.groups]
     if starts:
         pool_end_safe = starts[-1] + POOL_GUARD
-        pool_end_hang = starts[max(len(starts) - 4, 0)] + POOL_GUARD
+        pool_end_hang = starts[max(len(starts) - 1 - MISSED_GROUPS[lanes], 0)] + POOL_GUARD
     else:
         pool_end_safe = pool_end_hang = 0
     if config.pool_end < pool_end_safe:
@@ -529,6 +569,7 @@ def run_pass(config, beats):
         pool_next=binner.pool_next,
         events=events,
         beats_used=beats_used,
+        lanes=lanes,
         collisions=collisions,
         pool_end_safe=pool_end_safe,
         pool_end_hang=pool_end_hang,

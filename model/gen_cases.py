@@ -1,9 +1,11 @@
+import argparse
 import random
-import sys
 from pathlib import Path
 
 from binner_model import (
     END_ID,
+    LANE_COUNTS,
+    LANES,
     LINK_ID,
     Config,
     end_of_pass_beat,
@@ -268,14 +270,14 @@ CASES = {
 
 # OUTPUT
 
-def build(name):
+def build(name, lanes=LANES):
     config, beats = CASES[name]()
     config.irq_enable = 0x1
 
     # Use the tightest pool that never holds a group back
     config.pool_end = 0xFFFFFF
-    config.pool_end = run_pass(config, beats).pool_end_safe or 2048 + 24
-    result = run_pass(config, beats)
+    config.pool_end = run_pass(config, beats, lanes).pool_end_safe or 2048 + 24
+    result = run_pass(config, beats, lanes)
 
     if result.collisions or result.beats_used != len(beats) or result.stalls(config.pool_end):
         raise RuntimeError(f"case {name} is not a clean pass")
@@ -301,11 +303,16 @@ def write_case(directory, config, beats, result):
     (directory / "sizes.hex").write_text("".join(f"{size:08x}\n" for size in sizes))
 
 
-def main(argv):
-    root = Path(argv[1]) if len(argv) > 1 else Path(__file__).resolve().parent.parent / "tests" / "cases"
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("root", nargs="?", type=Path,
+                        default=Path(__file__).resolve().parent.parent / "tests" / "cases")
+    parser.add_argument("--lanes", type=int, choices=LANE_COUNTS, default=LANES)
+    arguments = parser.parse_args()
+
     for name in CASES:
-        config, beats, result = build(name)
-        write_case(root / name, config, beats, result)
+        config, beats, result = build(name, arguments.lanes)
+        write_case(arguments.root / name, config, beats, result)
         print(f"{name:10s} beats {len(beats):4d}  image {len(result.image):5d}  "
               f"patches {result.patch_count:3d}  culled {result.cull_count:3d}  "
               f"errors {result.error_count:2d}  records {result.record_count:3d}  "
@@ -313,4 +320,4 @@ def main(argv):
 
 
 if __name__ == "__main__":
-    main(sys.argv)
+    main()

@@ -14,7 +14,8 @@ model-test:
 # MURPHI MODELS
 
 include model/murphi/murphi.mk
+include model/murphi/dual_bank.mk
 
 .PHONY: model model-fault
-model: murphi
-model-fault: murphi-fault
+model: murphi murphi-dual
+model-fault: murphi-fault murphi-dual-fault
