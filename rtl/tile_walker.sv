@@ -48,8 +48,10 @@ module tile_walker #(
 );
 
   logic        parity;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]  issued;                 // eight lanes, group_valid of the last four cycles
   logic [1:0]  groups_ahead;           // eight lanes
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  entries_needed;
   logic        credit_next;
   logic        credit_ok;

@@ -1,10 +1,15 @@
 // Unit testbench of the tile walker against a model of its FIFO, lanes and record queue.
 `timescale 1ns/1ps
 
-module tile_walker_tb;
+module tile_walker_tb #(
+  parameter int LANES = 8
+);
 
-  localparam int LANES = 8;
-  localparam int QUEUE_DEPTH = 6;
+  // Eight lanes take 4x2 groups, four lanes 2x2 groups in two banks, whose
+  // bank is bit 0 of the group column.
+  localparam int QUEUE_DEPTH = LANES == 4 ? 8 : 6;
+  localparam int COL_BITS = LANES == 4 ? 5 : 4;
+  localparam int GROUP_WIDTH = LANES == 4 ? 2 : 4;
   localparam int RECORD_DEPTH = 4;
 
   typedef struct {
@@ -23,7 +28,7 @@ module tile_walker_tb;
 
   typedef struct {
     bit        flush;
-    bit [3:0]  col;
+    bit [4:0]  col;
     bit [3:0]  row;
     bit [5:0]  tx0;
     bit [5:0]  tx1;
@@ -55,7 +60,7 @@ module tile_walker_tb;
   logic [3:0]         record_free = 4'(RECORD_DEPTH);
   logic               group_valid;
   logic               group_flush;
-  logic [3:0]         group_col;
+  logic [COL_BITS-1:0] group_col;
   logic [3:0]         group_row;
   logic [5:0]         group_tx0;
   logic [5:0]         group_tx1;
@@ -129,6 +134,7 @@ module tile_walker_tb;
   int      record_occupancy = 0;
   longint  first_group_cycle = -1;
   longint  last_group_cycle = -1;
+  bit      first_bank = 0;
   int      groups_seen = 0;
   longint  last_take_cycle = 0;
   int      takes = 0;
@@ -214,9 +220,9 @@ module tile_walker_tb;
                              input bit [4:0] ty0, input bit [4:0] ty1);
     group_t group;
     for (int row = int'(ty0 >> 1); row <= int'(ty1 >> 1); row++)
-      for (int col = int'(tx0 >> 2); col <= int'(tx1 >> 2); col++) begin
+      for (int col = int'(tx0) / GROUP_WIDTH; col <= int'(tx1) / GROUP_WIDTH; col++) begin
         group.flush = flush;
-        group.col = 4'(col);
+        group.col = 5'(col);
         group.row = 4'(row);
         group.tx0 = tx0;
         group.tx1 = tx1;
@@ -250,10 +256,14 @@ module tile_walker_tb;
       if (group_valid) begin
         if (stop_before)
           fail("group issued after walk_stop");
-        if (first_group_cycle < 0)
+        if (first_group_cycle < 0) begin
           first_group_cycle = cycle;
-        if ((cycle - first_group_cycle) % 2 != 0)
+          first_bank = group_col[0];
+        end
+        if (LANES == 8 && (cycle - first_group_cycle) % 2 != 0)
           fail("group issued on the wrong parity");
+        if (LANES == 4 && (cycle - first_group_cycle) % 2 != (int'(group_col[0]) ^ int'(first_bank)))
+          fail("group issued on the other bank's parity");
         if (walker_idle)
           fail("walker idle while a group is issued");
         if (!group_flush && !headroom_before)
@@ -265,7 +275,7 @@ module tile_walker_tb;
         end else begin
           group_t want;
           want = expected_groups.pop_front();
-          if (want.flush != group_flush || want.col != group_col || want.row != group_row
+          if (want.flush != group_flush || want.col != 5'(group_col) || want.row != group_row
               || want.tx0 != group_tx0 || want.tx1 != group_tx1 || want.ty0 != group_ty0
               || want.ty1 != group_ty1 || (!want.flush && want.id != group_id))
             fail($sformatf("group got flush %0d col %0d row %0d rect %0d-%0d %0d-%0d id %h, want flush %0d col %0d row %0d rect %0d-%0d %0d-%0d id %h",
@@ -276,8 +286,8 @@ module tile_walker_tb;
           for (int lane = 0; lane < LANES; lane++) begin
             int tx;
             int ty;
-            tx = 4 * int'(group_col) + lane % 4;
-            ty = 2 * int'(group_row) + lane / 4;
+            tx = GROUP_WIDTH * int'(group_col) + lane % GROUP_WIDTH;
+            ty = 2 * int'(group_row) + lane / GROUP_WIDTH;
             if (tx <= int'(group_tx1) && ty <= int'(group_ty1))
               covered[tx][ty]++;
           end
@@ -457,21 +467,23 @@ module tile_walker_tb;
              worst_take_wait);
 
     // BACK TO BACK
-    // With the FIFO never empty the walker issues a group in every slot.
+    // With the FIFO never empty the walker issues a group in every slot. At
+    // four lanes this footprint alternates banks, so every cycle is a slot.
     entries_per_group = 1;
     start = cycle + 2;
     groups_before = groups_seen;
     for (int i = 0; i < 200; i++)
       add_record(32'(i), 8, 10, 4, 7, start);
     wait_idle("back to back");
-    if (last_group_cycle - start > 2 * (groups_seen - groups_before) + 3)
+    if (last_group_cycle - start > (LANES == 4 ? 1 : 2) * (groups_seen - groups_before) + 3)
       fail($sformatf("back to back: %0d groups took %0d cycles", groups_seen - groups_before,
                      last_group_cycle - start));
     $display("back to back: %0d groups in %0d cycles", groups_seen - groups_before, last_group_cycle - start);
     entries_per_group = 1;
 
     // LATENCY
-    // An idle walker puts a record's first group out within two cycles.
+    // An idle walker puts a record's first group out within two cycles, at
+    // four lanes within three when the group waits for its bank's parity.
     for (int i = 0; i < 8; i++) begin
       repeat ($urandom_range(5)) @(negedge clk);
       groups_before = groups_seen;
@@ -482,7 +494,7 @@ module tile_walker_tb;
       start = cycle;
       while (groups_seen == groups_before && cycle <= start + 3)
         @(posedge clk);
-      if (groups_seen == groups_before || last_group_cycle - start > 2)
+      if (groups_seen == groups_before || last_group_cycle - start > (LANES == 4 ? 3 : 2))
         fail($sformatf("latency: first group %0d cycles after the record", last_group_cycle - start));
       wait_idle("latency");
     end
@@ -504,7 +516,7 @@ module tile_walker_tb;
     // A lane whose queue never drains stops the walker before it overflows.
     start_pass(15, 7);
     stuck_lane_on = 1;
-    stuck_lane = 5;
+    stuck_lane = LANES - 3;
     groups_before = groups_seen;
     for (int i = 0; i < 20; i++)
       add_random_record(cycle);
