@@ -328,13 +328,14 @@ the RTL was run to show that the named run fails without the behaviour.
      - ``test=passes``: chunk sizes 3, 4, 5, 6, 3 and 6 in a row, the last a
        64x32 pass that writes the first granule of every tile in every lane
    * - CH4.11
-     - ``write_idle`` is described without the stage register, and
-       ``LANES`` other than 8 may not stop every tool
+     - ``write_idle`` is described without the stage register, and a
+       ``LANES`` value that is not built (any other than 4 and 8) may not
+       stop every tool
      - low
      - fixed in the unit interfaces. Open for Verilator with ``-Wno-fatal``,
        which exits 0
-     - ``make synth LANES=4`` and Icarus exit with an error, and Verilator
-       exits 1 without ``-Wno-fatal``
+     - elaboration of ``binner`` with ``LANES`` = 6, where Yosys and Icarus
+       exit with an error and Verilator exits 1 without ``-Wno-fatal``
 
 Metal-only revision
 -------------------
@@ -423,3 +424,85 @@ requirements, the sign-off command's checks and the flow of release 1.2.
        neighbour, ``make eco-compare`` passed, rules 1 to 3 at 0 on the
        revision-2 database and abstract, SIGNOFF PASS
        (runs/r29_signoff.rst)
+
+Four-lane derivative
+--------------------
+
+The plan for ``binner4``, the four-lane block that the requirements accept,
+was read once more against the requirements, the eight-lane specification and
+the flow of release 1.4. The fixes are in the interface note, the plan and
+the work that each names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FL1
+     - The workload figure was the span of accepted stream beats over 640
+       patches. A walker slower than the stream fills the FIFO's 253 records
+       before the stream stalls, so at four lanes the figure reads 5.000 with
+       one group every two cycles. At eight lanes a walker at six cycles a
+       patch fills the FIFO only after about 1,500 patches
+     - serious
+     - The figure is taken at the output, between the L2 writes of the first
+       and last bound records over at least 1,000 patches, for both blocks
+     - bench ``test=workload`` of ``binner`` and ``binner4``, and a
+       ``[[fault]]`` in each configuration with a walker slowed on purpose,
+       which must fail it
+   * - FL2
+     - At one group every two cycles a rated 3x4 footprint takes eight walker
+       cycles at four lanes. Rated patches five cycles apart find the FIFO
+       empty but the walker busy, and the third reaches about 21 cycles, the
+       fourth about 24. ``make latency`` measured only an idle walker
+     - serious
+     - ``tile_walker`` issues by bank parity (bank 0 on even cycles, bank 1 on
+       odd ones), so a rated footprint takes four or five cycles. The
+       18-cycle bound is stated for rated patches back to back as well,
+       while no burst of granules holds the walker back
+     - ``make unit-walker4`` (issue by bank parity in ``tile_walker``), and
+       ``make latency`` with rated patches sent back to back, for both blocks
+   * - FL3
+     - ``eco/revision2.patch`` is applied without fuzz, and the lines of
+       ``lite_regs.sv`` and the reference package that hold the block
+       identifier are among its context lines. Editing them for 0x424E04
+       breaks the revision-2 sources of both blocks
+     - minor
+     - The identifier is the ``BLOCK_ID`` parameter of ``lite_regs``, set by
+       the wrapper ``binner4``, and the patched lines stay as they are
+     - ``make rev2-source`` in CI, which applies the patch without fuzz
+   * - FL4
+     - The specification said that a group can still issue with only eight
+       chunks free. With more groups in flight at four chunks each, that
+       figure and the credit figures differ at four lanes
+     - minor
+     - The interface note and the plan give the four-lane figures: credits
+       for the groups of the last six cycles plus two, lane queues of eight,
+       six groups unseen by the headroom flag, eight chunks free at the
+       latest issue
+     - bench ``test=pool`` of ``binner4``
+   * - FL5
+     - The abstract and its read-back look up the macro by the name
+       ``binner``, so a build with top ``binner4`` stops at hand-off
+     - minor
+     - The flow scripts take the top module from each block's settings, for
+       the hand-off views and their read-back as well
+     - ``make handoff-check`` of ``binner4``
+   * - FL6
+     - The spare-cell keep-outs are bins of r20's eight-lane congestion map
+       and mark nothing on the smaller die
+     - minor
+     - ``binner4`` takes its keep-outs from its own first route
+     - ``binner4``'s first route, and ``make spare-check`` of ``binner4``
+   * - FL7
+     - The entry for the ``LANES`` guard (CH4.11) and the README said that
+       only eight lanes elaborate
+     - minor
+     - ``rtl/binner.sv`` stops elaboration for any ``LANES`` other than 4 and
+       8, and both texts say which builds exist
+     - elaboration of ``binner`` with ``LANES`` = 4 (``binner4``) and with
+       ``LANES`` = 6, CH4.11

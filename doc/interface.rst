@@ -6,7 +6,15 @@ control hull to a screen box, grows the box by the patch's displacement bound
 and appends the patch ID to the list of every 32x32-pixel tile that the box
 touches. Lists and one bound record per binned patch are written to the GPU L2.
 This note gives everything that is seen at the ports and registers, so that the
-block can be verified from it. Sizes are for ``LANES`` = 8.
+block can be verified from it.
+
+Two blocks are built from the same RTL. ``binner`` has eight append lanes and
+``binner4`` has four, with two tile-state banks in each lane. Both have the
+ports, clocks, resets, registers and stream format below. They differ in
+where a tile's state is kept, in the groups that the walker steps, and
+therefore in the order in which pool chunks are handed out, in the pool
+figures, in the ``ID`` value and in the walk rate. Where the text gives one
+figure or rule, it holds for both blocks.
 
 Clocks and resets
 -----------------
@@ -267,8 +275,26 @@ Tile lists
 ----------
 
 Tile (``tx``, ``ty``) of the pass has the index ``t = 64 * ty + tx``, whatever
-the pass width. It belongs to lane ``tx % 4 + 4 * (ty % 2)`` at bank address
-``{ty[4:1], tx[5:2]}``.
+the pass width. Its state is kept as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Lane
+     - Bank of the lane
+     - Bank address
+   * - ``binner``
+     - ``tx % 4 + 4 * (ty % 2)``
+     - its only bank
+     - ``{ty[4:1], tx[5:2]}``
+   * - ``binner4``
+     - ``tx % 2 + 2 * (ty % 2)``
+     - ``tx[1]``
+     - ``{ty[4:1], tx[5:2]}``
+
+Bank ``b`` of lane ``l`` in ``binner4`` therefore holds exactly the tiles of
+lane ``l % 2 + 2 * b + 4 * (l / 2)`` in ``binner``, at the same addresses.
 
 Lists are built of 16-byte granules. A granule pointer ``p`` (30 bits) stands
 for the byte address ``LIST_BASE + 16 * p``, modulo 2^40. A chunk is
@@ -292,15 +318,52 @@ At the end of a pass every tile of the pass (``tx < W``, ``ty < H``) gets one
 last granule at ``p``: its pending entries in order, padded with 0xFFFFFFFF.
 A tile with no pending entry gets four of them. A list therefore always ends
 in a granule that holds 0xFFFFFFFF. Tiles outside the pass are not written.
+The flush walks the pass in the groups of the block, so a 64x32 pass flushes
+256 tiles in each lane of ``binner`` and 512 in each lane of ``binner4``.
 
-A footprint is walked in footprint-aligned 4x2 groups, group rows
-``ty0 >> 1`` to ``ty1 >> 1`` in the outer loop and group columns ``tx0 >> 2``
-to ``tx1 >> 2`` in the inner one. Pool chunks are handed out in a fixed order:
-groups in issue order (patches in stream order, see `Ordering`_), and within a
-group by lane number. The L2 image of a pass
-therefore depends only on the configuration and the stream, not on timing.
-Every write of a pass goes to a different address, provided that software
-keeps the record area clear of the list area up to ``POOL_END``.
+A footprint is walked in footprint-aligned groups, group rows ``ty0 >> 1`` to
+``ty1 >> 1`` in the outer loop and group columns in the inner one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Group
+     - Group columns
+     - Tile of lane ``l`` in group column ``gx``, group row ``gy``
+   * - ``binner``
+     - 4x2 tiles
+     - ``tx0 >> 2`` to ``tx1 >> 2``
+     - ``(4 * gx + l % 4, 2 * gy + l / 4)``
+   * - ``binner4``
+     - 2x2 tiles
+     - ``tx0 >> 1`` to ``tx1 >> 1``
+     - ``(2 * gx + l % 2, 2 * gy + l / 2)``
+
+Pool chunks are handed out in a fixed order on both blocks: groups in issue
+order (patches in stream order, see `Ordering`_), and within a group by lane
+number. Since the groups differ, so does the order of the tiles. If every
+tile of the footprint ``tx`` 4 to 6, ``ty`` 2 to 5 took a chunk in one patch,
+the chunks would go to these tiles in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Tiles (``tx``, ``ty``) in chunk order
+   * - ``binner``
+     - (4,2) (5,2) (6,2) (4,3) (5,3) (6,3), then (4,4) (5,4) (6,4) (4,5) (5,5)
+       (6,5)
+   * - ``binner4``
+     - (4,2) (5,2) (4,3) (5,3), then (6,2) (6,3), then (4,4) (5,4) (4,5)
+       (5,5), then (6,4) (6,5)
+
+The lists hold the same entries in the same order on both blocks, and the
+records and each tile's first chunk are the same, but the two L2 images of
+one stream differ in the pool chunks that the lists use. The L2 image of a
+pass depends only on the block, the configuration and the stream, not on
+timing. Every write of a pass goes to a different address, provided that
+software keeps the record area clear of the list area up to ``POOL_END``.
 
 L2 write master
 ---------------
@@ -338,7 +401,8 @@ A pass runs through the states below. ``STATUS`` shows them.
      - CLEAR on ``START``
    * - CLEAR
      - the configuration has been copied. All 256 entries of every bank are
-       cleared in 256 cycles
+       cleared in 256 cycles. On ``binner4`` both banks of a lane are cleared
+       together, at the same address
      - RUN
    * - RUN
      - the stream is open. Patches are bound, queued and walked
@@ -363,16 +427,34 @@ pending (``STATUS.CMD_PENDING``) and is taken when the core returns to IDLE.
 ``POOL_UPDATE`` copies ``POOL_END`` into the running allocator at any time.
 It is the only way to change the pool limit of a running pass.
 
-The walker issues a group only if ``POOL_END - POOL_NEXT >= 32`` (eight chunks
-for each of up to four groups in flight), as seen in registered copies. The
-difference is signed and does not wrap, so a ``POOL_END`` below ``POOL_NEXT``
-holds every group back. The check applies to every group of a patch, whether
-or not it takes a chunk, so the pool is never overdrawn. While a group is held
-back for the pool, ``STATUS.OOM`` is high and the ``OOM`` event is set in every
-cycle. The walk of the end of a pass takes no chunk and is never held back for
-the pool. The registered copy of ``POOL_NEXT`` can miss the grants of up to
-three groups in flight, so a stall begins with fewer than 32 chunks free, and a
-group can still be issued while only 8 are free.
+The walker issues a group only if ``POOL_END - POOL_NEXT >= 32``, as seen in
+registered copies. The threshold is the same on both blocks. The difference is
+signed and does not wrap, so a ``POOL_END`` below ``POOL_NEXT`` holds every
+group back. The check applies to every group of a patch, whether or not it
+takes a chunk, so the pool is never overdrawn. While a group is held back for
+the pool, ``STATUS.OOM`` is high and the ``OOM`` event is set in every cycle.
+The walk of the end of a pass takes no chunk and is never held back for the
+pool.
+
+The registered copy of ``POOL_NEXT`` can miss the grants of the groups issued
+in the six cycles before, so a stall begins with fewer than 32 chunks free, and
+a group can still be issued while fewer are free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Groups the copy can miss
+     - Chunks a group can take
+     - Fewest chunks free at an issue
+   * - ``binner``
+     - 3
+     - 8
+     - 8
+   * - ``binner4``
+     - 6
+     - 4
+     - 8
 
 ``ABORT`` in CLEAR, RUN, DRAIN or WAIT moves the core to ABORT.
 
@@ -409,8 +491,9 @@ honoured byte by byte. Reserved bits read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x424E00nn
-     - [31:8] block identifier 0x424E00, [7:0] revision ``nn``
+     - 0x424E00nn, 0x424E04nn
+     - [31:8] block identifier (0x424E00 on ``binner``, 0x424E04 on
+       ``binner4``), [7:0] revision ``nn``
    * - 0x004
      - ``CONTROL``
      - WO
@@ -531,22 +614,34 @@ Revisions
 ---------
 
 The low byte of ``ID`` holds the revision number. All eight bits are
-metal-programmable. Each bit is driven through a buffer from a tie cell, and a
-tie cell of the other value stands unused beside it, so a metal-only change can
-set any revision. The upper 24 bits are fixed.
+metal-programmable on both blocks. Each bit is driven through a buffer from a
+tie cell, and a tie cell of the other value stands unused beside it, so a
+metal-only change can set any revision. The upper 24 bits are fixed for each
+block, so a driver can tell the blocks apart.
 
 .. list-table::
    :header-rows: 1
 
-   * - Revision
+   * - Block
+     - Revision
      - ``ID``
      - Change
-   * - 1
+   * - ``binner``
+     - 1
      - 0x424E0001
      - first release
-   * - 2
+   * - ``binner``
+     - 2
      - 0x424E0002
      - SLVERR on unmapped or misaligned AXI4-Lite addresses
+   * - ``binner4``
+     - 2
+     - 0x424E0402
+     - first tape-out of the four-lane block, with the responses of revision 2
+
+``binner4`` is a new tape-out of every layer. It takes the function of
+revision 2 from its first tape-out, starts at revision 2 and has no
+revision 1, so its responses are those of the revision-2 column below.
 
 The mapped addresses are the offsets of the register table, 0x000 to 0x034 and
 0x040 to 0x04C, with address bits [1:0] at zero. Every other address is
@@ -638,9 +733,12 @@ Where requests meet on one address or resource, the outcome is as follows.
      - Outcome
    * - two appends to one tile in consecutive groups
      - the second sees the first's state, including a new chunk. Entries stay
-       in patch order
-   * - up to eight chunk requests in one cycle
-     - granted in lane order, all in one cycle, never refused
+       in patch order. On ``binner4`` this also holds with a group for the
+       other bank between the two
+   * - chunk requests in one cycle (up to eight on ``binner``, four on
+       ``binner4``)
+     - all from one group, granted in lane order, all in one cycle, never
+       refused
    * - patches in flight
      - groups are issued in stream order, so every tile's list is in stream
        order. A patch whose header arrives while the walker still steps an
@@ -666,17 +764,55 @@ Where requests meet on one address or resource, the outcome is as follows.
 Latency and throughput
 ----------------------
 
-From the clock edge at which the last beat of a patch is accepted to the edge
-at which its first tile state is written into a bank, at most 18 cycles pass,
-with the bound FIFO empty and the walker idle.
+A rated patch has 16 control points (five beats) and a footprint of at most
+3x4 tiles that stays in one 4-wide tile column (``tx0 >> 2`` equals
+``tx1 >> 2``) and spans at most two group rows (``ty1 >> 1`` at most
+``(ty0 >> 1) + 1``), for example 3 tiles wide and 4 high starting on an even
+row.
 
-The walker issues one 4x2 group every two cycles. A footprint that stays in
-one group column and spans at most two group rows (for example 3 tiles wide
-and 4 high, starting on an even row) takes two groups. With 16-point patches
-(five beats) of such footprints and an L2 that accepts every beat, the stream
-sets the rate at one patch every five cycles. The testbench measures this as
-``patch_cycles``, the cycles from the first accepted beat to the last, divided
-by the number of patches, over more patches than the FIFO holds.
+From the clock edge at which the last beat of a patch is accepted to the edge
+at which its first tile state is written into a bank, at most 18 cycles pass
+with the bound FIFO empty. This holds with the walker idle, and on both blocks
+also for rated patches sent back to back, each five cycles after the one
+before.
+
+The walker issues groups at these rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Issue
+     - Rated footprint
+   * - ``binner``
+     - one 4x2 group every two cycles
+     - two groups, issued in at most four cycles
+   * - ``binner4``
+     - a group for bank 0 (``tx[1]`` = 0) only on even cycles and one for bank
+       1 only on odd cycles, so a group can follow one for the other bank in
+       the next cycle, and two groups for one bank are at least two cycles
+       apart
+     - up to four groups, in two group columns of alternating banks, issued
+       within five cycles
+
+With rated patches and an L2 that accepts every beat, the stream sets the rate
+at one patch every five cycles on both blocks. The requirement is five cycles
+for ``binner`` and eight for ``binner4``.
+
+The latency bound for patches back to back and the five-cycle rate both hold
+only while the walker is not held back by its lane-queue credits or by a full
+record queue. That happens on either block when many tiles of successive
+footprints reach their fourth append together, so that their granules come in
+bursts (for example, the same footprint over and over). The patches behind
+then wait in the bound FIFO.
+
+The testbench measures the rate as ``patch_cycles`` at the output. A record's
+write is the cycle in which its beat is accepted on W. Over a run of at least
+1,000 rated patches, the cycles between the writes of the first and the last
+bound records are divided by the number of patches between them (one less
+than the number of records). A walker slower than the stream therefore shows
+in the figure however much the bound FIFO holds, and no pipeline latency is
+counted. The same measure serves both blocks.
 
 Scan
 ----

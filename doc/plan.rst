@@ -13,6 +13,11 @@ What is seen at the ports and registers is given in the interface note
 covers the units, the pipeline, clocking, resets, test, the floorplan and the
 main sizes.
 
+The same RTL builds two blocks. ``binner`` has eight append lanes with one
+bank each. ``binner4`` has four lanes with two banks each, for a smaller SoC,
+and is described in `Four-lane block`_ where it differs. Other sections are
+written for ``binner`` unless they name ``binner4``.
+
 Data flow
 ---------
 
@@ -63,9 +68,12 @@ Data flow
 The latency from the last beat of a patch to its first bank write is
 1 + 2 + 4 + 2 + 1 + 5 = 15 cycles, plus up to one cycle to reach the read
 parity, so 16 against the 18 that the front end's patch window assumes. The
-bound holds with the FIFO empty and the walker idle. A patch that arrives while
-the walker still steps an earlier footprint waits for it, because every list
-stays in patch order.
+bound holds with the FIFO empty and the walker idle. A rated footprint's two
+groups leave within four cycles of its record, and the next rated patch
+arrives five cycles later, so rated patches sent back to back also find the
+walker idle, unless bursts of granules hold it back (`Queue credits and lane
+queue depth`_). A patch that arrives while the walker still steps a larger
+footprint waits for it, because every list stays in patch order.
 
 Append lane
 -----------
@@ -118,11 +126,215 @@ measures it so, and a second run with back-pressure reports its own figure.
 Lane count
 ----------
 
-The requirements accept four to eight lanes, and we build eight. ``LANES`` = 8
-is the only value that elaborates. The four-lane variant, with two banks a
-lane, 2x2 groups and one 16-point patch every eight cycles, is not
-implemented. For any other value ``binner`` stops elaboration with a message,
-so that no tool builds a different block by mistake.
+The requirements accept four to eight lanes. ``binner`` takes ``LANES`` = 8,
+and ``binner4`` is a wrapper that sets ``LANES`` = 4 and its own block
+identifier on ``binner``. For any other value ``binner`` stops elaboration
+with a message, so that no tool builds a third block by mistake. The
+eight-lane branch of the RTL (``g_lane`` of ``append_lane``) is left as it
+was, so the eight-lane elaboration does not change.
+
+Four-lane block
+---------------
+
+``binner4`` keeps the ports, registers, clocks, resets, front end, FIFO,
+allocator, write master and pass control of ``binner``. Its macro count stays
+at nine: eight tile-state banks, two in each lane, and the FIFO. It is built
+from the revision-2 sources, because as a new tape-out of every layer it takes
+revision 2's AXI4-Lite responses from the start.
+
+Tiles, banks and groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile (``tx``, ``ty``) goes to lane ``tx[0] + 2 * ty[0]`` (``dual_bank_lane``),
+to bank ``tx[1]`` of that lane, at bank address ``{ty[4:1], tx[5:2]}``. Each
+bank therefore holds the 256 tiles of one eight-lane bank, and the clear
+counter, the cleared pointer ``t << CHUNK_LOG2`` and the 64x32 pass carry
+over unchanged.
+
+The walker steps footprint-aligned 2x2 groups, group rows ``ty[4:1]`` outside
+and group columns ``tx[5:1]`` inside. Bit 0 of the group column is the bank,
+and its upper four bits are the bank address column, so the four tiles of a
+group fall in the four lanes, all in one bank. The bank travels with the group
+as ``group_bank``.
+
+A group for bank 0 has its ``group_valid`` only on even cycles and one for
+bank 1 only on odd cycles. Each bank then keeps the read and write parities of
+an eight-lane bank, and a group can issue in the cycle after a group for the
+other bank. Neighbouring group columns alternate banks, so the four groups of
+a rated footprint (two group columns in one 4-wide tile column, two group
+rows) leave in four cycles, or five when the first must wait a cycle for its
+parity. With one group every two cycles, as at eight lanes, the same footprint
+would take eight cycles.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The lane keeps the G, R, C, U and W stages at the cycles of the eight-lane
+lane, counted from the cycle g of ``group_valid``: G at g+1, the bank read in
+R at g+2, read data in C at g+3, the append in U at g+4, and the grant, bank
+write and entry count in W at g+5. Since groups can come in consecutive
+cycles, every stage holds a group of its own, with its tile address
+``{bank, row, column}``, flush flag and ID. Only the bank of the group is
+enabled in R and W, and C selects the read data by the bank bit.
+
+A group for one bank reads at g+2 and writes at g+5, and all groups for that
+bank have g of one parity, so a bank never sees a read and a write in one
+cycle. The other bank's group in the next cycle uses the other macro.
+
+Forwarding is kept. When a group is in C, W holds the group two cycles ahead,
+if any, which is the previous group for the same bank, and its bank write
+lands after this group's read. The compare takes the whole tile address, bank
+bit included. The group one cycle ahead is in U, belongs to the other bank and
+is not compared. The written-state register may hold a group of the other
+bank, which the bank bit keeps from matching. A group four cycles ahead has
+written its bank before this group reads it.
+
+The latency is that of ``binner``: 15 cycles from the last beat to the first
+bank write, plus up to one cycle to reach the bank's parity, so 16 against 18.
+A rated footprint's groups leave within five cycles of its record, so the
+next rated patch, five cycles later, finds the walker idle as at eight lanes,
+with the same exception for bursts of granules (below).
+
+Queue credits and lane queue depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A group pushes at most one entry into each lane queue, in U at g+4. The entry
+is counted at the end of W, so ``queue_free`` shows it from g+6. The walker's
+credit flag is computed in cycle c and registered, and the issue in c+1 uses
+it for a group whose ``group_valid`` is at c+2. The flag must therefore cover:
+
+* every group with ``group_valid`` in c-5 to c, which ``queue_free`` does not
+  show yet,
+* the group issued in c, whose ``group_valid`` is at c+1,
+* the new group.
+
+At eight lanes groups have ``group_valid`` on even cycles only, so the first
+item is at most the three groups at c, c-2 and c-4, and no group is issued in
+c (it would have its ``group_valid`` on an odd cycle). At four lanes groups
+can come in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``binner``
+     - ``binner4``
+   * - groups with ``group_valid`` in c-5 to c, at most
+     - 3 (c, c-2, c-4)
+     - 6
+   * - groups issued in c
+     - 0
+     - 1
+   * - free entries needed in every lane queue
+     - groups in c, c-2, c-4, plus 1
+     - groups in c-5 to c, plus 2
+   * - largest requirement
+     - 4
+     - 8
+   * - lane queue depth
+     - 6
+     - 8
+
+Under rated traffic the walker issues four groups in four or five cycles, and
+the records of patches five cycles apart fall on alternating parities, so the
+groups come in runs of eight cycles with two idle cycles between runs. Six
+consecutive cycles can then all carry a group, and the requirement reaches 8.
+A queue of eight entries is the least with which such a run can issue at all,
+and then only while every lane queue is empty. A shallower queue would hold
+back every full run. Grants stay all or none and lanes never stall, as at
+eight lanes.
+
+The queues drain through one write master, one beat a cycle for all lanes and
+the record queue together. An entry that still waits when the flag is
+computed holds the walker back for at least one slot, and the walker's own
+slack is one cycle in five, since with records waiting it needs four cycles
+for a rated patch at either lane count. Where many tiles of successive footprints reach their fourth
+append together, their granules come in bursts that hold the walker back at
+either lane count, more often at four lanes, where the requirement leaves no
+entry to wait. The rate and the latency bound of the interface note are
+therefore stated for traffic whose granules do not come in such bursts, and
+the workload run places its footprints at random over the pass.
+
+Pool headroom
+~~~~~~~~~~~~~
+
+The allocator keeps the registered 32-chunk headroom flag. A chunk request is
+high in U at g+4, ``pool_next`` takes the grant at the end of g+4, and the
+flag is registered from ``pool_next`` at the end of g+5, so it shows a grant
+from g+6. An issue in cycle i uses the flag of cycle i, which has not seen the
+grants of groups with ``group_valid`` in i-5 to i.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``binner``
+     - ``binner4``
+   * - groups with ``group_valid`` in i-5 to i, at most
+     - 3
+     - 6
+   * - chunks a group can take
+     - 8
+     - 4
+   * - chunks those groups can take unseen
+     - 24
+     - 24
+   * - fewest chunks free when a group issues
+     - 8
+     - 8
+   * - chunks the new group can take
+     - 8
+     - 4
+
+The same threshold of 32 therefore keeps the pool from being overdrawn at
+both lane counts, with four chunks to spare at four lanes, and software sees
+the same threshold on both blocks.
+
+Chunk order
+~~~~~~~~~~~
+
+The allocator serves the requests of one cycle in lane order. At either lane
+count the requests of one cycle come from the U stage of a single group,
+because groups are at least two cycles apart at eight lanes and at least one
+at four. Chunks are therefore handed out by group in issue order, then by lane
+within a group. The groups differ, so the same stream gives the two blocks
+different pool addresses for its lists. The interface note gives both orders.
+
+Rates and sizes
+~~~~~~~~~~~~~~~
+
+* Throughput. A rated patch is five beats, and its groups, four at most,
+  leave within five cycles, so the stream sets the rate at five cycles as at
+  eight lanes, inside the eight cycles that the requirements accept at four
+  lanes.
+  The goal for ``binner4`` is ``bench_patch_cycles`` at most 8.0.
+* Write bandwidth. The appends, granules, links and records of a patch do not
+  depend on the lane count, so the count of Throughput and write bandwidth
+  holds: 4.43 beats in five cycles, 89% of the W channel.
+* Clear. Both banks of a lane take the same clear address and are cleared
+  together, so the clear still takes 256 cycles.
+* Flush. The end-of-pass walk steps every 2x2 group of the pass, 512 groups at
+  64x32, so each lane flushes 512 tiles, 256 from each bank. Both blocks
+  write 2,048 flush granules for such a pass, so the W channel sets the
+  length of the flush on both.
+* Identifier. ``lite_regs`` takes the block identifier as the parameter
+  ``BLOCK_ID`` (0x424E00 by default), and the wrapper sets 0x424E04. The
+  lines of ``lite_regs`` and of the testbench's reference package that
+  eco/revision2.patch edits or keeps as context stay as they are, so the
+  patch applies without fuzz for both blocks.
+
+Workload figure
+~~~~~~~~~~~~~~~
+
+The workload figure was the span of accepted stream beats over 640 patches
+divided by the patches. With a walker slower than the stream, the FIFO takes
+253 records before the stream stalls, so that figure read 5.000 even with one
+group every two cycles at four lanes. The same holds at eight lanes, where a
+walker at six cycles a patch would fill the FIFO only after about 1,500
+patches. The figure is therefore taken at the output, from the writes of the
+first and last bound records over at least 1,000 patches, as the interface
+note defines it, for both blocks. A walker slowed on purpose must be seen to
+fail it once in each configuration.
 
 Clocks
 ------
@@ -288,6 +500,38 @@ with the block's supply pins on M9. Macros get an M5 grid to their M4 pins.
 Vias from M6 to M8 land on M7 off the reserved tracks. Static IR drop is held
 to 3% on each net with 3 mW per macro. Those figures rest on a typical-only
 SRAM model and are estimates.
+
+Four-lane outline
+~~~~~~~~~~~~~~~~~
+
+The four-lane block (``binner4``) is sized by the same rule from its own
+first synthesis. Its scan-replaced netlist has 6,955 um2 of cells (37,973
+cells, 11,948 flops), against the 6,300 um2 with taps that the four-lane
+estimate assumed, and the nine macros take 12,640 um2. Taps came to 163 um2
+on a first core of 34,800 um2, about 0.47% of the core, so 56% needs a core
+of (6,955 + 12,640) / (0.56 - 0.0047) = 35,290 um2.
+
+The grids are those of the eight-lane block:
+
+* the die height is a multiple of 2.16 um, with core margins of 6.48 um
+  north and south, so the core holds a whole number of rows,
+* the die width is the height over 1.4, to 0.001 um,
+* the core starts 4.320 um from the west edge and holds a whole number of
+  0.054 um sites.
+
+Die heights of 233.28 and 235.44 um bracket the target, with cores of
+34,800 and 35,489 um2, or 56.8% and 55.7% starting utilization. We take the
+nearer one: a die of 168.171 x 235.440 um (39,594 um2) and a core of
+159.516 x 222.480 um (824 rows of 2,954 sites), which the floorplan reports
+at 55.62%. The two rows of 84 um macros leave a spine of 54.5 um.
+
+The south row has 9.9 um to spare once its channels and halos are in. Spread
+evenly as on the eight-lane block, it left a 2 um sliver between lanes 2 and
+3 where placement stranded registers that no spare cluster could reach, so
+those two lanes stand back to back at two halos (4 um) and the rest widens
+the FIFO channel to 17.3 um and the lane channels to 27.3 um. The north row
+shares its 40.6 um evenly: lane channels of 37.5 um and a centre gap of
+17.5 um.
 
 Spare cells and revision field
 ------------------------------

@@ -2,11 +2,13 @@ Unit interfaces
 ===============
 
 The top module ``binner`` wires the units below. Names are fixed so that the
-units can be written side by side. Widths are for ``LANES`` = 8. Every signal
-is on ``clk`` unless noted. A pulse is high for one cycle.
+units can be written side by side. Widths are for ``LANES`` = 8, and at
+``LANES`` = 4 (the wrapper ``binner4``) every signal of ``LANES`` entries has
+four. Every signal is on ``clk`` unless noted. A pulse is high for one cycle.
+The walker and the lanes differ at four lanes as given in their sections.
 
-Any other ``LANES`` stops elaboration of ``binner`` with ``$fatal``. Yosys
-(``read_slang``, as in ``make synth``) and Icarus exit with an error.
+A ``LANES`` other than 4 or 8 stops elaboration of ``binner`` with ``$fatal``.
+Yosys (``read_slang``, as in ``make synth``) and Icarus exit with an error.
 Verilator reports it as the warning ``USERFATAL`` and stops only where
 warnings are fatal. With ``-Wno-fatal``, as in the bench and unit builds, it
 exits 0.
@@ -198,8 +200,13 @@ and ``marker_seen`` still pulses for the end-of-pass beat. ``walk_stop`` and
 Walker, lanes and allocator
 ---------------------------
 
-The walker issues a group only in cycles where the global parity is 0, so
-every lane reads its bank in one parity and writes it in the other.
+At eight lanes the walker issues a group only in cycles where the global
+parity is 0, so every lane reads its bank in one parity and writes it in the
+other. At four lanes it steps 2x2 groups by group column ``tx[5:1]``, and bit
+0 of that column (``tx[1]``) selects the bank. A group for bank 0 is issued
+only on parity 0 and one for bank 1 only on parity 1, so each bank keeps the
+eight-lane parities and groups for alternating banks can come in consecutive
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +220,9 @@ every lane reads its bank in one parity and writes it in the other.
    * - ``group_flush``
      - 1
      - the group writes the last granule of each tile
+   * - ``group_bank``
+     - 1
+     - bank of the group (``tx[1]``) at four lanes, tied to 0 at eight
    * - ``group_col``, ``group_row``
      - 4, 4
      - group column (``tx[5:2]``) and row (``ty[4:1]``), the bank address
@@ -242,25 +252,40 @@ every lane reads its bank in one parity and writes it in the other.
      - no group in lane ``l``'s pipeline
 
 The walker keeps its own parity flop, cleared by ``rst_n`` and toggled in
-every cycle, so ``group_valid`` is high only in even cycles counted from the
-end of the reset. Lanes need no parity input because groups are always at least
-two cycles apart.
+every cycle. At eight lanes ``group_valid`` is high only in even cycles
+counted from the end of the reset. At four lanes it is high in even cycles for
+bank 0 and in odd cycles for bank 1. Lanes need no parity input, because two
+groups for one bank are always at least two cycles apart.
 
 The walker counts queue credits for the groups that ``queue_free`` does not
-show yet. It assumes that a group whose ``group_valid`` is high in cycle g has
-pushed every granule by the edge that ends cycle g+5 (data in U at g+4, link in
-W at g+5), and that ``queue_free`` counts a push from the cycle after it. A
-group is then issued in cycle g only if every ``queue_free`` is at least twice
-the number of groups issued in cycles g-2, g-4 and g-6, plus two. With
-``queue_free`` at most 8, the walker can issue in every slot only while the
-lane queues drain as fast as they fill.
+show yet. A group whose ``group_valid`` is high in cycle g pushes at most one
+entry into each lane queue, and ``queue_free`` counts it from g+6. The credit
+flag is computed in cycle c from every lane's ``queue_free``, registered, and
+used for an issue in c+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Every ``queue_free`` in cycle c must be at least
+     - Lane queue depth
+   * - 8
+     - the groups with ``group_valid`` in c, c-2 and c-4, plus 1
+     - 6
+   * - 4
+     - the groups with ``group_valid`` in c-5 to c, plus 2
+     - 8
+
+At four lanes the second credit covers a group issued in c itself, which
+cannot happen at eight lanes. The plan derives both figures.
 
 Append lane
 -----------
 
-Lane ``LANE`` holds the tiles with ``tx % 4 = LANE % 4`` and
-``ty % 2 = LANE / 4``, so its tile at bank address ``a`` is
-``tx = {a[3:0], LANE[1:0]}``, ``ty = {a[7:4], LANE[2]}``. Every unit with
+At ``LANES`` = 8 each lane is an ``append_lane``. Lane ``LANE`` holds the
+tiles with ``tx % 4 = LANE % 4`` and ``ty % 2 = LANE / 4``, so its tile at
+bank address ``a`` is ``tx = {a[3:0], LANE[1:0]}``,
+``ty = {a[7:4], LANE[2]}``. Every unit with
 clock gates has a ``scan_en`` input, which the top ties to the port of that
 name.
 
@@ -342,6 +367,37 @@ The allocator registers ``pool_headroom`` from its registered ``pool_next``
 and the live ``pool_end``, as an unsigned 25-bit difference, so
 ``pool_end`` below ``pool_next`` gives no headroom. ``pass_start`` sets
 ``pool_next`` to 2048 and ``rst_n`` to 0.
+
+Four-lane lane
+--------------
+
+At ``LANES`` = 4 the top builds ``g_dual_lane`` of ``dual_bank_lane`` in place
+of ``g_lane``, with the same ports and a ``group_bank`` input. Lane ``LANE``
+holds the tiles with ``tx % 2 = LANE % 2`` and ``ty % 2 = LANE / 2``. Its bank
+``b`` (``g_banks[b].u_bank``) holds those with ``tx[1] = b``, so the tile at
+bank address ``a`` is ``tx = {a[3:0], b, LANE[0]}``,
+``ty = {a[7:4], LANE[1]}``.
+
+The stages are at the cycles of the table above, but groups for the two banks
+can come in consecutive cycles, so R, C and U each register the group's tile
+address ``{bank, row, column}`` (9 bits), flush flag and ID, and W registers
+the address with the new state. In R and W
+only the bank of the group is enabled, and C selects the read data by the bank
+bit. Within a bank, reads fall in g+2 and writes in g+5 with g of the bank's
+parity, so a bank never sees both in one cycle.
+
+Forwarding compares the whole 9-bit tile address, in W and in the
+written-state register, so a group of the other bank never forwards, although
+the written-state register may hold one.
+
+The clear writes both banks of a lane at ``clear_addr`` in the same cycle,
+each with the pointer of its own tile, so it still takes 256 cycles.
+
+The granule queue holds eight entries. A group in U writes its granule into
+the slot at ``push_slot``, which then moves on, and in W writes its link
+target into the slot that it pushed, kept in ``link_slot``, because the next
+group's push can come in the same cycle. The entry is counted at the end of
+W, so ``queue_free`` shows it from g+6 as at eight lanes.
 
 Queues into the write master
 ----------------------------

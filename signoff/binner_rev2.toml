@@ -15,7 +15,7 @@ gds = "build/binner_rev2/6_final.gds"
 start = "build/binner/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9", "V9"]
-reason = "revision 2 is a metal-only change of release 1.3: no cell is added, removed, moved or resized"
+reason = "revision 2 is a metal-only change of the revision-1 database that this flow builds: no cell is added, removed, moved or resized"
 
 [[mode]]
 name = "func"
