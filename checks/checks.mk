@@ -7,7 +7,7 @@ CHECKS_DIR ?= build/checks
 .PHONY: scan-flush scan-flush-selftest xcheck xcheck-selftest
 
 # SCAN FLUSH
-SCAN_DB ?= build/binner/6_final.odb
+SCAN_DB ?= $(OUT_DIR)/6_final.odb
 SCAN_CHAIN_LIST ?= $(dir $(SCAN_DB))scan_chains.txt
 SCAN_WORK ?= $(CHECKS_DIR)/scan_flush
 SCAN_MODELS := $(CHECKS_DIR)/scan_models.v
@@ -28,14 +28,14 @@ scan-flush: $(SCAN_MODELS)
 	  $(OPENROAD) -no_init -exit checks/scan/netlist.tcl 2>&1 | tee $(SCAN_WORK)/netlist.log
 	chains=$$(awk 'NR == 1 {print $$2}' $(SCAN_WORK)/chains.txt) && \
 	  iverilog -g2012 -s flush_tb -Pflush_tb.CHAINS=$$chains -Pflush_tb.TABLE='"$(SCAN_WORK)/chains.txt"' \
-	  -o $(SCAN_WORK)/flush.vvp $(SCAN_SOURCES) $(SCAN_WORK)/binner.v $(SCAN_MODELS)
+	  -DDESIGN_TOP=$(DESIGN_TOP) -o $(SCAN_WORK)/flush.vvp $(SCAN_SOURCES) $(SCAN_WORK)/netlist.v $(SCAN_MODELS)
 	set -o pipefail; vvp -n $(SCAN_WORK)/flush.vvp | tee $(SCAN_WORK)/flush.log
 	grep -q "^SCAN FLUSH PASS" $(SCAN_WORK)/flush.log
 
 # A copy of the placed database with four changes: scan_out[1] tied low, scan_out[2] joined to
 # scan_in[2], the scan enable of one flop in chain 3 tied low, and an inverter added to chain 5.
 # The first three must fail and chain 5 must pass. A missing database must fail too.
-SCAN_SELFTEST_DB ?= build/binner/3_place.odb
+SCAN_SELFTEST_DB ?= $(OUT_DIR)/3_place.odb
 SCAN_SELFTEST_WORK := $(CHECKS_DIR)/scan_selftest
 
 scan-flush-selftest: $(SCAN_MODELS)
@@ -54,7 +54,7 @@ scan-flush-selftest: $(SCAN_MODELS)
 	@echo "scan-flush-selftest: every fault was caught"
 
 # X CHECK
-XCHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_RTL = $(FLOW_RTL)
 XCHECK_KIT_RAM := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 XCHECK_WORK ?= $(CHECKS_DIR)/xcheck
 XCHECK_DEFINES ?=
@@ -63,19 +63,19 @@ XCHECK_PHASES ?= 0 1
 # Icarus rejects the edge-sensitive path in the kit model's specify block, so the block is dropped on the
 # way in. The model is otherwise read as installed.
 xcheck:
-	@test -n "$(XCHECK_RTL)" || { echo "xcheck: design.json lists no RTL"; exit 1; }
+	@test -n "$(XCHECK_RTL)" || { echo "xcheck: $(DESIGN_JSON) lists no RTL"; exit 1; }
 	@test -f $(XCHECK_KIT_RAM) || { echo "xcheck: $(XCHECK_KIT_RAM) is missing"; exit 1; }
 	rm -rf $(XCHECK_WORK)
 	mkdir -p $(XCHECK_WORK)
 	sed '/^\s*specify/,/^\s*endspecify/d' $(XCHECK_KIT_RAM) > $(XCHECK_WORK)/fakeram_256x128.v
-	iverilog -g2012 $(XCHECK_DEFINES) -s xcheck_tb -o $(XCHECK_WORK)/xcheck.vvp $(XCHECK_RTL) \
+	iverilog -g2012 -DDESIGN_TOP=$(DESIGN_TOP) $(XCHECK_DEFINES) -s xcheck_tb -o $(XCHECK_WORK)/xcheck.vvp $(XCHECK_RTL) \
 	  tests/unit/ICGx1_ASAP7_75t_R.sv tests/unit/TIEHIx1_ASAP7_75t_R.sv tests/unit/TIELOx1_ASAP7_75t_R.sv tests/unit/BUFx2_ASAP7_75t_R.sv \
 	  $(XCHECK_WORK)/fakeram_256x128.v checks/xcheck/xcheck_tb.sv \
 	  2> $(XCHECK_WORK)/compile.log || { cat $(XCHECK_WORK)/compile.log; exit 1; }
 	for phase in $(XCHECK_PHASES); do \
 	  vvp -n $(XCHECK_WORK)/xcheck.vvp +phase=$$phase > $(XCHECK_WORK)/phase$$phase.log || exit 1; \
-	  grep -v "^ERROR: rtl\|^       Time:" $(XCHECK_WORK)/phase$$phase.log; \
-	  echo "phase $$phase: $$(grep -c '^ERROR: rtl' $(XCHECK_WORK)/phase$$phase.log) RTL assertion messages"; \
+	  grep -v "^ERROR: [^ ]*rtl/\|^       Time:" $(XCHECK_WORK)/phase$$phase.log; \
+	  echo "phase $$phase: $$(grep -c '^ERROR: [^ ]*rtl/' $(XCHECK_WORK)/phase$$phase.log) RTL assertion messages"; \
 	  grep -q "^XCHECK PASS" $(XCHECK_WORK)/phase$$phase.log || exit 1; \
 	done
 
@@ -93,14 +93,15 @@ xcheck-selftest:
 # SPARE CELLS AND REVISION FIELD
 # The revision that the routed database must carry is read from the RTL, so the same check serves a
 # metal-only revision with SPARE_REVISION set.
-SPARE_DB ?= build/binner/6_final.odb
-SPARE_REVISION ?= $(shell sed -n "s/.*localparam logic \[7:0\] *REVISION *= *8'd\([0-9]*\);.*/\1/p" rtl/lite_regs.sv)
+SPARE_DB ?= $(OUT_DIR)/6_final.odb
+SPARE_REGISTERS = $(filter %/lite_regs.sv,$(FLOW_RTL))
+SPARE_REVISION ?= $(shell sed -n "s/.*localparam logic \[7:0\] *REVISION *= *8'd\([0-9]*\);.*/\1/p" $(SPARE_REGISTERS))
 
 .PHONY: spare-check spare-check-fault
 
 spare-check:
 	@test -f $(SPARE_DB) || { echo "spare-check: database $(SPARE_DB) is missing"; exit 1; }
-	@test -n "$(SPARE_REVISION)" || { echo "spare-check: no REVISION found in rtl/lite_regs.sv"; exit 1; }
+	@test -n "$(SPARE_REVISION)" || { echo "spare-check: no REVISION found in $(SPARE_REGISTERS)"; exit 1; }
 	$(OPENROAD) -no_init -python -exit checks/spare_check.py $(SPARE_DB) $(SPARE_REVISION)
 
 # A copy with one revision tie removed, one spare gate wired to logic and one spare flop unclocked must fail,
@@ -118,7 +119,7 @@ spare-check-fault:
 	@echo "spare-check-fault: every fault was caught"
 
 # The picture of the spare clusters (red, AXI4-Lite clusters blue) over the macros of a routed database.
-SPARE_IMAGE ?= runs/spares.png
+SPARE_IMAGE ?= runs/$(if $(filter binner,$(BLOCK)),,$(BLOCK)_)spares.png
 
 .PHONY: spare-image
 

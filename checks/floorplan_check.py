@@ -1,5 +1,6 @@
 import fnmatch
 import math
+import os
 import re
 import sys
 
@@ -40,7 +41,9 @@ def rows(value):
 
 
 database = sys.argv[1]
-settings = read_settings(sys.argv[2] if len(sys.argv) > 2 else 'flow/settings.tcl')
+# The common settings and the block's own, named by BLOCK as in the flow.
+settings = read_settings('flow/settings.tcl')
+settings.update(read_settings(f"flow/blocks/{os.environ['BLOCK']}.tcl"))
 db = odb.read_db(odb.dbDatabase.create(), database)
 block = db.getChip().getBlock()
 tech = db.getTech()

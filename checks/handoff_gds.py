@@ -3,7 +3,7 @@ import sys
 
 import pya
 
-# The paths gds and lef are set by klayout -rd.
+# The paths gds and lef, and the top cell name top, are set by klayout -rd.
 
 # OUTLINE FROM THE ABSTRACT
 with open(lef) as handle:
@@ -19,16 +19,16 @@ layout.read(gds)
 tops = [cell.name for cell in layout.top_cells()]
 print(f"gds: top cells {' '.join(tops)}, {layout.cells()} cells, {layout.dbu} um a unit")
 failed = []
-if tops != ["binner"]:
-    failed.append("the stream does not have binner as its one top cell")
+if tops != [top]:
+    failed.append(f"the stream does not have {top} as its one top cell")
 else:
-    top = layout.top_cell()
-    box = top.dbbox()
-    print(f"gds: binner spans ({box.left:.3f} {box.bottom:.3f}) ({box.right:.3f} {box.top:.3f}), "
-          f"{sum(1 for _ in top.each_inst())} placements")
+    cell = layout.top_cell()
+    box = cell.dbbox()
+    print(f"gds: {top} spans ({box.left:.3f} {box.bottom:.3f}) ({box.right:.3f} {box.top:.3f}), "
+          f"{sum(1 for _ in cell.each_inst())} placements")
     if box.left < -0.001 or box.bottom < -0.001 or box.right > width + 0.001 or box.top > height + 0.001:
-        failed.append(f"binner reaches outside the {width} x {height} um outline")
-    empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name != "binner")
+        failed.append(f"{top} reaches outside the {width} x {height} um outline")
+    empty = sorted(other.name for other in layout.each_cell() if other.is_empty() and other.name != top)
     print(f"gds: empty cells {' '.join(empty) or 'none'}")
     if [name for name in empty if name != "fakeram_256x128"]:
         failed.append("cells other than the SRAM are empty")

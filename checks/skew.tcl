@@ -13,7 +13,7 @@ read_constraints constraints/$mode.sdc
 # registers out in shift mode. The enable is freed, as in the flow, since it does not move any arrival.
 unset_case_analysis [get_ports scan_en]
 foreach corner [dict keys $corners] {
-  read_spef -corner $corner $handoff/binner_$corner.spef
+  read_spef -corner $corner $handoff/${design_top}_$corner.spef
 }
 
 # SKEW AND INSERTION

@@ -1,19 +1,21 @@
 import math
+import os
 import re
 import sys
 from collections import Counter, defaultdict
 
 import odb
 
-SETTINGS = "flow/settings.tcl"
+SETTINGS = ["flow/settings.tcl", f"flow/blocks/{os.environ['BLOCK']}.tcl"]
 TIE_MASTERS = {"high": "TIEHI", "low": "TIELO"}
 
 
 def settings():
     values = {}
-    text = open(SETTINGS).read()
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
-        values[match.group(1)] = match.group(2).strip("{}")
+    for path in SETTINGS:
+        text = open(path).read()
+        for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+            values[match.group(1)] = match.group(2).strip("{}")
     return values
 
 

@@ -1,6 +1,7 @@
-# CI: function, model, flow through placement and the early sign-off
+# CI: function, model, both blocks' flows through placement and the early sign-off
 
-.PHONY: ci ci-function ci-model ci-flow ci-early ci-floorplan ci-scan ci-xcheck
+.PHONY: ci ci-function ci-function4 ci-model ci-flow ci-flow-binner ci-flow-binner4 ci-early ci-floorplan ci-scan \
+  ci-xcheck
 
 ci: ci-model ci-xcheck ci-function ci-flow ci-early ci-floorplan ci-scan
 
@@ -9,15 +10,34 @@ ci-function:
 	$(MAKE) rev2-source
 	signoff run signoff/binner_rev2.toml -j 8 --only design,bench,coverage,mutants --out build/signoff/ci-function-rev2
 
+ci-function4:
+	$(MAKE) rev2-source
+	signoff run signoff/binner4.toml -j 6 --only design,bench,coverage,mutants --out build/signoff/ci-function4
+
 ci-model: model-test
 
 ci-xcheck: xcheck
 
+# The two blocks are placed side by side, each at the thread count pinned in its settings, so that CI judges
+# the same placed databases that make signoff builds.
+ci-flow:
+	$(MAKE) rev2-source
+	$(MAKE) -j2 ci-flow-binner ci-flow-binner4
+
+ci-flow-binner:
+	$(MAKE) -j1 --no-print-directory BLOCK=binner place
+
+ci-flow-binner4:
+	$(MAKE) -j1 --no-print-directory BLOCK=binner4 place
+
 ci-early: ci-flow
 	signoff run signoff/binner.toml -j 8 --early build/binner/3_place.odb --out build/signoff/ci-early
+	signoff run signoff/binner4.toml -j 8 --early build/binner4/3_place.odb --out build/signoff/ci-early4
 
 ci-floorplan: ci-flow
-	$(MAKE) floorplan-check
+	$(MAKE) BLOCK=binner floorplan-check
+	$(MAKE) BLOCK=binner4 floorplan-check
 
 ci-scan: ci-flow
-	$(MAKE) scan-flush SCAN_DB=build/binner/3_place.odb
+	$(MAKE) BLOCK=binner scan-flush SCAN_DB=build/binner/3_place.odb
+	$(MAKE) BLOCK=binner4 scan-flush SCAN_DB=build/binner4/3_place.odb CHECKS_DIR=build/binner4/checks

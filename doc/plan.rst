@@ -505,11 +505,11 @@ Four-lane outline
 ~~~~~~~~~~~~~~~~~
 
 The four-lane block (``binner4``) is sized by the same rule from its own
-first synthesis. Its scan-replaced netlist has 6,955 um2 of cells (37,973
-cells, 11,948 flops), against the 6,300 um2 with taps that the four-lane
-estimate assumed, and the nine macros take 12,640 um2. Taps came to 163 um2
-on a first core of 34,800 um2, about 0.47% of the core, so 56% needs a core
-of (6,955 + 12,640) / (0.56 - 0.0047) = 35,290 um2.
+first synthesis: 37,973 cells and 11,948 flops, with 6,955 um2 of cells
+once scan-replaced, against the estimate of about 34,000 cells and 6,300 um2
+with taps. The nine macros take 12,640 um2. Taps came to 163 um2 on a first
+core of 34,800 um2, about 0.47% of the core, so 56% needs a core of
+(6,955 + 12,640) / (0.56 - 0.0047) = 35,290 um2.
 
 The grids are those of the eight-lane block:
 
@@ -523,7 +523,7 @@ Die heights of 233.28 and 235.44 um bracket the target, with cores of
 34,800 and 35,489 um2, or 56.8% and 55.7% starting utilization. We take the
 nearer one: a die of 168.171 x 235.440 um (39,594 um2) and a core of
 159.516 x 222.480 um (824 rows of 2,954 sites), which the floorplan reports
-at 55.62%. The two rows of 84 um macros leave a spine of 54.5 um.
+at 55.6%. The two rows of 84 um macros leave a spine of 54.5 um.
 
 The south row has 9.9 um to spare once its channels and halos are in. Spread
 evenly as on the eight-lane block, it left a 2 um sliver between lanes 2 and

@@ -12,7 +12,7 @@ REV2_OWN := scan-flush skew rules spare-check handoff-check
 .PHONY: eco-rev2 synth-rev2 handoff-rev2 signoff-rev2 signoff-rev2-run signoff-rev2-own eco-compare eco-compare-fault eco-edit-list eco-image
 
 synth-rev2: rev2-source
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(REV2_DESIGN) OUT_DIR=$(REV2_SYNTH) RTL_FILES="$(REV2_RTL)"
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(REV2_DESIGN) OUT_DIR=$(REV2_SYNTH)
 
 $(REV2_OUT)/eco.stamp: $(REV2_START) FORCE
 	$(call refresh_stamp,$(REV2_START) $(BACKEND_COMMON) eco/stage.tcl eco/revision2.tcl eco/metal_route.tcl \

@@ -92,10 +92,11 @@ $(OUT_DIR)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(FLOW_DI
 	  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
-# The SRAM has no layout, so its cell stays empty in the stream.
-$(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.def $(OUT_DIR)/klayout.lyt
+# The SRAM has no layout, so its cell stays empty in the stream. The database is a prerequisite of its own, since
+# make keeps the DEF's time from before the finish stage wrote it, and a rebuilt block would otherwise keep an old stream.
+$(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.odb $(OUT_DIR)/6_final.def $(OUT_DIR)/klayout.lyt
 	@mkdir -p $(OUT_DIR)/logs
-	set -o pipefail; cd $(OUT_DIR) && GDS_ALLOW_EMPTY='fakeram_256x128' $(KLAYOUT) -zz -rd design_name=binner \
+	set -o pipefail; cd $(OUT_DIR) && GDS_ALLOW_EMPTY='fakeram_256x128' $(KLAYOUT) -zz -rd design_name=$(DESIGN_TOP) \
 	  -rd in_def=6_final.def -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=6_final.tmp.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/gds.log
@@ -116,7 +117,7 @@ UTILIZATION_TOLERANCE ?= 2
 SKEW_ODB ?= $(OUT_DIR)/6_final.odb
 
 # Parasitics come from the hand-off SPEF of the same database.
-skew: $(SKEW_ODB) $(HANDOFF_DIR)/binner_slow.spef $(HANDOFF_DIR)/binner_fast.spef
+skew: $(SKEW_ODB) $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.spef
 	@rm -f $(OUT_DIR)/skew.txt
 	set -o pipefail; for mode in func shift; do \
 	  SKEW_MODE=$$mode SKEW_ODB=$(SKEW_ODB) SKEW_LIMIT=$(SKEW_LIMIT) LITE_WINDOW=$(LITE_WINDOW) HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -150,8 +151,8 @@ backend-checks-fault:
 	! $(MAKE) --no-print-directory utilization UTILIZATION_TOLERANCE=0.001
 
 # PICTURES
-ROUTE_IMAGE ?= runs/binner_route.png
-TRUNK_IMAGE ?= runs/binner_trunks.png
+ROUTE_IMAGE ?= runs/$(DESIGN_TOP)_route.png
+TRUNK_IMAGE ?= runs/$(DESIGN_TOP)_trunks.png
 
 .PHONY: trunk-image
 
@@ -163,6 +164,20 @@ trunk-image: $(OUT_DIR)/6_final.odb
 route-image: $(OUT_DIR)/6_final.gds
 	$(KLAYOUT) -zz -rd in_file=$< -rd layer_props=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd out_file=$(ROUTE_IMAGE) -rd width=700 -r $(FLOW_DIR)/route_image.py
+
+# CONGESTION MAP
+# Track use of M2 to M5 in square bins after the first global route, with the bins where one layer has
+# CONGESTION_LIMIT percent or more of its tracks in use. Those bins are the block's spare-cell keep-outs.
+# The database is not a prerequisite, so that a missing one fails here instead of starting the flow.
+CONGESTION_BIN ?= 10
+CONGESTION_LIMIT ?= 70
+.PHONY: congestion-map
+
+congestion-map:
+	@test -f $(OUT_DIR)/5_1_grt.odb || { echo "congestion-map: $(OUT_DIR)/5_1_grt.odb is missing"; exit 1; }
+	@mkdir -p $(OUT_DIR)/reports
+	set -o pipefail; $(OPENROAD) -no_init -python -exit $(FLOW_DIR)/congestion_map.py $(OUT_DIR)/5_1_grt.odb \
+	  $(CONGESTION_BIN) $(CONGESTION_LIMIT) | grep '^congestion\|^ ' | tee $(OUT_DIR)/reports/congestion_map.txt
 
 # CLOCK TREE REPORT
 # Gates, trunks and their pin windows, depth, insertion, skew, clock slew and gate-enable slack of one tree

@@ -51,9 +51,10 @@ proc make_floorplan {outline} {
 }
 
 # Macros go west to east along the north and south core edges. Each gap holds a pin channel for every pin
-# edge that faces it and a halo for every other edge, and the width left over is shared out evenly.
+# edge that faces it and a halo for every other edge, and the width left over is shared out by the row's
+# gap_shares.
 proc place_row {row edge} {
-  global block dbu macro_master macro_halo pin_channel
+  global block dbu macro_master macro_halo pin_channel gap_shares
   set core [$block getCoreArea]
   set instances {}
   set width 0.0
@@ -80,13 +81,17 @@ proc place_row {row edge} {
     set after [expr {[lindex $instances $index 1] eq "west" ? $pin_channel : $macro_halo}]
     lappend gaps [expr {$before + $after}]
   }
+  set shares [dict get $gap_shares $edge]
+  if {[llength $shares] != [llength $gaps]} {
+    error "FLOORPLAN: the $edge row has [llength $gaps] gaps and [llength $shares] gap shares"
+  }
   set core_width [expr {[$core dx] / double($dbu)}]
-  set spare [expr {($core_width - $width - [tcl::mathop::+ {*}$gaps]) / [llength $gaps]}]
+  set spare [expr {($core_width - $width - [tcl::mathop::+ {*}$gaps]) / [tcl::mathop::+ {*}$shares]}]
   if {$spare < 0} {
-    error [format "FLOORPLAN: the $edge row is %.1f um too wide for the core" [expr {-$spare * [llength $gaps]}]]
+    error [format "FLOORPLAN: the $edge row is %.1f um too wide for the core" [expr {-$spare * [tcl::mathop::+ {*}$shares]}]]
   }
   set x [expr {[$core xMin] / double($dbu)}]
-  foreach entry $instances gap [concat $gaps 0] {
+  foreach entry $instances gap [concat $gaps 0] share [concat $shares 0] {
     lassign $entry inst side
     set master [$inst getMaster]
     set height [expr {[$master getHeight] / double($dbu)}]
@@ -98,7 +103,7 @@ proc place_row {row edge} {
     $inst setLocation [expr {round($x * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
     $inst setPlacementStatus FIRM
     puts [format "Macro %-40s %s at %8.3f %8.3f, pins face %s" [$inst getName] [$inst getOrient] $x $y $side]
-    set x [expr {$x + [$master getWidth] / double($dbu) + $gap + $spare}]
+    set x [expr {$x + [$master getWidth] / double($dbu) + $gap + $spare * $share}]
   }
 }
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
-set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+# Runs repeat exactly at a fixed thread count: the block's own, unless FLOW_THREADS says otherwise.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $flow_threads}]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(OUT_DIR)
@@ -13,8 +14,8 @@ set tech [ord::get_db_tech]
 # The kit has one set of extraction rules, so both corners get the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff/binner_slow.spef
-write_spef $handoff/binner_fast.spef
+write_spef $handoff/${design_top}_slow.spef
+write_spef $handoff/${design_top}_fast.spef
 
 # TRACK GUARDS
 # The floorplan's narrow obstructions over the reserved tracks, and the power stage's over their
@@ -94,4 +95,4 @@ puts "Abstract: $bands $reserved_layer bands, [llength $notches] pin notches"
 # ABSTRACT
 # The writer's default bloat merges shapes across narrow gaps and closed every channel into one M7
 # obstruction, so the shapes are written as they are.
-write_abstract_lef -bloat_factor 0 $handoff/binner.lef
+write_abstract_lef -bloat_factor 0 $handoff/$design_top.lef

@@ -5,7 +5,7 @@ set views $::env(CHECK_VIEWS)
 
 # WHOLE FILES
 # A view cut short can still be read without an error, so each must end with its closing statement.
-foreach {file closing} [list $views/binner.lef {END LIBRARY} $views/binner.v endmodule] {
+foreach {file closing} [list $views/$design_top.lef {END LIBRARY} $views/$design_top.v endmodule] {
   set channel [open $file]
   seek $channel [expr {max(0, [file size $file] - 200)}]
   set tail [string trim [read $channel]]
@@ -21,19 +21,19 @@ foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/${macro_master}.lef
-read_lef $views/binner.lef
+read_lef $views/$design_top.lef
 
 # NETLIST
-read_verilog $views/binner.v
-link_design binner
+read_verilog $views/$design_top.v
+link_design $design_top
 set block [ord::get_db_block]
 puts "netlist: [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
 
 # OUTLINE
 set failed 0
-set master [[ord::get_db] findMaster binner]
+set master [[ord::get_db] findMaster $design_top]
 if {$master eq "NULL"} {
-  error "abstract: no macro binner"
+  error "abstract: no macro $design_top"
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [expr {[$master getWidth] / double($dbu)}]

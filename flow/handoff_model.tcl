@@ -4,7 +4,7 @@ set views $::env(CHECK_VIEWS)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set work $::env(CHECK_WORK)
-set library binner_${mode}_$corner
+set library ${design_top}_${mode}_$corner
 
 # MODEL
 # The model writer lists the supplies as plain inputs without arcs, so they are counted apart.
@@ -13,7 +13,7 @@ set widths {}
 set directions {}
 set bits 0
 set supplies 0
-foreach pin [get_lib_pins $library/binner/*] {
+foreach pin [get_lib_pins $library/$design_top/*] {
   if {[$pin is_bus]} continue
   set name [get_name $pin]
   if {$name in {VDD VSS}} {
@@ -42,7 +42,7 @@ dict for {base width} $widths {
   set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
   puts $channel "  [dict get $directions $base] $range$base;"
 }
-puts $channel "  binner block ([join [lmap base [dict keys $widths] {format ".%s(%s)" $base $base}] {, }]);"
+puts $channel "  $design_top block ([join [lmap base [dict keys $widths] {format ".%s(%s)" $base $base}] {, }]);"
 puts $channel "endmodule"
 close $channel
 

@@ -20,12 +20,12 @@ read_liberty $platform/lib/NLDM/${macro_master}.lib
 # NETLIST, PARASITICS AND CONSTRAINTS
 # The SPEF is read before the constraints, whose port budgets count from the registers' mean clock
 # arrival, and again after them, since a load set later is timed wrongly until then.
-read_verilog $views/binner.v
-link_design binner
-read_spef $views/binner_$corner.spef
+read_verilog $views/$design_top.v
+link_design $design_top
+read_spef $views/${design_top}_$corner.spef
 set clock_tree_built 1
-read_sdc $views/binner_$mode.sdc
-read_spef $views/binner_$corner.spef
+read_sdc $views/${design_top}_$mode.sdc
+read_spef $views/${design_top}_$corner.spef
 
 # ANNOTATION
 # Only a driver whose net has no load may lack parasitics, such as an unread input or an unused macro output.

@@ -67,8 +67,8 @@ foreach bterm [$block getBTerms] {
   $buffer setDoNotTouch 1
   incr resized
 }
-if {$resized != 30} {
-  error "PORT BUFFERS: $resized AXI4-Lite inputs matched, where 30 are planned"
+if {$resized != $eco_read_port_count} {
+  error "PORT BUFFERS: $resized AXI4-Lite inputs matched, where $eco_read_port_count are planned"
 }
 puts "Port buffers: $resized AXI4-Lite inputs on $eco_port_buffer"
 

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
-# Runs repeat exactly at a fixed thread count: 8 unless FLOW_THREADS says otherwise.
-set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+# Runs repeat exactly at a fixed thread count: the block's own, unless FLOW_THREADS says otherwise.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $flow_threads}]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(OUT_DIR)

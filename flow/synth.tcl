@@ -30,7 +30,11 @@ foreach file $liberty {
 }
 
 # ELABORATION
-read_slang --top $design_top -G LANES=$::env(LANES) --ignore-assertions {*}$::env(RTL_FILES)
+set parameters {}
+foreach parameter $synth_parameters {
+  lappend parameters -G $parameter
+}
+read_slang --top $design_top {*}$parameters --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design_top
 setattr -unset init
 

@@ -20,12 +20,12 @@ close $channel
 # the constraints are read. The SPEF is read again afterwards, since a load set later is timed wrongly
 # until then.
 read_db $out/6_final.odb
-read_spef $handoff/binner_$corner.spef
+read_spef $handoff/${design_top}_$corner.spef
 set clock_tree_built 1
 read_constraints $model_sdc
-read_spef $handoff/binner_$corner.spef
+read_spef $handoff/${design_top}_$corner.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # MODEL
-write_timing_model -library_name binner_${mode}_$corner -cell_name binner $handoff/binner_${mode}_$corner.lib
+write_timing_model -library_name ${design_top}_${mode}_$corner -cell_name $design_top $handoff/${design_top}_${mode}_$corner.lib

@@ -26,9 +26,10 @@ set trunks [trunk_nets]
 set strays [trunk_strays $trunks]
 puts "Trunks: round $round, [expr {[llength $strays] / 2}] of [llength $trunks] trunks leave their own windows:\
   [join [lmap {net count} $strays {format "%s (%d shapes)" [$net getName] $count}] {, }]"
+# The script is not sourced from a procedure, so the session ends here by exit.
 if {![llength $strays]} {
   write_stage 5_1_grt
-  return
+  exit
 }
 set repair [lrange [dict keys $strays] 0 0]
 set repair_ids [dict create]

@@ -1,6 +1,10 @@
 // Shifts a known pattern through every scan chain of the netlist.
 `timescale 1ns/1ps
 
+`ifndef DESIGN_TOP
+`define DESIGN_TOP binner
+`endif
+
 module flush_tb;
   parameter int CHAINS = 48;
   parameter string TABLE = "chains.txt";
@@ -52,7 +56,7 @@ module flush_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
-  binner dut (
+  `DESIGN_TOP dut (
     .clk            (clk),
     .rst_n          (1'b0),
     .lite_clk       (lite_clk),

@@ -32,7 +32,7 @@ foreach net [$block getNets] {
     $net rename "[$net getName]_net"
   }
 }
-write_verilog -remove_cells $physical $work/binner.v
+write_verilog -remove_cells $physical $work/netlist.v
 
 # CHAIN TRACE
 # Each chain is walked back from scan_out through scan flops, buffers and inverters to its scan_in.

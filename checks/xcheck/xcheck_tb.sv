@@ -1,6 +1,10 @@
 // Checks that no control output of the binner is unknown after reset.
 `timescale 1ns/1ps
 
+`ifndef DESIGN_TOP
+`define DESIGN_TOP binner
+`endif
+
 module xcheck_tb;
   localparam real PERIOD = 1.176;
   localparam int LIMIT = 3000;    // clk cycles before the run is abandoned
@@ -76,7 +80,7 @@ module xcheck_tb;
 
   wire [47:0] scan_out;
 
-  binner dut (
+  `DESIGN_TOP dut (
     .clk, .rst_n, .lite_clk, .lite_rst_n,
     .s_axis_tvalid, .s_axis_tready, .s_axis_tdata, .s_axis_tlast,
     .m_axi_awvalid, .m_axi_awready, .m_axi_awaddr, .m_axi_awlen, .m_axi_awsize, .m_axi_awburst,

@@ -1,10 +1,12 @@
 # A copy of the placed database with faults that the floorplan check must catch: the FIFO macro turned so
 # that its pins face the core edge, scan_en moved to the west edge, and a clk flop and a lite_clk flop swapped
 # between their chains.
+source $::env(FLOW_DIR)/settings.tcl
 read_db $::env(OUT_DIR)/3_place.odb
 set block [ord::get_db_block]
 
-set fifo [$block findInst u_fifo.u_store.u_macro]
+# The FIFO stands at the west end of the south row.
+set fifo [$block findInst [lindex $south_row 0 0]]
 $fifo setPlacementStatus PLACED
 $fifo setOrient R0
 $fifo setPlacementStatus FIRM
