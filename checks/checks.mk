@@ -105,17 +105,19 @@ spare-check:
 	$(OPENROAD) -no_init -python -exit checks/spare_check.py $(SPARE_DB) $(SPARE_REVISION)
 
 # A copy with one revision tie removed, one spare gate wired to logic and one spare flop unclocked must fail,
-# and so must the right database read against the wrong revision.
+# and so must the right database read against the wrong revision. At revision 1 no spare may carry logic; a
+# later revision may use spares, but only ones still held against the tools.
 spare-check-fault:
 	@mkdir -p $(CHECKS_DIR)/spare_fault
-	$(OPENROAD) -no_init -exit tests/cases/spares/damage.tcl
+	CHECKS_DIR=$(CHECKS_DIR) $(OPENROAD) -no_init -exit tests/cases/spares/damage.tcl
 	if $(MAKE) --no-print-directory spare-check SPARE_DB=$(CHECKS_DIR)/spare_fault/damaged.odb \
 	  > $(CHECKS_DIR)/spare_fault/check.log 2>&1; then echo "the damaged copy passed"; exit 1; fi
 	cat $(CHECKS_DIR)/spare_fault/check.log
 	grep -q "u_high is missing" $(CHECKS_DIR)/spare_fault/check.log
 	grep -q "clock from None" $(CHECKS_DIR)/spare_fault/check.log
-	grep -q "connected to logic at revision 1" $(CHECKS_DIR)/spare_fault/check.log
-	! $(MAKE) --no-print-directory spare-check SPARE_REVISION=2
+	grep -q "$(if $(filter 1,$(SPARE_REVISION)),connected to logic at revision 1,spare_c.*_nand2x1_0: not dont_touch)" \
+	  $(CHECKS_DIR)/spare_fault/check.log
+	! $(MAKE) --no-print-directory spare-check SPARE_REVISION=$(if $(filter 1,$(SPARE_REVISION)),2,1)
 	@echo "spare-check-fault: every fault was caught"
 
 # The picture of the spare clusters (red, AXI4-Lite clusters blue) over the macros of a routed database.
