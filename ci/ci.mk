@@ -1,18 +1,25 @@
 # CI: function, model, both blocks' flows through placement and the early sign-off
 
-.PHONY: ci ci-function ci-function4 ci-model ci-flow ci-flow-binner ci-flow-binner4 ci-early ci-floorplan ci-scan \
-  ci-xcheck
+.PHONY: ci ci-functions ci-layout ci-function ci-function4 ci-model ci-flow ci-flow-binner ci-flow-binner4 ci-early \
+  ci-floorplan ci-scan ci-xcheck
 
-ci: ci-model ci-xcheck ci-function ci-flow ci-early ci-floorplan ci-scan
+# The function checks of both blocks run beside their layouts, so that CI stays near 20 minutes.
+ci: ci-model ci-xcheck
+	$(MAKE) --no-print-directory rev2-source
+	$(MAKE) --no-print-directory -j2 ci-functions ci-layout
+
+ci-functions: ci-function ci-function4
+
+ci-layout: ci-flow ci-early ci-floorplan ci-scan
 
 ci-function:
-	signoff run signoff/binner.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	signoff run signoff/binner.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) rev2-source
-	signoff run signoff/binner_rev2.toml -j 8 --only design,bench,coverage,mutants --out build/signoff/ci-function-rev2
+	signoff run signoff/binner_rev2.toml -j 4 --only design,bench,coverage,mutants --out build/signoff/ci-function-rev2
 
 ci-function4:
 	$(MAKE) rev2-source
-	signoff run signoff/binner4.toml -j 6 --only design,bench,coverage,mutants --out build/signoff/ci-function4
+	signoff run signoff/binner4.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function4
 
 ci-model: model-test
 

@@ -37,3 +37,9 @@ reason = "single-beat 16-byte writes with fixed attributes, and a register block
 what = "unread_input"
 names = ["m_axi_bid"]
 reason = "every write uses ID 0, so responses come back in order and their ID carries nothing"
+
+# FAULTS
+# A walker slower than the stream falls behind it in the workload, and misses the throughput goal.
+[[fault]]
+patch = "tests/faults/slow_walker.patch"
+fails = "bench:run/test=workload"

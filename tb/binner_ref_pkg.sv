@@ -31,6 +31,14 @@ package binner_ref_pkg;
   localparam bit [1:0] RESP_OKAY = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
+  // BLOCK IDENTIFIER
+  // ID[31:8] tells the lane counts apart, and the revision byte is common.
+  localparam bit [23:0] FOUR_LANE_BLOCK_ID = 24'h424E04;
+
+  function automatic bit [31:0] id_value_of(int lanes);
+    return {lanes == 4 ? FOUR_LANE_BLOCK_ID : ID_VALUE[31:8], ID_VALUE[7:0]};
+  endfunction
+
   localparam bit [31:0] CMD_START = 32'h1;
   localparam bit [31:0] CMD_ABORT = 32'h2;
   localparam bit [31:0] CMD_POOL_UPDATE = 32'h4;
@@ -182,8 +190,25 @@ package binner_ref_pkg;
     return margin >= (longint'(1) << 23);
   endfunction
 
+  // TILE MAPPING
+  // Eight lanes own one bank each and take 4x2 groups. Four lanes own two banks
+  // each and take 2x2 groups, with bank tx[1]. The bank address is {ty[4:1], tx[5:2]}
+  // for both.
+  function automatic int lane_of(int lanes, int tx, int ty);
+    return lanes == 4 ? tx % 2 + 2 * (ty % 2) : tx % 4 + 4 * (ty % 2);
+  endfunction
+
+  function automatic int bank_of(int lanes, int tx);
+    return lanes == 4 ? (tx >> 1) % 2 : 0;
+  endfunction
+
+  function automatic int group_width(int lanes);
+    return lanes == 4 ? 2 : 4;
+  endfunction
+
   class pass_model;
     pass_config_t cfg;
+    int lanes;
 
     bit [127:0] image[bit [39:0]];
     int collisions;
@@ -213,8 +238,17 @@ package binner_ref_pkg;
     int ys[16];
     int ws[16];
 
-    function new(pass_config_t c);
+    // chunks in the order they were taken, and each tile's own
+    int chunk_tile[$];
+    int chunk_group[$];
+    int tile_chunks[TILES][$];
+    bit [31:0] history[TILES][$];
+    bit records[bit [39:0]];
+    int groups;
+
+    function new(pass_config_t c, int lane_count = 8);
       cfg = c;
+      lanes = lane_count;
       pool_next = 2048;
       chunk_max = -1;
       for (int t = 0; t < TILES; t++) begin
@@ -237,6 +271,7 @@ package binner_ref_pkg;
       longint mask;
       longint fresh;
       int chunk;
+      history[t].push_back(patch_id);
       if (fill[t] < 3) begin
         pending[t][fill[t]] = patch_id;
         fill[t]++;
@@ -249,6 +284,9 @@ package binner_ref_pkg;
       if ((pointer[t] & mask) == mask) begin
         chunk = pool_next;
         pool_next++;
+        chunk_tile.push_back(t);
+        chunk_group.push_back(groups);
+        tile_chunks[t].push_back(chunk);
         if (chunk > chunk_max)
           chunk_max = chunk;
         fresh = longint'(chunk) << cfg.chunk_log2;
@@ -266,6 +304,7 @@ package binner_ref_pkg;
       longint rx0, rx1, ry0, ry1;
       int tx0, tx1, ty0, ty1;
       int seq_number;
+      int width;
       patch_count++;
       xmin = xs[0];
       xmax = xs[0];
@@ -311,20 +350,24 @@ package binner_ref_pkg;
       // record
       seq_number = record_count;
       record_count++;
+      records[cfg.record_base + 40'(longint'(seq_number) * 16)] = 1'b1;
       put(cfg.record_base + 40'(longint'(seq_number) * 16),
           {ry1[9:0], ry0[9:0], rx1[10:0], rx0[10:0], ty1[4:0], ty0[4:0], tx1[5:0], tx0[5:0],
            seq_number[31:0], id});
 
       // Groups in raster order, lanes in order inside a group
+      width = group_width(lanes);
       for (int gy = ty0 >> 1; gy <= ty1 >> 1; gy++)
-        for (int gx = tx0 >> 2; gx <= tx1 >> 2; gx++)
-          for (int lane = 0; lane < 8; lane++) begin
+        for (int gx = tx0 / width; gx <= tx1 / width; gx++) begin
+          for (int lane = 0; lane < lanes; lane++) begin
             int tx, ty;
-            tx = 4 * gx + lane % 4;
-            ty = 2 * gy + lane / 4;
+            tx = width * gx + lane % width;
+            ty = 2 * gy + lane / width;
             if (tx >= tx0 && tx <= tx1 && ty >= ty0 && ty <= ty1)
               append(64 * ty + tx, id);
           end
+          groups++;
+        end
     endfunction
 
     // One accepted beat of the pass; returns 1 on the end-of-pass beat
@@ -391,5 +434,49 @@ package binner_ref_pkg;
         end
     endfunction
   endclass
+
+  // The same stream at two lane counts. Lists, entries and records must agree once each pool
+  // chunk of one image is renamed to the chunk that the same tile took at the same place in the
+  // other. Returns the number of differences.
+  function automatic int renamed_mismatches(pass_model from, pass_model to);
+    int rename[int];
+    int bad;
+    longint granule;
+    longint chunk;
+    bit [39:0] address;
+    bit [127:0] data;
+    bit [127:0] translated[bit [39:0]];
+    bad = 0;
+    for (int t = 0; t < TILES; t++) begin
+      if (from.tile_chunks[t].size() != to.tile_chunks[t].size())
+        bad++;
+      else
+        foreach (from.tile_chunks[t][k])
+          rename[from.tile_chunks[t][k]] = to.tile_chunks[t][k];
+    end
+    foreach (from.image[a]) begin
+      address = a;
+      data = from.image[a];
+      if (!from.records.exists(a)) begin
+        granule = longint'(40'(a - from.cfg.list_base) >> 4);
+        chunk = granule >> from.cfg.chunk_log2;
+        if (chunk >= 2048 && rename.exists(int'(chunk)))
+          address = from.granule_address((longint'(rename[int'(chunk)]) << from.cfg.chunk_log2)
+                                         | (granule & ((longint'(1) << from.cfg.chunk_log2) - 1)));
+        if (data[31:0] == LINK_ID) begin
+          chunk = longint'(data[61:32]) >> from.cfg.chunk_log2;
+          if (rename.exists(int'(chunk)))
+            data[61:32] = 30'(longint'(rename[int'(chunk)]) << from.cfg.chunk_log2);
+        end
+      end
+      translated[address] = data;
+    end
+    foreach (translated[a])
+      if (!to.image.exists(a) || to.image[a] != translated[a])
+        bad++;
+    if (translated.num() != to.image.num())
+      bad++;
+    return bad;
+  endfunction
 
 endpackage

@@ -1,14 +1,133 @@
 `timescale 1ns/1ps
 
 module binner_tb;
+
+  // DUT PORTS
+  logic         clk;
+  logic         lite_clk;
+  logic         rst_n;
+  logic         lite_rst_n;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [255:0] s_axis_tdata;
+  logic         s_axis_tlast;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic [3:0]   m_axi_awid;
+  logic [3:0]   m_axi_awcache;
+  logic [2:0]   m_axi_awprot;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [127:0] m_axi_wdata;
+  logic [15:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [1:0]   m_axi_bresp;
+  logic [3:0]   m_axi_bid;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         irq;
+  logic         scan_en;
+  logic [47:0]  scan_in;
+  logic [47:0]  scan_out;
+
+  binner_bench #(
+    .LANES (8)
+  ) bench (
+    .*
+  );
+
+  binner dut (
+    .*
+  );
+
+endmodule
+
+// The bench proper, shared with the four-lane block's top
+module binner_bench #(
+  parameter int LANES = 8
+) (
+  output logic         clk = 1'b0,
+  output logic         lite_clk = 1'b0,
+  output logic         rst_n = 1'b0,
+  output logic         lite_rst_n = 1'b0,
+
+  // PATCH STREAM
+  output logic         s_axis_tvalid = 1'b0,
+  input  logic         s_axis_tready,
+  output logic [255:0] s_axis_tdata = '0,
+  output logic         s_axis_tlast = 1'b0,
+
+  // L2 WRITE SLAVE
+  input  logic         m_axi_awvalid,
+  output logic         m_axi_awready = 1'b0,
+  input  logic [39:0]  m_axi_awaddr,
+  input  logic [7:0]   m_axi_awlen,
+  input  logic [2:0]   m_axi_awsize,
+  input  logic [1:0]   m_axi_awburst,
+  input  logic [3:0]   m_axi_awid,
+  input  logic [3:0]   m_axi_awcache,
+  input  logic [2:0]   m_axi_awprot,
+  input  logic         m_axi_wvalid,
+  output logic         m_axi_wready = 1'b0,
+  input  logic [127:0] m_axi_wdata,
+  input  logic [15:0]  m_axi_wstrb,
+  input  logic         m_axi_wlast,
+  output logic         m_axi_bvalid = 1'b0,
+  input  logic         m_axi_bready,
+  output logic [1:0]   m_axi_bresp = 2'b00,
+  output logic [3:0]   m_axi_bid = 4'h0,
+
+  // AXI4-LITE MASTER
+  output logic         s_axil_awvalid = 1'b0,
+  input  logic         s_axil_awready,
+  output logic [11:0]  s_axil_awaddr = '0,
+  output logic         s_axil_wvalid = 1'b0,
+  input  logic         s_axil_wready,
+  output logic [31:0]  s_axil_wdata = '0,
+  output logic [3:0]   s_axil_wstrb = '0,
+  input  logic         s_axil_bvalid,
+  output logic         s_axil_bready = 1'b0,
+  input  logic [1:0]   s_axil_bresp,
+  output logic         s_axil_arvalid = 1'b0,
+  input  logic         s_axil_arready,
+  output logic [11:0]  s_axil_araddr = '0,
+  input  logic         s_axil_rvalid,
+  output logic         s_axil_rready = 1'b0,
+  input  logic [31:0]  s_axil_rdata,
+  input  logic [1:0]   s_axil_rresp,
+
+  input  logic         irq,
+  output logic         scan_en = 1'b0,
+  output logic [47:0]  scan_in = '0,
+  input  logic [47:0]  scan_out
+);
   import binner_ref_pkg::*;
+
+  localparam bit [31:0] ID_EXPECTED = id_value_of(LANES);
 
   // CLOCKS AND RESETS
   real period_ns = 1.176;
-  logic clk = 1'b0;
-  logic lite_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic lite_rst_n = 1'b0;
   longint cycle = 0;              // index of the current clk edge, lite_clk rises on even ones
 
   initial begin
@@ -29,104 +148,6 @@ module binner_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
-
-  // PORTS
-  logic s_axis_tvalid = 1'b0;
-  logic s_axis_tready;
-  logic [255:0] s_axis_tdata = '0;
-  logic s_axis_tlast = 1'b0;
-
-  logic m_axi_awvalid;
-  logic m_axi_awready = 1'b0;
-  logic [39:0] m_axi_awaddr;
-  logic [7:0] m_axi_awlen;
-  logic [2:0] m_axi_awsize;
-  logic [1:0] m_axi_awburst;
-  logic [3:0] m_axi_awid;
-  logic [3:0] m_axi_awcache;
-  logic [2:0] m_axi_awprot;
-  logic m_axi_wvalid;
-  logic m_axi_wready = 1'b0;
-  logic [127:0] m_axi_wdata;
-  logic [15:0] m_axi_wstrb;
-  logic m_axi_wlast;
-  logic m_axi_bvalid = 1'b0;
-  logic m_axi_bready;
-  logic [1:0] m_axi_bresp = 2'b00;
-  logic [3:0] m_axi_bid = 4'h0;
-
-  logic s_axil_awvalid = 1'b0;
-  logic s_axil_awready;
-  logic [11:0] s_axil_awaddr = '0;
-  logic s_axil_wvalid = 1'b0;
-  logic s_axil_wready;
-  logic [31:0] s_axil_wdata = '0;
-  logic [3:0] s_axil_wstrb = '0;
-  logic s_axil_bvalid;
-  logic s_axil_bready = 1'b0;
-  logic [1:0] s_axil_bresp;
-  logic s_axil_arvalid = 1'b0;
-  logic s_axil_arready;
-  logic [11:0] s_axil_araddr = '0;
-  logic s_axil_rvalid;
-  logic s_axil_rready = 1'b0;
-  logic [31:0] s_axil_rdata;
-  logic [1:0] s_axil_rresp;
-
-  logic irq;
-  logic scan_en = 1'b0;
-  logic [31:0] scan_in = '0;
-  logic [31:0] scan_out;
-
-  binner dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .lite_clk(lite_clk),
-    .lite_rst_n(lite_rst_n),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tready(s_axis_tready),
-    .s_axis_tdata(s_axis_tdata),
-    .s_axis_tlast(s_axis_tlast),
-    .m_axi_awvalid(m_axi_awvalid),
-    .m_axi_awready(m_axi_awready),
-    .m_axi_awaddr(m_axi_awaddr),
-    .m_axi_awlen(m_axi_awlen),
-    .m_axi_awsize(m_axi_awsize),
-    .m_axi_awburst(m_axi_awburst),
-    .m_axi_awid(m_axi_awid),
-    .m_axi_awcache(m_axi_awcache),
-    .m_axi_awprot(m_axi_awprot),
-    .m_axi_wvalid(m_axi_wvalid),
-    .m_axi_wready(m_axi_wready),
-    .m_axi_wdata(m_axi_wdata),
-    .m_axi_wstrb(m_axi_wstrb),
-    .m_axi_wlast(m_axi_wlast),
-    .m_axi_bvalid(m_axi_bvalid),
-    .m_axi_bready(m_axi_bready),
-    .m_axi_bresp(m_axi_bresp),
-    .m_axi_bid(m_axi_bid),
-    .s_axil_awvalid(s_axil_awvalid),
-    .s_axil_awready(s_axil_awready),
-    .s_axil_awaddr(s_axil_awaddr),
-    .s_axil_wvalid(s_axil_wvalid),
-    .s_axil_wready(s_axil_wready),
-    .s_axil_wdata(s_axil_wdata),
-    .s_axil_wstrb(s_axil_wstrb),
-    .s_axil_bvalid(s_axil_bvalid),
-    .s_axil_bready(s_axil_bready),
-    .s_axil_bresp(s_axil_bresp),
-    .s_axil_arvalid(s_axil_arvalid),
-    .s_axil_arready(s_axil_arready),
-    .s_axil_araddr(s_axil_araddr),
-    .s_axil_rvalid(s_axil_rvalid),
-    .s_axil_rready(s_axil_rready),
-    .s_axil_rdata(s_axil_rdata),
-    .s_axil_rresp(s_axil_rresp),
-    .irq(irq),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
 
   // RESULTS
   int failures = 0;
@@ -185,9 +206,10 @@ module binner_tb;
   bit stream_probe = 1'b0;        // offer a beat that no open pass may take
   bit probe_offered = 1'b0;
   int stream_accepted = 0;
-  longint stream_first_cycle = -1;
-  int stream_mark_index = -1;
-  longint stream_mark_cycle = -1;
+  int first_patch_end = -1;       // indices of the last beats of the first and last timed patches
+  int last_patch_end = -1;
+  longint first_patch_cycle = -1;
+  longint last_patch_cycle = -1;
 
   always @(posedge clk) begin
     bit take;
@@ -196,10 +218,10 @@ module binner_tb;
     if (take) begin
       if (probe_offered)
         fail("s_axis_tready took a beat while no pass was open");
-      if (stream_accepted == 0)
-        stream_first_cycle = cycle;
-      if (stream_accepted == stream_mark_index)
-        stream_mark_cycle = cycle;
+      if (stream_accepted == first_patch_end)
+        first_patch_cycle = cycle;
+      if (stream_accepted == last_patch_end)
+        last_patch_cycle = cycle;
       stream_accepted++;
     end
     if (!rst_n) begin
@@ -234,6 +256,7 @@ module binner_tb;
 
   bit [39:0] aw_queue[$];
   bit [127:0] w_queue[$];
+  longint w_cycles[$];            // cycle in which each queued W beat was accepted
   response_t b_queue[$];
   bit [127:0] l2_image[bit [39:0]];
   int l2_writes = 0;
@@ -261,15 +284,21 @@ module binner_tb;
   longint aw_take_cycle = -1;
   longint w_take_cycle = -1;
   longint b_take_cycle = -1;
+  bit [39:0] first_record_address = '0;  // bound records whose W beats are timed
+  bit [39:0] last_record_address = '0;
+  longint first_record_cycle = -1;
+  longint last_record_cycle = -1;
 
   always @(posedge clk) begin
     response_t response;
     bit [39:0] address;
     bit [127:0] data;
+    longint write_cycle;
     int owed;
     if (!rst_n) begin
       aw_queue.delete();
       w_queue.delete();
+      w_cycles.delete();
       b_queue.delete();
       m_axi_bvalid <= stray_b_after_reset;
       m_axi_bresp <= 2'b00;
@@ -289,6 +318,7 @@ module binner_tb;
       end
       if (m_axi_wvalid && m_axi_wready) begin
         w_queue.push_back(m_axi_wdata);
+        w_cycles.push_back(cycle);
         w_accepted++;
         w_take_cycle = cycle;
       end
@@ -308,11 +338,16 @@ module binner_tb;
       while (aw_queue.size() > 0 && w_queue.size() > 0) begin
         address = aw_queue.pop_front();
         data = w_queue.pop_front();
+        write_cycle = w_cycles.pop_front();
         if (l2_image.exists(address))
           fail($sformatf("address %h written twice in one pass", address));
         l2_image[address] = data;
         l2_writes++;
         last_write_cycle = cycle;
+        if (address == first_record_address)
+          first_record_cycle = write_cycle;
+        if (address == last_record_address)
+          last_record_cycle = write_cycle;
         response.due = cycle + urange(b_latency_min, b_latency_max);
         if (response.due < b_last_due)
           response.due = b_last_due;
@@ -365,6 +400,8 @@ module binner_tb;
   function automatic void l2_open_pass();
     l2_image.delete();
     l2_writes = 0;
+    first_record_cycle = -1;
+    last_record_cycle = -1;
   endfunction
 
   function automatic void l2_always_ready();
@@ -568,7 +605,7 @@ module binner_tb;
         read_expect_value = shadow[s_axil_araddr >> 2];
       end else if (s_axil_araddr == REG_ID) begin
         read_expect_exact = 1'b1;
-        read_expect_value = ID_VALUE;
+        read_expect_value = ID_EXPECTED;
       end else if (s_axil_araddr == REG_CONTROL || !address_mapped(s_axil_araddr)) begin
         read_expect_exact = 1'b1;
         read_expect_value = 32'h0;
@@ -972,9 +1009,9 @@ module binner_tb;
     lite_write(REG_POOL_END, 32'(c.pool_end));
   endtask
 
-  function automatic pass_model model_of_build(pass_config_t c);
+  function automatic pass_model model_of_build(pass_config_t c, int lanes = LANES);
     pass_model m;
-    m = new(c);
+    m = new(c, lanes);
     foreach (build[i])
       if (m.beat(build[i].last, build[i].data))
         break;
@@ -1075,6 +1112,8 @@ module binner_tb;
   endfunction
 
   // One whole pass from the current register values and `build`
+  pass_model last_model;
+
   task automatic run_pass(input string label, input int timeout);
     pass_model m;
     bit [4:0] seen;
@@ -1089,6 +1128,7 @@ module binner_tb;
     if (b_error_pct > 0 && b_errors == errors_before)
       seen |= EV_AXI_ERR;
     check_pass(m, seen, expected_events(m), label, 1'b1);
+    last_model = m;
   endtask
 
   // Pool end with room for the whole pass and for the registered headroom check
@@ -1139,6 +1179,11 @@ module binner_tb;
   endtask
 
   // RUN: WORKLOAD AND BACK-PRESSURE
+  // The rate is taken at the output, from the W beat of the first bound record to that of the
+  // last, so a walker slower than the stream cannot hide behind the bound FIFO. With an L2 that
+  // takes every beat, the walker must also keep pace with the stream, which leaves the FIFO
+  // nearly empty. The last record then follows its patch about as closely as the first, and a
+  // backlog of more than ten patches (50 cycles) means that the walker fell behind.
   task automatic test_workload(input bit backpressure);
     pass_config_t c;
     pass_model m;
@@ -1146,6 +1191,7 @@ module binner_tb;
     int patches;
     real figure;
     real from_ns;
+    longint backlog;
     c.origin_x = -9;
     c.origin_y = 3;
     c.width = 32;
@@ -1156,13 +1202,18 @@ module binner_tb;
     c.pool_end = 24'h04_0000;
     program_pass(c);
     lite_write(REG_IRQ_ENABLE, 32'h1F);
-    patches = 640;
+    patches = 1000;
     build.delete();
-    for (int i = 0; i < patches; i++)
+    for (int i = 0; i < patches; i++) begin
       workload_patch(c);
-    stream_mark_index = build.size() - 1;
+      if (i == 0)
+        first_patch_end = build.size() - 1;
+    end
+    last_patch_end = build.size() - 1;
     emit(1'b1, end_beat());
     m = model_of_build(shadow_config());
+    if (m.record_count != patches)
+      fail($sformatf("workload stimulus has %0d records for %0d patches", m.record_count, patches));
     if (backpressure) begin
       aw_ready_pct = 88;
       w_ready_pct = 88;
@@ -1170,17 +1221,25 @@ module binner_tb;
     end
     allowed_irq = EV_PASS_DONE;
     l2_open_pass();
+    first_record_address = c.record_base;
+    last_record_address = c.record_base + 40'(16 * (patches - 1));
     stream_accepted = 0;
     send_build();
     lite_write(REG_CONTROL, CMD_START);
     from_ns = $realtime;
     await_event(EV_PASS_DONE, 60000, backpressure ? "backpressure" : "workload", seen);
     check_pass(m, seen, EV_PASS_DONE, backpressure ? "backpressure" : "workload", 1'b1);
-    figure = real'(stream_mark_cycle - stream_first_cycle + 1) / real'(patches);
-    if (stream_mark_cycle < 0 || stream_first_cycle < 0)
-      fail("the stream was not measured");
-    $display("patches %0d, first beat at cycle %0d, last patch beat at cycle %0d, %0d writes, at most %0d outstanding",
-             patches, stream_first_cycle, stream_mark_cycle, l2_writes, max_outstanding);
+    if (first_record_cycle < 0 || last_record_cycle < 0)
+      fail("the bound records were not timed");
+    figure = real'(last_record_cycle - first_record_cycle) / real'(patches - 1);
+    backlog = (last_record_cycle - last_patch_cycle) - (first_record_cycle - first_patch_cycle);
+    $display("patches %0d, first record on W at cycle %0d, last at cycle %0d, %0d writes, at most %0d outstanding",
+             patches, first_record_cycle, last_record_cycle, l2_writes, max_outstanding);
+    $display("last beats of the first and last patches at cycles %0d and %0d, %0d cycles of backlog",
+             first_patch_cycle, last_patch_cycle, backlog);
+    if (!backpressure && backlog > 50)
+      fail($sformatf("the walker fell behind the stream by %0d cycles between the first and last records",
+                     backlog));
     if (backpressure)
       $display("FIGURE backpressure_patch_cycles %0.3f", figure);
     else begin
@@ -1695,6 +1754,40 @@ module binner_tb;
     void'(compare_image(m, 1'b0, "abort in WAIT"));
     lite_write(REG_IRQ_STATUS, 32'h1F);
 
+    // ABORT in DRAIN, during the end-of-pass walk of a full pass
+    $display("%0d: ABORT in DRAIN", cycle);
+    c = random_config(64, 32);
+    c.width = 64;
+    c.height = 32;
+    program_pass(c);
+    build.delete();
+    for (int i = 0; i < 30; i++)
+      small_patch(c, urange(3, 16));
+    emit(1'b1, end_beat());
+    set_pool_for_build(shadow_config());
+    m = model_of_build(shadow_config());
+    allowed_irq = EV_ABORT_DONE;
+    l2_open_pass();
+    send_build();
+    lite_write(REG_CONTROL, CMD_START);
+    state = ST_CLEAR;
+    for (int i = 0; i < 400 && state != ST_DRAIN; i++)
+      read_status(state, oom, pending);
+    if (state != ST_DRAIN)
+      fail($sformatf("ABORT in DRAIN: state %0d, the pass never showed DRAIN", state));
+    lite_write(REG_CONTROL, CMD_ABORT);
+    await_event(EV_ABORT_DONE, 4000, "abort in DRAIN", seen);
+    if (seen != EV_ABORT_DONE)
+      fail($sformatf("abort in DRAIN: events %h", seen));
+    if (!l2_quiet())
+      fail("ABORT_DONE in DRAIN with writes owed");
+    void'(compare_image(m, 1'b1, "abort in DRAIN"));
+    if (l2_writes >= m.image.num())
+      fail($sformatf("ABORT in DRAIN: all %0d writes made, the end-of-pass walk went on", l2_writes));
+    $display("abort in DRAIN: %0d of %0d writes made before ABORT_DONE", l2_writes, m.image.num());
+    wait_state(ST_IDLE, 100, "after ABORT in DRAIN");
+    lite_write(REG_IRQ_STATUS, 32'h1F);
+
     // START during a pass waits and runs once; the next configuration is written meanwhile
     $display("%0d: START during a pass waits and runs once; the next configuration is written meanwhile", cycle);
     c = group_config();
@@ -1778,6 +1871,10 @@ module binner_tb;
 
     $display("%0d: ABORT in the bank clear, then a pass over full banks", cycle);
     abort_in_clear();
+
+    $display("%0d: PASS_DONE and ABORT_DONE against their clears", cycle);
+    completion_clear_race(EV_PASS_DONE, "PASS_DONE against its clear");
+    completion_clear_race(EV_ABORT_DONE, "ABORT_DONE against its clear");
   endtask
 
   // Releases exactly one held response: the slave offers it at the next edge.
@@ -1808,6 +1905,88 @@ module binner_tb;
     while (b_queue.size() > 1)
       release_one_response();
     wait_clk(4);
+  endtask
+
+  // COMPLETION AGAINST ITS CLEAR
+  // The last response of a held pass is released at a sweep of offsets from a write that clears
+  // the completion event, so the event lands before, with and after the clear. An event in the
+  // cycle of its clear wins, and a clear after it leaves IRQ_STATUS clear. For ABORT_DONE the
+  // pass is aborted in WAIT first.
+  task automatic completion_clear_race(input bit [4:0] event_bit, input string label);
+    pass_config_t c;
+    pass_model m;
+    bit [31:0] value;
+    int state;
+    bit oom;
+    bit pending;
+    longint predicted;
+    longint clear_edge;
+    longint event_edge;
+    bit expect_set;
+    int hits_before;
+    int hits_same;
+    int hits_after;
+    hits_before = 0;
+    hits_same = 0;
+    hits_after = 0;
+    lite_write(REG_IRQ_ENABLE, {27'h0, event_bit});
+    for (int offset = -16; offset <= 2; offset++) begin
+      c = random_config(2, 2);
+      allowed_irq = event_bit;
+      start_held_pass(c, label, m);
+      if (event_bit == EV_ABORT_DONE) begin
+        lite_write(REG_CONTROL, CMD_ABORT);
+        wait_clk(10);
+        read_status(state, oom, pending);
+        if (state != ST_ABORT)
+          fail($sformatf("%s: state %0d after ABORT in WAIT", label, state));
+      end
+      irq_first_high = -1;
+      @(posedge lite_clk);
+      predicted = cycle + 6;
+      fork
+        begin
+          lite_write(REG_IRQ_STATUS, {27'h0, event_bit});
+          clear_edge = write_edge;
+        end
+        begin
+          while (cycle < predicted + offset - 2)
+            @(posedge clk);
+          after_edge();
+          hold_b = 1'b0;
+          @(posedge clk);
+          after_edge();
+          hold_b = 1'b1;
+        end
+      join
+      wait_clk(40);
+      if (irq_first_high < 0) begin
+        fail($sformatf("%s: the event never reached irq", label));
+        continue;
+      end
+      event_edge = irq_first_high - 4;
+      expect_set = clear_edge <= event_edge;
+      if (clear_edge < event_edge)
+        hits_before++;
+      else if (clear_edge == event_edge)
+        hits_same++;
+      else
+        hits_after++;
+      lite_read(REG_IRQ_STATUS, value);
+      if ((value[4:0] & event_bit) != (expect_set ? event_bit : 5'h0))
+        fail($sformatf("%s: clear at cycle %0d, event at %0d: IRQ_STATUS %h", label, clear_edge,
+                       event_edge, value));
+      if (!l2_quiet())
+        fail($sformatf("%s: completion with writes owed", label));
+      void'(compare_image(m, 1'b0, label));
+      lite_write(REG_IRQ_STATUS, 32'h1F);
+    end
+    if (hits_same == 0 || hits_before == 0 || hits_after == 0)
+      fail($sformatf("%s: race not provoked (before %0d, same %0d, after %0d)", label, hits_before,
+                     hits_same, hits_after));
+    $display("%s: clear before %0d, in the same cycle %0d, after %0d", label, hits_before,
+             hits_same, hits_after);
+    l2_always_ready();
   endtask
 
   // ABORT AROUND THE LAST RESPONSE
@@ -2090,7 +2269,7 @@ module binner_tb;
     pass_model reference;
     bit [4:0] seen;
     bit [11:0] address;
-    directory = {"tests/cases/", name, "/"};
+    directory = {LANES == 4 ? "tests/cases/four_lane/" : "tests/cases/", name, "/"};
     handle = $fopen({directory, "sizes.hex"}, "r");
     if (handle == 0) begin
       fail($sformatf("model case %s is missing", name));
@@ -2118,7 +2297,7 @@ module binner_tb;
 
     // the two references must agree before the block is judged
     reference = model_of_build(shadow_config());
-    expected = new(shadow_config());
+    expected = new(shadow_config(), LANES);
     for (int i = 0; i < int'(case_sizes[2]); i++)
       expected.image[case_image[i][167:128]] = case_image[i][127:0];
     expected.patch_count = case_sizes[3];
@@ -2143,6 +2322,317 @@ module binner_tb;
     await_event(EV_PASS_DONE, 80000, {"case ", name}, seen);
     check_pass(expected, seen, expected_events(reference), {"case ", name}, 1'b1);
     $display("case %s: %0d beats, %0d writes, image matches", name, case_sizes[1], l2_writes);
+  endtask
+
+  // RUN: GROUPS, BANKS AND CHUNK ORDER
+  // Footprint of exactly tiles tx0..tx1, ty0..ty1, with the first two points on its corners
+  function automatic void exact_patch(pass_config_t c, int tx0, int ty0, int tx1, int ty1,
+                                      int count);
+    int xlo, xhi, ylo, yhi;
+    xlo = 256 * (32 * (c.origin_x + tx0) + 2);
+    xhi = 256 * (32 * (c.origin_x + tx1 + 1) - 3) + 255;
+    ylo = 256 * (32 * (c.origin_y + ty0) + 2);
+    yhi = 256 * (32 * (c.origin_y + ty1 + 1) - 3) + 255;
+    for (int i = 0; i < count; i++) begin
+      px[i] = urange(xlo, xhi);
+      py[i] = urange(ylo, yhi);
+      pw[i] = urange(16'h2000, 16'h8000);
+    end
+    px[0] = xlo;
+    py[0] = ylo;
+    px[1] = xhi;
+    py[1] = yhi;
+    emit_patch(random_id(), count, 16'h3C00, 16'h3C00, 1'b0);
+  endfunction
+
+  // An infinite bound makes the margin cover the whole pass
+  function automatic void whole_pass_patch(pass_config_t c);
+    for (int i = 0; i < 3; i++) begin
+      px[i] = 256 * (32 * c.origin_x + urange(0, 32 * c.width - 1));
+      py[i] = 256 * (32 * c.origin_y + urange(0, 32 * c.height - 1));
+      pw[i] = urange(0, 16'h8000);
+    end
+    emit_patch(random_id(), 3, 16'h7C00, 16'h3C00, 1'b0);
+  endfunction
+
+  // Walks every list of the pass in L2. The entries must be the tile's patches in stream order,
+  // each link must lead to the chunk that the reference hands that tile, and the list must end in
+  // a granule with an end mark.
+  function automatic int check_lists(pass_model m, string label);
+    int bad;
+    int t;
+    int entries;
+    int links;
+    bit ended;
+    longint p;
+    longint chunk;
+    bit [39:0] address;
+    bit [127:0] granule;
+    string where;
+    bad = 0;
+    for (int ty = 0; ty < m.cfg.height; ty++)
+      for (int tx = 0; tx < m.cfg.width; tx++) begin
+        t = 64 * ty + tx;
+        where = $sformatf("%s: tile (%0d, %0d) in lane %0d bank %0d", label, tx, ty,
+                          lane_of(LANES, tx, ty), bank_of(LANES, tx));
+        p = longint'(t) << m.cfg.chunk_log2;
+        entries = 0;
+        links = 0;
+        ended = 1'b0;
+        for (int step = 0; step < 4096 && !ended; step++) begin
+          address = m.granule_address(p);
+          if (!l2_image.exists(address)) begin
+            bad++;
+            if (bad <= 4)
+              fail($sformatf("%s: list breaks at granule %0h", where, p));
+            break;
+          end
+          granule = l2_image[address];
+          if (granule[31:0] == LINK_ID) begin
+            p = longint'(granule[61:32]);
+            chunk = p >> m.cfg.chunk_log2;
+            if (links >= m.tile_chunks[t].size() || chunk != m.tile_chunks[t][links]) begin
+              bad++;
+              if (bad <= 4)
+                fail($sformatf("%s: link %0d goes to chunk %0d, expected %0d (group %0d)", where,
+                               links, chunk,
+                               links < m.tile_chunks[t].size() ? m.tile_chunks[t][links] : -1,
+                               links < m.tile_chunks[t].size() ?
+                                 m.chunk_group[m.tile_chunks[t][links] - 2048] : -1));
+            end
+            links++;
+          end else begin
+            for (int k = 0; k < 4; k++)
+              if (granule[32*k +: 32] == END_ID)
+                ended = 1'b1;
+              else if (ended || entries >= m.history[t].size()
+                       || granule[32*k +: 32] != m.history[t][entries]) begin
+                bad++;
+                if (bad <= 4)
+                  fail($sformatf("%s: entry %0d is %h, out of order or after the end", where, entries,
+                                 granule[32*k +: 32]));
+                entries++;
+              end else
+                entries++;
+            p++;
+          end
+        end
+        if (!ended || entries != m.history[t].size() || links != m.tile_chunks[t].size()) begin
+          bad++;
+          if (bad <= 4)
+            fail($sformatf("%s: list of %0d entries and %0d links, ended %b, expected %0d and %0d",
+                           where, entries, links, ended, m.history[t].size(),
+                           m.tile_chunks[t].size()));
+        end
+      end
+    if (bad > 4)
+      fail($sformatf("%s: %0d tiles with a bad list", label, bad));
+    return bad;
+  endfunction
+
+  // Groups for alternate banks in consecutive cycles. A 4x2 block fills two group columns of
+  // one group row at four lanes, bank 0 then bank 1, so a tile comes back two groups later with
+  // the other bank's group between, and each group meets its own bank address in the other bank
+  // in the group before. The bank-0 half is filled first so that the two banks differ.
+  function automatic void forwarding_stream(pass_config_t c);
+    int width;
+    int height;
+    int tx0;
+    int ty0;
+    for (int i = 0; i < 5; i++)
+      exact_patch(c, 4, 2, 5, 3, 3);
+    for (int i = 0; i < 40; i++)
+      exact_patch(c, 4, 2, 7, 3, 3);
+    for (int i = 0; i < 30; i++)
+      exact_patch(c, 6, 4, 9, 5, 3);
+    for (int i = 0; i < 30; i++) begin
+      exact_patch(c, 0, 0, 3, 1, 3);
+      exact_patch(c, 4, 0, 7, 1, 3);
+    end
+    for (int i = 0; i < 150; i++) begin
+      width = urange(1, 4);
+      height = urange(1, 4);
+      tx0 = urange(0, 8 - width);
+      ty0 = urange(0, 6 - height);
+      exact_patch(c, tx0, ty0, tx0 + width - 1, ty0 + height - 1, chance(70) ? 3 : urange(4, 16));
+    end
+  endfunction
+
+  // A 16x8 pass in which every tile is one append short of a new chunk, then one 4x2 block after
+  // another over the whole pass, so that every group takes a chunk in each of its lanes.
+  function automatic void full_group_stream(pass_config_t c);
+    int blocks[$];
+    for (int i = 0; i < 27; i++)
+      whole_pass_patch(c);
+    for (int b = 0; b < 16; b++)
+      blocks.push_back(b);
+    blocks.shuffle();
+    foreach (blocks[i])
+      exact_patch(c, 4 * (blocks[i] % 4), 2 * (blocks[i] / 4), 4 * (blocks[i] % 4) + 3,
+                  2 * (blocks[i] / 4) + 1, 3);
+    for (int i = 0; i < 8; i++)
+      small_patch(c, 3);
+  endfunction
+
+  function automatic pass_config_t full_group_config();
+    pass_config_t c;
+    c = random_config(16, 8);
+    c.width = 16;
+    c.height = 8;
+    c.chunk_log2 = 3;
+    return c;
+  endfunction
+
+  // Pool of `room` chunks: the pass stalls part of the way through the blocks
+  task automatic full_group_pool(input int room);
+    pass_config_t c;
+    pass_model m;
+    bit [4:0] seen;
+    bit [31:0] pool_next;
+    int state;
+    bit oom;
+    bit pending;
+    string label;
+    label = $sformatf("pool of %0d chunks with full groups", room);
+    c = full_group_config();
+    program_pass(c);
+    build.delete();
+    full_group_stream(c);
+    emit(1'b1, end_beat());
+    m = model_of_build(shadow_config());
+    if (m.pool_next - 2048 < 128)
+      fail($sformatf("%s: the stimulus takes only %0d chunks", label, m.pool_next - 2048));
+    lite_write(REG_POOL_END, 32'(2048 + room));
+    allowed_irq = EV_PASS_DONE | EV_OOM;
+    l2_open_pass();
+    send_build();
+    lite_write(REG_CONTROL, CMD_START);
+    oom = 1'b0;
+    for (int i = 0; i < 1000 && !oom; i++)
+      read_status(state, oom, pending);
+    if (!oom) begin
+      fail($sformatf("%s: STATUS.OOM never rose", label));
+      return;
+    end
+    wait_clk(100);
+    lite_read(REG_POOL_NEXT, pool_next);
+    $display("%s: stalled with %0d chunks taken and %0d free", label, pool_next - 2048,
+             2048 + room - int'(pool_next));
+    if (int'(pool_next) > 2048 + room)
+      fail($sformatf("%s: POOL_NEXT %0d beyond POOL_END %0d", label, pool_next, 2048 + room));
+    if (int'(pool_next) <= 2048 + room - 32)
+      fail($sformatf("%s: stalled with %0d chunks free", label, 2048 + room - int'(pool_next)));
+    if (compare_image(m, 1'b1, label) != 0)
+      fail($sformatf("%s: writes before the stall differ from the reference", label));
+    lite_write(REG_POOL_END, 32'(m.pool_next + 100));
+    lite_write(REG_CONTROL, CMD_POOL_UPDATE);
+    await_event(EV_PASS_DONE, 40000, label, seen);
+    check_pass(m, seen, EV_PASS_DONE | EV_OOM, label, 1'b1);
+    void'(check_lists(m, label));
+  endtask
+
+  task automatic test_groups();
+    pass_config_t c;
+    pass_model other;
+    int differing;
+    string order;
+    string expected_order;
+    lite_write(REG_IRQ_ENABLE, 32'h1F);
+
+    // forwarding
+    for (int pass = 0; pass < 2; pass++) begin
+      $display("%0d: one tile two groups apart with the other bank's group between, chunks of %0d",
+               cycle, 8 << pass);
+      c = random_config(16, 8);
+      c.width = 16;
+      c.height = 8;
+      c.chunk_log2 = 3 + pass;
+      program_pass(c);
+      build.delete();
+      forwarding_stream(c);
+      emit(1'b1, end_beat());
+      set_pool_for_build(shadow_config());
+      run_pass($sformatf("forwarding pass %0d", pass), 40000);
+      void'(check_lists(last_model, $sformatf("forwarding pass %0d", pass)));
+    end
+
+    // flush of every bank
+    $display("%0d: a 64x32 pass with both banks of every lane flushed", cycle);
+    c = random_config(64, 32);
+    c.width = 64;
+    c.height = 32;
+    c.chunk_log2 = 4;
+    program_pass(c);
+    build.delete();
+    whole_pass_patch(c);
+    for (int i = 0; i < 40; i++)
+      random_patch(c);
+    for (int i = 0; i < 40; i++)
+      small_patch(c, urange(3, 16));
+    exact_patch(c, 0, 0, 0, 0, 3);
+    exact_patch(c, 63, 0, 63, 0, 3);
+    exact_patch(c, 0, 31, 0, 31, 3);
+    exact_patch(c, 62, 30, 63, 31, 3);
+    emit(1'b1, end_beat());
+    set_pool_for_build(shadow_config());
+    run_pass("64x32 flush", 80000);
+    void'(check_lists(last_model, "64x32 flush"));
+
+    // chunk order
+    $display("%0d: chunk order by group, then by lane", cycle);
+    c = full_group_config();
+    program_pass(c);
+    build.delete();
+    full_group_stream(c);
+    emit(1'b1, end_beat());
+    set_pool_for_build(shadow_config());
+    other = model_of_build(shadow_config(), LANES == 4 ? 8 : 4);
+    run_pass("chunk order", 40000);
+    void'(check_lists(last_model, "chunk order"));
+    if (renamed_mismatches(other, last_model) != 0)
+      fail("chunk order: the references of the two lane counts differ in more than chunk order");
+    differing = 0;
+    foreach (last_model.image[address])
+      if (!other.image.exists(address) || other.image[address] != last_model.image[address])
+        differing++;
+    $display("chunk order: %0d chunks, %0d writes placed otherwise at %0d lanes",
+             last_model.pool_next - 2048, differing, LANES == 4 ? 8 : 4);
+    if (differing == 0)
+      fail("chunk order: the stream does not tell the two orders apart");
+
+    // the chunk order that the specification gives for the footprint tx 4 to 6, ty 2 to 5
+    $display("%0d: chunk order of a 3x4 footprint whose every tile links", cycle);
+    c = random_config(8, 6);
+    c.width = 8;
+    c.height = 6;
+    c.chunk_log2 = 3;
+    program_pass(c);
+    build.delete();
+    for (int i = 0; i < 27; i++)
+      whole_pass_patch(c);
+    exact_patch(c, 4, 2, 6, 5, 16);
+    emit(1'b1, end_beat());
+    set_pool_for_build(shadow_config());
+    run_pass("3x4 chunk order", 40000);
+    void'(check_lists(last_model, "3x4 chunk order"));
+    order = "";
+    foreach (last_model.chunk_tile[i])
+      order = {order, $sformatf("(%0d,%0d)", last_model.chunk_tile[i] % 64,
+                                last_model.chunk_tile[i] / 64)};
+    if (LANES == 4)
+      expected_order = "(4,2)(5,2)(4,3)(5,3)(6,2)(6,3)(4,4)(5,4)(4,5)(5,5)(6,4)(6,5)";
+    else
+      expected_order = "(4,2)(5,2)(6,2)(4,3)(5,3)(6,3)(4,4)(5,4)(6,4)(4,5)(5,5)(6,5)";
+    $display("3x4 chunk order: %s", order);
+    if (order != expected_order)
+      fail($sformatf("3x4 chunk order: chunks go to %s, expected %s", order, expected_order));
+
+    // pool stalls, at different phases of the blocks
+    $display("%0d: pool stalls with every lane of a group taking a chunk", cycle);
+    full_group_pool(32);
+    full_group_pool(45);
+    full_group_pool(58);
+    full_group_pool(71);
   endtask
 
   // RUN: REGISTERS
@@ -2219,7 +2709,7 @@ module binner_tb;
     end
     foreach (rw[i])
       lite_read(rw[i], value);
-    expect_register(REG_ID, ID_VALUE, "ID after writes");
+    expect_register(REG_ID, ID_EXPECTED, "ID after writes");
     expect_register(REG_STATUS, 32'h0, "STATUS after writes");
     expect_register(REG_POOL_NEXT, 32'h0, "POOL_NEXT after writes");
     for (int a = REG_PATCH_COUNT; a <= REG_RECORD_COUNT; a += 4)
@@ -2582,7 +3072,7 @@ module binner_tb;
       lite_read(writable[i], value);
     expect_register(REG_IRQ_ENABLE, EV_PASS_DONE, "IRQ_ENABLE after stray writes");
     expect_register(REG_IRQ_STATUS, EV_PASS_DONE, "IRQ_STATUS after stray writes");
-    expect_register(REG_ID, ID_VALUE, "ID after stray writes");
+    expect_register(REG_ID, ID_EXPECTED, "ID after stray writes");
     read_status(state, oom, pending);
     if (state != ST_IDLE || pending)
       fail($sformatf("stray writes posted a command: state %0d pending %b", state, pending));
@@ -2694,6 +3184,43 @@ module binner_tb;
       l2_always_ready();
       quick_pass("pass after rst_n");
     end
+
+    // registers while rst_n is held
+    $display("%0d: registers while rst_n is held", cycle);
+    allowed_irq = 5'h0;
+    stream_probe = 1'b1;
+    fork
+      begin
+        @(posedge clk);
+        after_edge();
+        rst_n = 1'b0;
+        stream_queue.delete();
+        wait_clk(160);
+        after_edge();
+        rst_n = 1'b1;
+      end
+      begin
+        wait_clk(6);
+        read_status(state, oom, pending);
+        if (state != ST_CLEAR || oom || pending)
+          fail($sformatf("STATUS during rst_n: state %0d oom %b pending %b", state, oom, pending));
+        expect_register(REG_PATCH_COUNT, 32'h0, "PATCH_COUNT during rst_n");
+        expect_register(REG_POOL_NEXT, 32'h0, "POOL_NEXT during rst_n");
+        lite_write(REG_CONTROL, CMD_POOL_UPDATE);
+        wait_clk(6);
+        read_status(state, oom, pending);
+        if (state != ST_CLEAR || pending)
+          fail($sformatf("STATUS after a command written during rst_n: state %0d pending %b", state,
+                         pending));
+        if (rst_n)
+          fail("the register accesses outlasted rst_n");
+      end
+    join
+    wait_idle_after_reset();
+    expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after a long rst_n");
+    stream_probe = 1'b0;
+    wait_clk(4);
+    quick_pass("pass after a long rst_n");
 
     // lite_rst_n alone in mid-traffic: the pass completes
     $display("%0d: lite_rst_n alone in mid-traffic: the pass completes", cycle);
@@ -2970,17 +3497,21 @@ module binner_tb;
   endtask
 
   // SEQUENCER
+  string test = "workload";
+  bit reset_done = 1'b0;
+  bit run_done = 1'b0;
+  string runs[$] = '{"workload", "backpressure", "random", "malformed", "axi_errors", "pool",
+                     "abort", "passes", "registers", "resets", "slverr", "groups"};
+
   initial begin
-    string test;
     int seed;
     trace = $test$plusargs("trace");
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
+    void'($value$plusargs("test=%s", test));
     if ($value$plusargs("seed=%d", seed))
       random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h1000_0001_0000_0001);
     for (int i = 0; i < 8; i++)
       void'(random32());
-    $display("binner_tb: test %s, clk period %0.3f ns", test, period_ns);
+    $display("binner_tb: test %s, %0d lanes, clk period %0.3f ns", test, LANES, period_ns);
 
     if (test == "resets") begin
       initial_reset(2, 1);
@@ -2988,22 +3519,13 @@ module binner_tb;
     end else
       initial_reset(8, 4);
     wait_idle_after_reset();
+    if (runs.find_first_index(name) with (name == test).size() == 0) begin
+      fail($sformatf("unknown test %s", test));
+      run_done = 1'b1;
+    end
+    reset_done = 1'b1;
 
-    case (test)
-      "workload": test_workload(1'b0);
-      "backpressure": test_workload(1'b1);
-      "random": test_random();
-      "malformed": test_malformed();
-      "axi_errors": test_axi_errors();
-      "pool": test_pool();
-      "abort": test_abort();
-      "passes": test_passes();
-      "registers": test_registers();
-      "resets": test_resets();
-      "slverr": test_slverr();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
-
+    wait (run_done);
     wait_clk(20);
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
@@ -3011,6 +3533,105 @@ module binner_tb;
     else
       $display("BENCH FAIL: %0d checks failed", failures);
     $finish;
+  end
+
+  // RUNS
+  // Each run is a process of its own. Every task is inlined into the process that calls it, and
+  // a single process holding all runs took most of an hour to compile.
+  initial begin
+    wait (reset_done);
+    if (test == "workload") begin
+      test_workload(1'b0);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "backpressure") begin
+      test_workload(1'b1);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "random") begin
+      test_random();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "malformed") begin
+      test_malformed();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "axi_errors") begin
+      test_axi_errors();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "pool") begin
+      test_pool();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "abort") begin
+      test_abort();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "passes") begin
+      test_passes();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "registers") begin
+      test_registers();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "resets") begin
+      test_resets();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "slverr") begin
+      test_slverr();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "groups") begin
+      test_groups();
+      run_done = 1'b1;
+    end
   end
 
 endmodule

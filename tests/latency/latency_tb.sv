@@ -1,5 +1,7 @@
 // Measures the cycles from a patch's last beat to its first tile-state write.
-module latency_tb;
+module latency_tb #(
+  parameter int LANES = 8
+);
 
   localparam int  CLK_HALF_PS  = 588;
   localparam int  LITE_HALF_PS = 1176;
@@ -52,6 +54,8 @@ module latency_tb;
   logic         m_axi_wlast;
   logic         m_axi_bvalid = 1'b0;
   logic         m_axi_bready;
+  logic [1:0]   m_axi_bresp = 2'b00;
+  logic [3:0]   m_axi_bid = 4'd0;
   logic         s_axil_awvalid = 1'b0;
   logic         s_axil_awready;
   logic [11:0]  s_axil_awaddr = '0;
@@ -60,64 +64,25 @@ module latency_tb;
   logic [31:0]  s_axil_wdata = '0;
   logic [3:0]   s_axil_wstrb = '0;
   logic         s_axil_bvalid;
+  logic         s_axil_bready = 1'b1;
   logic [1:0]   s_axil_bresp;
   logic         s_axil_arvalid = 1'b0;
   logic         s_axil_arready;
   logic [11:0]  s_axil_araddr = '0;
   logic         s_axil_rvalid;
+  logic         s_axil_rready = 1'b1;
   logic [31:0]  s_axil_rdata;
   logic [1:0]   s_axil_rresp;
   logic         irq;
+  logic         scan_en = 1'b0;
+  logic [47:0]  scan_in = '0;
   logic [47:0]  scan_out;
 
-  binner dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .lite_clk       (lite_clk),
-    .lite_rst_n     (lite_rst_n),
-    .s_axis_tvalid  (s_axis_tvalid),
-    .s_axis_tready  (s_axis_tready),
-    .s_axis_tdata   (s_axis_tdata),
-    .s_axis_tlast   (s_axis_tlast),
-    .m_axi_awvalid  (m_axi_awvalid),
-    .m_axi_awready  (m_axi_awready),
-    .m_axi_awaddr   (m_axi_awaddr),
-    .m_axi_awlen    (m_axi_awlen),
-    .m_axi_awsize   (m_axi_awsize),
-    .m_axi_awburst  (m_axi_awburst),
-    .m_axi_awid     (m_axi_awid),
-    .m_axi_awcache  (m_axi_awcache),
-    .m_axi_awprot   (m_axi_awprot),
-    .m_axi_wvalid   (m_axi_wvalid),
-    .m_axi_wready   (m_axi_wready),
-    .m_axi_wdata    (m_axi_wdata),
-    .m_axi_wstrb    (m_axi_wstrb),
-    .m_axi_wlast    (m_axi_wlast),
-    .m_axi_bvalid   (m_axi_bvalid),
-    .m_axi_bready   (m_axi_bready),
-    .m_axi_bresp    (2'b00),
-    .m_axi_bid      (4'd0),
-    .s_axil_awvalid (s_axil_awvalid),
-    .s_axil_awready (s_axil_awready),
-    .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_wvalid  (s_axil_wvalid),
-    .s_axil_wready  (s_axil_wready),
-    .s_axil_wdata   (s_axil_wdata),
-    .s_axil_wstrb   (s_axil_wstrb),
-    .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (1'b1),
-    .s_axil_bresp   (s_axil_bresp),
-    .s_axil_arvalid (s_axil_arvalid),
-    .s_axil_arready (s_axil_arready),
-    .s_axil_araddr  (s_axil_araddr),
-    .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (1'b1),
-    .s_axil_rdata   (s_axil_rdata),
-    .s_axil_rresp   (s_axil_rresp),
-    .irq            (irq),
-    .scan_en        (1'b0),
-    .scan_in        (48'd0),
-    .scan_out       (scan_out)
+  // The four-lane block is this core with LANES = 4 behind a wrapper of its own ports.
+  binner #(
+    .LANES (LANES)
+  ) dut (
+    .*
   );
 
   int failures = 0;
@@ -254,42 +219,89 @@ module latency_tb;
     granule_address = LIST_BASE + 40'((64 * ty + tx) << 3) * 40'd16;
   endfunction
 
-  // BANK WRITE PROBE
-  // A bank write strobe seen at the falling edge lands at the next rising edge.
-  logic [7:0] bank_write;
-  time        first_write_edge;
-  logic       armed = 1'b0;
+  // BANK WRITE PROBES
+  // A bank write strobe seen at the falling edge lands at the next rising edge. Each write is
+  // charged to the patch that owns its tile.
+  logic [7:0]       bank_write;
+  logic [7:0][7:0]  bank_address;
+  int               tile_owner [2048];
+  time              first_write_edge [$];
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_probe
-    assign bank_write[lane] = dut.g_lane[lane].u_lane.u_bank.enable && dut.g_lane[lane].u_lane.u_bank.write;
-  end
-
-  always @(negedge clk) begin
-    if (armed && |bank_write && !dut.clear_valid) begin
-      first_write_edge = $time + CLK_HALF_PS;
-      armed = 1'b0;
+  if (LANES == 4) begin : g_dual_probe
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+        assign bank_write[2*lane+bank] = dut.g_dual_lane[lane].u_lane.g_banks[bank].u_bank.enable
+                                         && dut.g_dual_lane[lane].u_lane.g_banks[bank].u_bank.write;
+        assign bank_address[2*lane+bank] = dut.g_dual_lane[lane].u_lane.g_banks[bank].u_bank.address;
+      end
+    end
+  end else begin : g_probe
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      assign bank_write[lane] = dut.g_lane[lane].u_lane.u_bank.enable && dut.g_lane[lane].u_lane.u_bank.write;
+      assign bank_address[lane] = dut.g_lane[lane].u_lane.u_bank.address;
     end
   end
+
+  // Tile of a bank address, with the bank numbered lane * 2 + bank at four lanes
+  function automatic int tile_of(input int index, input logic [7:0] address);
+    int tx;
+    int ty;
+    if (LANES == 4) begin
+      tx = 4 * int'(address[3:0]) + 2 * (index % 2) + (index / 2) % 2;
+      ty = 2 * int'(address[7:4]) + index / 4;
+    end else begin
+      tx = 4 * int'(address[3:0]) + index % 4;
+      ty = 2 * int'(address[7:4]) + index / 4;
+    end
+    return 64 * ty + tx;
+  endfunction
+
+  initial
+    foreach (tile_owner[t])
+      tile_owner[t] = -1;
+
+  always @(negedge clk) begin
+    int owner;
+    if (!dut.clear_valid)
+      for (int index = 0; index < 8; index++)
+        if (bank_write[index]) begin
+          owner = tile_owner[tile_of(index, bank_address[index])];
+          if (owner >= 0 && first_write_edge[owner] == 0)
+            first_write_edge[owner] = $time + CLK_HALF_PS;
+        end
+  end
+
+  // Patch `index` owns every tile of its footprint from now on
+  function automatic void claim(input int index, input int tx0, input int ty0, input int tx1, input int ty1);
+    while (first_write_edge.size() <= index)
+      first_write_edge.push_back(0);
+    for (int ty = ty0; ty <= ty1; ty++)
+      for (int tx = tx0; tx <= tx1; tx++)
+        tile_owner[64 * ty + tx] = index;
+  endfunction
 
   // TEST
   int   limit = 18;
   int   worst = 0;
-  int   cycles;
-  time  accept_edge;
+  int   patches = 0;
   logic [31:0] value;
 
-  task automatic measure(input string name, input int count, input int x_pixels, input int y_pixels, input int offset);
+  function automatic int latency_of(input int index, input time accept_edge);
+    return int'((first_write_edge[index] - accept_edge) / (2 * CLK_HALF_PS));
+  endfunction
+
+  // Sends the beats of one patch without a gap and returns the edge that takes its last beat
+  task automatic send_patch(input int count, input int x_pixels[16], input int y_pixels[16],
+                            output time accept_edge);
     logic [255:0] beat;
     int           beats;
-    repeat (200 + offset)
-      @(posedge clk);
-    #(DRIVE_PS);
-    send_beat(header(32'h100 + 32'(count), count), 1'b0);
+    send_beat(header(32'h100 + 32'(patches), count), 1'b0);
     beats = (count + 3) / 4;
     for (int b = 0; b < beats; b++) begin
       beat = '0;
       for (int k = 0; k < 4; k++)
-        beat[64*k +: 64] = point(x_pixels + k, y_pixels + b);
+        if (4 * b + k < count)
+          beat[64*k +: 64] = point(x_pixels[4*b+k], y_pixels[4*b+k]);
       s_axis_tvalid = 1'b1;
       s_axis_tdata  = beat;
       s_axis_tlast  = b == beats - 1;
@@ -298,15 +310,90 @@ module latency_tb;
       while (!s_axis_tready);
       @(posedge clk);
       accept_edge = $time;
-      armed = b == beats - 1;
       #(DRIVE_PS);
       s_axis_tvalid = 1'b0;
     end
-    wait (!armed);
-    cycles = int'((first_write_edge - accept_edge) / (2 * CLK_HALF_PS));
+  endtask
+
+  task automatic wait_written(input int index);
+    int waited = 0;
+    while (first_write_edge[index] == 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (first_write_edge[index] == 0) begin
+      $display("FAIL patch %0d never reached a bank", index);
+      failures++;
+    end
+  endtask
+
+  // One patch to an idle walker, with the bound FIFO empty
+  task automatic measure(input string name, input int count, input int x_pixels, input int y_pixels, input int offset);
+    int  xs[16];
+    int  ys[16];
+    int  cycles;
+    time accept_edge;
+    for (int i = 0; i < 16; i++) begin
+      xs[i] = x_pixels + i % 4;
+      ys[i] = y_pixels + i / 4;
+    end
+    repeat (200 + offset)
+      @(posedge clk);
+    #(DRIVE_PS);
+    claim(patches, x_pixels / 32, y_pixels / 32, (x_pixels + 3) / 32, (y_pixels + (count - 1) / 4) / 32);
+    send_patch(count, xs, ys, accept_edge);
+    wait_written(patches);
+    cycles = latency_of(patches, accept_edge);
+    patches++;
     $display("%s: %0d cycles", name, cycles);
     if (cycles > worst)
       worst = cycles;
+  endtask
+
+  // Rated patches back to back: 16 points and a 3x4 footprint on two group rows of one 4-wide
+  // column, so the last beats come five cycles apart
+  task automatic measure_rated(input int count);
+    int  xs[16];
+    int  ys[16];
+    int  first;
+    int  cycles;
+    int  column;
+    int  row;
+    int  rated_worst;
+    time accept_edge [$];
+    time edge_taken;
+    first = patches;
+    rated_worst = 0;
+    for (int k = 0; k < count; k++) begin
+      column = 4 * (k % 16) + k / 16 % 2;
+      row = 4 * (k / 16 % 8);
+      for (int i = 0; i < 16; i++) begin
+        xs[i] = 32 * column + 5 + (i * 7) % 80;
+        ys[i] = 32 * row + 5 + (i * 13) % 110;
+      end
+      xs[0] = 32 * column + 3;
+      ys[0] = 32 * row + 3;
+      xs[15] = 32 * (column + 2) + 28;
+      ys[15] = 32 * (row + 3) + 28;
+      claim(patches, column, row, column + 2, row + 3);
+      send_patch(16, xs, ys, edge_taken);
+      accept_edge.push_back(edge_taken);
+      patches++;
+    end
+    for (int k = 0; k < count; k++) begin
+      wait_written(first + k);
+      cycles = latency_of(first + k, accept_edge[k]);
+      if (k > 0 && accept_edge[k] - accept_edge[k-1] != 5 * 2 * CLK_HALF_PS) begin
+        $display("FAIL rated patch %0d: last beat %0d cycles after the one before", k,
+                 (accept_edge[k] - accept_edge[k-1]) / (2 * CLK_HALF_PS));
+        failures++;
+      end
+      if (cycles > rated_worst)
+        rated_worst = cycles;
+    end
+    $display("%0d rated patches back to back: worst %0d cycles", count, rated_worst);
+    if (rated_worst > worst)
+      worst = rated_worst;
   endtask
 
   initial begin
@@ -340,7 +427,13 @@ module latency_tb;
     measure("16 points, even start", 16, 500, 300, 0);
     measure("16 points, odd start", 16, 990, 500, 1);
 
-    $display("latency %0d cycles, limit %0d", worst, limit);
+    // Rated traffic: every patch arrives while the walker may still step the one before.
+    repeat (200)
+      @(posedge clk);
+    #(DRIVE_PS);
+    measure_rated(48);
+
+    $display("latency at %0d lanes %0d cycles, limit %0d", LANES, worst, limit);
     if (failures == 0 && worst <= limit)
       $display("LATENCY PASS");
     else
