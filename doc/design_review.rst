@@ -451,9 +451,10 @@ the work that each names.
      - serious
      - The figure is taken at the output, between the L2 writes of the first
        and last bound records over at least 1,000 patches, for both blocks
-     - bench ``test=workload`` of ``binner`` and ``binner4``, and a
-       ``[[fault]]`` in each configuration with a walker slowed on purpose,
-       which must fail it
+     - bench ``test=workload`` of ``binner`` (5.0) and ``binner4`` (5.004 in
+       run r30), and a ``[[fault]]`` in each configuration with a walker
+       slowed on purpose, which the workload run catches (``signoff run
+       --only faults`` of both configurations, and r30's sign-off)
    * - FL2
      - At one group every two cycles a rated 3x4 footprint takes eight walker
        cycles at four lanes. Rated patches five cycles apart find the FIFO
@@ -464,8 +465,9 @@ the work that each names.
        odd ones), so a rated footprint takes four or five cycles. The
        18-cycle bound is stated for rated patches back to back as well,
        while no burst of granules holds the walker back
-     - ``make unit-walker4`` (issue by bank parity in ``tile_walker``), and
-       ``make latency`` with rated patches sent back to back, for both blocks
+     - ``make unit-walker4`` (issue by bank parity in ``tile_walker``; 800
+       back-to-back groups in 801 cycles), and ``make latency`` with rated
+       patches sent back to back, for both blocks (15 cycles each in r30)
    * - FL3
      - ``eco/revision2.patch`` is applied without fuzz, and the lines of
        ``lite_regs.sv`` and the reference package that hold the block
@@ -474,7 +476,8 @@ the work that each names.
      - minor
      - The identifier is the ``BLOCK_ID`` parameter of ``lite_regs``, set by
        the wrapper ``binner4``, and the patched lines stay as they are
-     - ``make rev2-source`` in CI, which applies the patch without fuzz
+     - ``make rev2-source`` in CI, which applies the patch without fuzz, and
+       ``ID`` read as 0x424E0402 in the bench of ``binner4``
    * - FL4
      - The specification said that a group can still issue with only eight
        chunks free. With more groups in flight at four chunks each, that
@@ -484,25 +487,31 @@ the work that each names.
        for the groups of the last six cycles plus two, lane queues of eight,
        six groups unseen by the headroom flag, eight chunks free at the
        latest issue
-     - bench ``test=pool`` of ``binner4``
+     - bench ``test=pool`` and ``test=groups`` of ``binner4`` (r30), and the
+       Murphi model of the two-bank lane (doc/models.rst)
    * - FL5
      - The abstract and its read-back look up the macro by the name
        ``binner``, so a build with top ``binner4`` stops at hand-off
      - minor
      - The flow scripts take the top module from each block's settings, for
        the hand-off views and their read-back as well
-     - ``make handoff-check`` of ``binner4``
+     - ``make handoff-check`` of ``binner4`` in run r30 (every view read,
+       timing within 1.8 ps of sign-off)
    * - FL6
      - The spare-cell keep-outs are bins of r20's eight-lane congestion map
        and mark nothing on the smaller die
      - minor
      - ``binner4`` takes its keep-outs from its own first route
-     - ``binner4``'s first route, and ``make spare-check`` of ``binner4``
+     - ``make congestion-map`` on ``binner4``'s first global route (no 10 um
+       bin at 70% of any of M2 to M5, so no keep-out), and ``make
+       spare-check`` of ``binner4`` in r30 (38 clusters, farthest register
+       19.6 um)
    * - FL7
      - The entry for the ``LANES`` guard (CH4.11) and the README said that
        only eight lanes elaborate
      - minor
      - ``rtl/binner.sv`` stops elaboration for any ``LANES`` other than 4 and
        8, and both texts say which builds exist
-     - elaboration of ``binner`` with ``LANES`` = 4 (``binner4``) and with
-       ``LANES`` = 6, CH4.11
+     - elaboration of ``binner`` with ``LANES`` = 4 (``binner4``, r30) and
+       with ``LANES`` = 6, which Verilator stops at the guard's ``$fatal``,
+       CH4.11

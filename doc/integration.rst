@@ -16,6 +16,14 @@ built revision 1 and revision 2 from one clean checkout, and every own check
 passes (see the last section). Every figure below names the run
 that made it.
 
+The four-lane block ``binner4`` has the same ports, pins, clocks, resets,
+supplies and budgets, and its own outline of 168.171 x 235.440 um with the
+same core margins and pin sides. ``make BLOCK=binner4 handoff`` writes its
+views, named ``binner4``, into ``build/binner4/handoff``. It has had one full
+pass (run r30, SIGNOFF PASS on that database) but not yet a clean
+``make signoff``, so its views are for floorplanning and early timing only.
+The figures below are the eight-lane block's.
+
 Hand-off views
 --------------
 

@@ -182,6 +182,33 @@ Runs
        command run exactly once or not at all, no event twice
      - LM1, LM5
 
+Four lanes
+----------
+
+The same bench takes the lane count as a parameter. ``tb/binner4_tb.sv``
+sets ``LANES`` = 4 and places ``binner4``, built from the revision-2 sources,
+and the reference package then maps tiles to lanes and banks, walks 2x2
+groups and hands out chunks by group, then by lane. Every run of the
+eight-lane block also runs at four lanes, with the four-lane copies of the
+model's cases in tests/cases/four_lane. One run is added for both blocks:
+
+* ``groups``: one tile hit by two groups of one bank two cycles apart with
+  the other bank's group between, and one bank address hit in both banks on
+  consecutive groups, at two chunk sizes; a 64x32 pass whose flush walks
+  every tile of both banks of every lane; a stream whose L2 image differs
+  between the two chunk orders, checked against both; the chunk order of a
+  3x4 footprint whose every tile links, against the order that the interface
+  note gives; and pool stalls with every lane of a group taking a chunk.
+
+Below the top level, ``make unit-dual-lane`` drives four dual-bank lanes and
+the allocator with groups for alternating banks in consecutive cycles, and
+``make unit-walker4`` runs the walker's unit bench at four lanes.
+
+Each configuration has a ``[[fault]]``, tests/faults/slow_walker.patch: a
+walker that rests two cycles after every group. The workload run catches it
+on both blocks through the output-side figure, and ``make latency`` on
+binner4 through rated patches sent back to back.
+
 Readings of the specification
 -----------------------------
 
@@ -191,9 +218,11 @@ Where the interface note leaves a choice, the bench takes these readings.
   group columns inner. The interface note fixes only the lane order inside a
   group, and the image depends on it whenever two groups of one patch take
   chunks. The Python model takes the same order.
-* ``patch_cycles`` counts the cycles from the first accepted beat to the
-  last beat of the last patch, both included, so a stream that never stalls
-  gives exactly 5.000.
+* ``patch_cycles`` is taken at the output: the cycles between the W beats
+  that carry the first and the last bound record of the workload (over
+  1,000 patches), divided by the patches between them. A walker slower than
+  the stream then shows, since the FIFO's 256 records no longer hide it, and
+  no pipeline latency enters the figure.
 * ``bvalid`` and ``rvalid`` rise in the cycle after the handshake, and a
   write or read is not taken in a cycle in which its response is still
   waiting, even if that response is taken at the same edge.
@@ -214,6 +243,14 @@ Where the interface note leaves a choice, the bench takes these readings.
 
 Results
 -------
+
+At four lanes all twelve runs pass in the sign-off of run r30, with
+``patch_cycles`` 5.004 (goal at most 8.0), line and branch coverage 99.77%
+and 99.73%, and 28 of 30 and 20 of 20 mutants caught. With the ``groups``
+run and the output-side figure, the eight-lane bench also passes all twelve
+runs (CI of commit ``a671ec3``: ``patch_cycles`` 5.0, coverage 99.76% and
+99.73%, mutants 27 of 30 and 18 of 20). The table below is the eight-lane
+bench as it stood before those two changes.
 
 All ten runs pass on the RTL. Local run times with ``make bench`` are below
 0.3 s each. The sign-off bench check passed all ten runs in 96 s, including

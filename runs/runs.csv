@@ -58,3 +58,5 @@ r27_rev2,2026-12-26,signoff,52.9,0.0,3.8,0,0,,7ebdf3e
 r28_rev2,2026-12-26,signoff,13.9,0.0,4.3,0,0,,711e3a2
 r29_signoff,2026-12-26,signoff,81.1,0.0,5.0,0,0,,24a8022
 r29_rev2,2026-12-26,signoff,67.7,0.0,5.0,0,0,,24a8022
+r30_binner4_pass1,2026-12-26,signoff,86.2,0.0,-5.2,0,0,7833.7,working tree (RTL before 7820bb7)
+r30_binner4,2026-12-26,signoff,37.9,0.0,0.8,0,0,7832.3,5c81b2e flow and 7820bb7 RTL; sign-off at a671ec3
