@@ -33,3 +33,20 @@ binner-rev2,setup_slack_ns,0.067719
 binner-rev2,synth_cells,50839
 binner-rev2,timed_endpoints,90152
 binner-rev2,wire_length_um,573987
+binner4,bench_backpressure_patch_cycles,5.06
+binner4,bench_cycles,6240
+binner4,bench_patch_cycles,5.004
+binner4,bench_workload_from_ns,412.2
+binner4,bench_workload_to_ns,7315.3
+binner4,cell_area_um2,7832.33
+binner4,core_area_um2,35489.1
+binner4,die_area_um2,39594.2
+binner4,excepted_endpoints,0
+binner4,exceptions,1
+binner4,hold_slack_ns,0.000834
+binner4,period_ns,1.176
+binner4,power_mw,59.3647
+binner4,setup_slack_ns,0.037866
+binner4,synth_cells,37887
+binner4,timed_endpoints,64862
+binner4,wire_length_um,413315
