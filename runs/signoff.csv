@@ -1,9 +1,9 @@
 name,figure,value
-binner,bench_backpressure_patch_cycles,5
-binner,bench_cycles,4440
+binner,bench_backpressure_patch_cycles,5.041
+binner,bench_cycles,6238
 binner,bench_patch_cycles,5
 binner,bench_workload_from_ns,412.2
-binner,bench_workload_to_ns,5198.5
+binner,bench_workload_to_ns,7313
 binner,cell_area_um2,10763.2
 binner,core_area_um2,39730.5
 binner,die_area_um2,44073.4
@@ -16,11 +16,11 @@ binner,setup_slack_ns,0.081141
 binner,synth_cells,50940
 binner,timed_endpoints,90144
 binner,wire_length_um,573894
-binner-rev2,bench_backpressure_patch_cycles,5
-binner-rev2,bench_cycles,4440
+binner-rev2,bench_backpressure_patch_cycles,5.041
+binner-rev2,bench_cycles,6238
 binner-rev2,bench_patch_cycles,5
 binner-rev2,bench_workload_from_ns,412.2
-binner-rev2,bench_workload_to_ns,5198.5
+binner-rev2,bench_workload_to_ns,7313
 binner-rev2,cell_area_um2,10763.2
 binner-rev2,core_area_um2,39730.5
 binner-rev2,die_area_um2,44073.4
