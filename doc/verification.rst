@@ -334,7 +334,12 @@ Not checked
 -----------
 
 * The 18-cycle latency from the last beat to the first tile-state write is
-  not visible at the ports. The bench does not measure it.
+  not visible at the ports. The bench does not measure it; ``make latency``
+  probes it inside both blocks, idle and with rated patches sent back to
+  back.
+* The workload run also fails when the walker falls more than 50 cycles
+  (ten patches) behind the stream. That bound is the bench's own, not the
+  specification's.
 * The bench checks that at most 255 writes are outstanding, not that the
   block reaches 255.
 * Scan is not exercised. ``scan_en`` and ``scan_in`` are held at 0 and

@@ -7,6 +7,7 @@ MODEL_CASES := tests/cases
 
 cases:
 	$(MODEL_PYTHON) model/gen_cases.py $(MODEL_CASES)
+	$(MODEL_PYTHON) model/gen_cases.py $(MODEL_CASES)/four_lane --lanes 4
 
 model-test:
 	$(MODEL_PYTHON) -m unittest discover -s tests/model -v
