@@ -42,7 +42,10 @@ revision 2) changed 0 cells (none added, removed, resized or moved, fill and
 taps included) and rerouted 70 nets, with the base layers, ports, pins, pin
 order, outline, clock tree and V7 to M9 unchanged; it uses 36 spare cells of
 the two AXI4-Lite clusters (runs/r29_edits.txt). The rows of
-runs/signoff.csv for both configurations come from r29 (commit `294cb8c`).
+runs/signoff.csv for both configurations come from r29 (commit `294cb8c`),
+except the bench figures, which `signoff run --only bench --record` renewed
+at commit `1175da5` after the workload figure moved to the output (5.0 before
+and after).
 
 What made revision 2 pass on the repeatable flow: the 30 AXI4-Lite inputs
 that a fix of those registers reads now take BUFx4 port buffers, held
