@@ -83,7 +83,6 @@ module pass_control #(
   logic       abort_now;
   logic       clear_last;
   logic       clear_for_pass;    // the running clear belongs to a pass, not to rst_n
-  logic       stream_opened;
   logic       marker_arrived;
   logic [3:0] settle_count;
   logic       settled;
@@ -258,23 +257,19 @@ module pass_control #(
   end
 
   // STREAM
+  // A pass that START began owns the stream from the start of its clear, so
+  // an ABORT anywhere in the pass discards the pass's beats through its
+  // end-of-pass beat, unless that has arrived. The clear after rst_n belongs
+  // to no pass and discards nothing.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stream_opened  <= 1'b0;
+    if (!rst_n || start_take)
       marker_arrived <= 1'b0;
-    end else if (start_take) begin
-      stream_opened  <= 1'b0;
-      marker_arrived <= 1'b0;
-    end else begin
-      if (state == RUN)
-        stream_opened <= 1'b1;
-      if (marker_seen)
-        marker_arrived <= 1'b1;
-    end
+    else if (marker_seen)
+      marker_arrived <= 1'b1;
   end
 
   assign stream_open    = state == RUN;
-  assign stream_discard = (state == ABORT) & stream_opened & ~marker_arrived;
+  assign stream_discard = (state == ABORT) & clear_for_pass & ~marker_arrived;
   assign walk_stop      = state == ABORT;
 
   // ABORT SETTLE

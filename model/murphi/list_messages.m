@@ -298,6 +298,8 @@ begin
   assert outstanding = 0 & responses = 0 "START taken with a write outstanding";
   start_posted := false;
   pass := BANK_CLEAR;
+  -- The pass owns the stream from the start of its clear, so an ABORT there discards it too.
+  stream_open := true;
   next_patch := 1;
   walker := WALK;
   next_record := 0;
@@ -320,7 +322,6 @@ rule "bank clear ends"
 ==>
 begin
   pass := RUN;
-  stream_open := true;
 end;
 
 rule "drain ends"
