@@ -43,6 +43,10 @@ set eco_hold_margin 5                   ;# ps, on extracted parasitics
 # corner on its own extraction; in r17 it chose a register 1.9 ps earlier than the flow's, so a port path that
 # the ECO left 2 ps in hand failed by 0.045 ps. A pass that ends under this floor asks for another.
 set eco_hold_floor 2                    ;# ps
+# In r30 that choice differed by more: the ECO left scan-input paths 5 ps in hand and sign-off read them
+# -5.2 ps. The ECO's hold repair therefore counts every input port's hold against a minimum input delay this
+# much earlier (::input_hold_extra in the SDC), which adds buffers only ahead of the ports' first registers.
+set eco_input_hold_extra 12             ;# ps
 set eco_passes 3                        ;# at most
 
 # ROUTING

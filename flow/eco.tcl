@@ -16,6 +16,8 @@ set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 set tag [expr {$pass == 1 ? "" : "_p$pass"}]
 set reports $out/reports
 file mkdir $reports
+# Input ports' hold is repaired against an earlier minimum delay than sign-off's (backend_settings.tcl).
+set ::input_hold_extra $eco_input_hold_extra
 if {$pass == 1} {
   resume 5_route
 } else {
