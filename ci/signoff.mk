@@ -11,13 +11,13 @@ signoff:
 
 signoff-eight:
 	@status=0; \
-	$(MAKE) -j1 --no-print-directory BLOCK=binner signoff-base || status=1; \
+	$(MAKE) -j1 --no-print-directory BLOCK=binner LATENCY_BLOCKS=binner signoff-base || status=1; \
 	$(MAKE) -j1 --no-print-directory BLOCK=binner signoff-rev2 || status=1; \
 	exit $$status
 
 # Folders that both sides would share get the four-lane block's own.
 signoff-four:
-	$(MAKE) -j1 --no-print-directory BLOCK=binner4 CHECKS_DIR=build/binner4/checks LATENCY_DIR=build/binner4/latency \
+	$(MAKE) -j1 --no-print-directory BLOCK=binner4 CHECKS_DIR=build/binner4/checks LATENCY_DIR=build/binner4/latency LATENCY_BLOCKS=binner4 \
 	  signoff-base
 
 signoff-base: signoff-own

@@ -26,7 +26,15 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after global placement"
 
 [power]
-workload = "test=workload"
+# Rated patches at the stream's full rate: every block keeps pace with them.
+workload = "test=rated"
+
+# THROUGHPUT
+# Rated patches whose footprints repeat or rotate (the worst of three streams); the requirement's rate
+# holds for them too.
+[[goal]]
+figure = "bench_footprints_patch_cycles"
+max = 8.0
 
 [[allow]]
 what = "constant_output"
@@ -45,7 +53,7 @@ figure = "die_area_um2"         # 1.4:1 outline at 56% starting utilization of t
 max = 39594.2
 
 # FAULTS
-# A walker slower than the stream falls behind it in the workload, and misses the throughput goal.
+# A walker slower than its required rate misses it in the workload, at any tile offset.
 [[fault]]
 patch = "tests/faults/slow_walker.patch"
 build = "make rev2-source"                 # the bench reads the revision-2 copy of rtl/
@@ -55,5 +63,5 @@ fails = "bench:run/test=workload"
 [[fault]]
 name = "slow_walker_latency"
 patch = "tests/faults/slow_walker.patch"
-command = "make latency"
+command = "make latency-binner4"
 says = "LATENCY FAIL"

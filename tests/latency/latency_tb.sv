@@ -396,6 +396,50 @@ module latency_tb #(
       worst = rated_worst;
   endtask
 
+  // A 1x1 16-point patch right behind a 3x4 footprint at any tile offset: its last beat comes five
+  // cycles after the footprint's, so its record finds the bound FIFO empty while the walker may still
+  // step the footprint's groups. The requirement's latency holds for footprints wherever they lie.
+  task automatic measure_behind(input int tx0, input int ty0, input int px, input int py);
+    int  xs[16];
+    int  ys[16];
+    int  cycles;
+    time first_edge;
+    time second_edge;
+    for (int i = 0; i < 16; i++) begin
+      xs[i] = 32 * tx0 + 5 + (i * 7) % 80;
+      ys[i] = 32 * ty0 + 5 + (i * 13) % 110;
+    end
+    xs[0] = 32 * tx0 + 3;
+    ys[0] = 32 * ty0 + 3;
+    xs[15] = 32 * (tx0 + 2) + 28;
+    ys[15] = 32 * (ty0 + 3) + 28;
+    repeat (200)
+      @(posedge clk);
+    #(DRIVE_PS);
+    claim(patches, tx0, ty0, tx0 + 2, ty0 + 3);
+    send_patch(16, xs, ys, first_edge);
+    patches++;
+    for (int i = 0; i < 16; i++) begin
+      xs[i] = 32 * px + 5 + i % 4;
+      ys[i] = 32 * py + 5 + i / 4;
+    end
+    claim(patches, px, py, px, py);
+    send_patch(16, xs, ys, second_edge);
+    if (second_edge - first_edge != 5 * 2 * CLK_HALF_PS) begin
+      $display("FAIL patch behind the footprint at tile %0d, %0d: last beat %0d cycles after the footprint's",
+               tx0, ty0, (second_edge - first_edge) / (2 * CLK_HALF_PS));
+      failures++;
+    end
+    wait_written(patches - 1);
+    wait_written(patches);
+    cycles = latency_of(patches, second_edge);
+    patches++;
+    $display("1x1 patch at tile %0d, %0d behind the 3x4 footprint at tiles x %0d to %0d, y %0d to %0d: %0d cycles",
+             px, py, tx0, tx0 + 2, ty0, ty0 + 3, cycles);
+    if (cycles > worst)
+      worst = cycles;
+  endtask
+
   initial begin
     #(60_000_000);
     $display("FAIL watchdog");
@@ -432,6 +476,14 @@ module latency_tb #(
       @(posedge clk);
     #(DRIVE_PS);
     measure_rated(48);
+
+    // Footprints off the group grid: the review's case at x 2 to 4, y 1 to 4, and others, with the
+    // 1x1 patch in tiles of both group parities.
+    measure_behind(2, 1, 40, 20);
+    measure_behind(2, 1, 41, 21);
+    measure_behind(5, 2, 42, 20);
+    measure_behind(9, 7, 43, 21);
+    measure_behind(13, 11, 40, 21);
 
     $display("latency at %0d lanes %0d cycles, limit %0d", LANES, worst, limit);
     if (failures == 0 && worst <= limit)
