@@ -26,7 +26,15 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after global placement"
 
 [power]
-workload = "test=workload"
+# Rated patches at the stream's full rate: every block keeps pace with them.
+workload = "test=rated"
+
+# THROUGHPUT
+# Rated patches whose footprints repeat or rotate (the worst of three streams); the requirement's rate
+# holds for them too.
+[[goal]]
+figure = "bench_footprints_patch_cycles"
+max = 5.0
 
 [[allow]]
 what = "constant_output"
@@ -39,7 +47,7 @@ names = ["m_axi_bid"]
 reason = "every write uses ID 0, so responses come back in order and their ID carries nothing"
 
 # FAULTS
-# A walker slower than the stream falls behind it in the workload, and misses the throughput goal.
+# A walker slower than the stream falls behind it on rated patches, and misses the required rate.
 [[fault]]
 patch = "tests/faults/slow_walker.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=rated"

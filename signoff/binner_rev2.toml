@@ -35,7 +35,15 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after global placement"
 
 [power]
-workload = "test=workload"
+# Rated patches at the stream's full rate: every block keeps pace with them.
+workload = "test=rated"
+
+# THROUGHPUT
+# Rated patches whose footprints repeat or rotate (the worst of three streams); the requirement's rate
+# holds for them too.
+[[goal]]
+figure = "bench_footprints_patch_cycles"
+max = 5.0
 
 [[allow]]
 what = "constant_output"

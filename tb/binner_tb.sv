@@ -924,14 +924,22 @@ module binner_bench #(
   endfunction
 
   // 16-point patch whose footprint stays in one group column and two group rows
-  function automatic void workload_patch(pass_config_t c);
+  // A 16-point patch whose footprint is up to 3x4 tiles, 3 wide three times in four and 4 high three
+  // times in four. A rated footprint stays inside one 4-wide tile column and two group rows; any
+  // other lies at any tile offset, as the requirement's footprints may.
+  function automatic void workload_patch(pass_config_t c, bit rated = 1'b1);
     int group_x, group_y, width, height, tx0, ty0;
     group_x = urange(0, c.width / 4 - 1);
     group_y = urange(0, c.height / 2 - 2);
     width = chance(75) ? 3 : urange(1, 3);
     height = chance(75) ? 4 : urange(1, 4);
-    tx0 = 4 * group_x + urange(0, 4 - width);
-    ty0 = 2 * group_y + urange(0, 4 - height);
+    if (rated) begin
+      tx0 = 4 * group_x + urange(0, 4 - width);
+      ty0 = 2 * group_y + urange(0, 4 - height);
+    end else begin
+      tx0 = urange(0, c.width - width);
+      ty0 = urange(0, c.height - height);
+    end
     patch_in_tiles(c, tx0, ty0, tx0 + width - 1, ty0 + height - 1, 16, random_id());
   endfunction
 
@@ -1178,16 +1186,67 @@ module binner_bench #(
     join
   endtask
 
-  // RUN: WORKLOAD AND BACK-PRESSURE
+  // RUN: WORKLOAD, RATED PATCHES AND BACK-PRESSURE
   // The rate is taken at the output, from the W beat of the first bound record to that of the
-  // last, so a walker slower than the stream cannot hide behind the bound FIFO. With an L2 that
-  // takes every beat, the walker must also keep pace with the stream, which leaves the FIFO
-  // nearly empty. The last record then follows its patch about as closely as the first, and a
-  // backlog of more than ten patches (50 cycles) means that the walker fell behind.
-  task automatic test_workload(input bit backpressure);
-    pass_config_t c;
+  // last, so a walker slower than the stream cannot hide behind the bound FIFO. A record's write
+  // waits on W behind at most one granule write of each lane (round-robin), two beats where a
+  // chunk fills and its link write follows. With an L2 that takes every beat the first record
+  // waits for none, so a figure within 2 * LANES / (n - 1) of the requirement meets it, for n
+  // records. The stream sends a 16-point
+  // patch every five cycles; a walker at the required rate falls behind it by at most the
+  // difference, and by more than ten patches (50 cycles) beyond that only if it is slower.
+  localparam real REQUIRED_PATCH_CYCLES = LANES == 8 ? 5.0 : 8.0;
+  localparam real STREAM_PATCH_CYCLES = 5.0;
+
+  // Sends the build as one pass and checks it; returns the rate and the backlog.
+  task automatic timed_pass(input pass_config_t c, input int patches, input string label, input bit backpressure,
+                            output real figure, output longint backlog);
     pass_model m;
     bit [4:0] seen;
+    m = model_of_build(shadow_config());
+    if (m.record_count != patches)
+      fail($sformatf("%s stimulus has %0d records for %0d patches", label, m.record_count, patches));
+    if (backpressure) begin
+      aw_ready_pct = 88;
+      w_ready_pct = 88;
+      b_latency_max = 40;
+    end
+    allowed_irq = EV_PASS_DONE;
+    l2_open_pass();
+    first_record_address = c.record_base;
+    last_record_address = c.record_base + 40'(16 * (patches - 1));
+    stream_accepted = 0;
+    send_build();
+    lite_write(REG_CONTROL, CMD_START);
+    await_event(EV_PASS_DONE, 60000, label, seen);
+    check_pass(m, seen, EV_PASS_DONE, label, 1'b1);
+    figure = 0.0;
+    backlog = 0;
+    if (first_record_cycle < 0 || last_record_cycle < 0)
+      fail($sformatf("%s: the bound records were not timed", label));
+    else begin
+      figure = real'(last_record_cycle - first_record_cycle) / real'(patches - 1);
+      backlog = (last_record_cycle - last_patch_cycle) - (first_record_cycle - first_patch_cycle);
+    end
+    $display("%s: patches %0d, first record on W at cycle %0d, last at cycle %0d, %0d writes, at most %0d outstanding",
+             label, patches, first_record_cycle, last_record_cycle, l2_writes, max_outstanding);
+    $display("%s: last beats of the first and last patches at cycles %0d and %0d, %0d cycles of backlog, %0.3f cycles a patch",
+             label, first_patch_cycle, last_patch_cycle, backlog, figure);
+  endtask
+
+  function automatic void check_rate(input string label, input int patches, input real figure, input longint backlog);
+    real allowed;
+    allowed = 50.0 + (REQUIRED_PATCH_CYCLES - STREAM_PATCH_CYCLES) * real'(patches - 1);
+    if (figure > REQUIRED_PATCH_CYCLES + 2.0 * real'(LANES) / real'(patches - 1))
+      fail($sformatf("%s: %0.3f cycles a patch, against the required %0.1f", label, figure, REQUIRED_PATCH_CYCLES));
+    if (real'(backlog) > allowed)
+      fail($sformatf("%s: the walker fell behind the stream by %0d cycles between the first and last records, %0.0f allowed",
+                     label, backlog, allowed));
+  endfunction
+
+  // kind: the workload at any tile offset, rated footprints, or rated footprints under back-pressure
+  task automatic test_workload(input string kind);
+    pass_config_t c;
     int patches;
     real figure;
     real from_ns;
@@ -1205,48 +1264,75 @@ module binner_bench #(
     patches = 1000;
     build.delete();
     for (int i = 0; i < patches; i++) begin
-      workload_patch(c);
+      workload_patch(c, kind != "workload");
       if (i == 0)
         first_patch_end = build.size() - 1;
     end
     last_patch_end = build.size() - 1;
     emit(1'b1, end_beat());
-    m = model_of_build(shadow_config());
-    if (m.record_count != patches)
-      fail($sformatf("workload stimulus has %0d records for %0d patches", m.record_count, patches));
-    if (backpressure) begin
-      aw_ready_pct = 88;
-      w_ready_pct = 88;
-      b_latency_max = 40;
-    end
-    allowed_irq = EV_PASS_DONE;
-    l2_open_pass();
-    first_record_address = c.record_base;
-    last_record_address = c.record_base + 40'(16 * (patches - 1));
-    stream_accepted = 0;
-    send_build();
-    lite_write(REG_CONTROL, CMD_START);
     from_ns = $realtime;
-    await_event(EV_PASS_DONE, 60000, backpressure ? "backpressure" : "workload", seen);
-    check_pass(m, seen, EV_PASS_DONE, backpressure ? "backpressure" : "workload", 1'b1);
-    if (first_record_cycle < 0 || last_record_cycle < 0)
-      fail("the bound records were not timed");
-    figure = real'(last_record_cycle - first_record_cycle) / real'(patches - 1);
-    backlog = (last_record_cycle - last_patch_cycle) - (first_record_cycle - first_patch_cycle);
-    $display("patches %0d, first record on W at cycle %0d, last at cycle %0d, %0d writes, at most %0d outstanding",
-             patches, first_record_cycle, last_record_cycle, l2_writes, max_outstanding);
-    $display("last beats of the first and last patches at cycles %0d and %0d, %0d cycles of backlog",
-             first_patch_cycle, last_patch_cycle, backlog);
-    if (!backpressure && backlog > 50)
-      fail($sformatf("the walker fell behind the stream by %0d cycles between the first and last records",
-                     backlog));
-    if (backpressure)
+    timed_pass(c, patches, kind, kind == "backpressure", figure, backlog);
+    if (kind == "backpressure")
       $display("FIGURE backpressure_patch_cycles %0.3f", figure);
     else begin
-      $display("FIGURE patch_cycles %0.3f", figure);
-      $display("FIGURE workload_from_ns %0.1f", from_ns);
-      $display("FIGURE workload_to_ns %0.1f", $realtime);
+      check_rate(kind, patches, figure, backlog);
+      if (kind == "rated")
+        $display("FIGURE rated_patch_cycles %0.3f", figure);
+      else begin
+        $display("FIGURE patch_cycles %0.3f", figure);
+        $display("FIGURE workload_from_ns %0.1f", from_ns);
+        $display("FIGURE workload_to_ns %0.1f", $realtime);
+      end
     end
+  endtask
+
+  // RUN: FOOTPRINT STREAMS
+  // Rated patches whose footprints repeat or rotate, so that the tiles of several footprints fill
+  // their granules together: one footprint repeated, 16 side by side taken in turn, and 16 spread
+  // over the pass taken in turn. Each 3x4 footprint lies in one 4-wide tile column on two group rows.
+  task automatic test_footprints();
+    pass_config_t c;
+    int patches;
+    int tx0, ty0;
+    real figure;
+    real worst;
+    longint backlog;
+    string label;
+    lite_write(REG_IRQ_ENABLE, 32'h1F);
+    patches = 1100;
+    worst = 0.0;
+    for (int stream = 0; stream < 3; stream++) begin
+      c.origin_x = 0;
+      c.origin_y = 0;
+      c.width = 64;
+      c.height = 32;
+      c.chunk_log2 = 3;
+      c.list_base = 40'h21_0000_0000;
+      c.record_base = 40'h22_0000_0000;
+      c.pool_end = 24'hFF_FFFF;
+      program_pass(c);
+      build.delete();
+      for (int i = 0; i < patches; i++) begin
+        case (stream)
+          0: begin tx0 = 20; ty0 = 6; end
+          1: begin tx0 = 4 * (i % 16); ty0 = 0; end
+          default: begin tx0 = 4 * ((7 * (i % 16)) % 16) + (i % 2); ty0 = 2 * ((5 * (i % 16)) % 15); end
+        endcase
+        patch_in_tiles(c, tx0, ty0, tx0 + 2, ty0 + 3, 16, random_id());
+        if (i == 0)
+          first_patch_end = build.size() - 1;
+      end
+      last_patch_end = build.size() - 1;
+      emit(1'b1, end_beat());
+      label = stream == 0 ? "one footprint repeated" : stream == 1 ? "16 footprints side by side"
+                                                                   : "16 footprints spread";
+      timed_pass(c, patches, label, 1'b0, figure, backlog);
+      check_rate(label, patches, figure, backlog);
+      if (figure > worst)
+        worst = figure;
+      lite_write(REG_IRQ_STATUS, 32'h1F);
+    end
+    $display("FIGURE footprints_patch_cycles %0.3f", worst);
   endtask
 
   // RUN: RANDOM PATCHES
@@ -1656,21 +1742,30 @@ module binner_bench #(
     if (irq === 1'b1)
       fail("ABORT in IDLE raised an event");
 
-    // ABORT in CLEAR: the stream never opens
-    $display("%0d: ABORT in CLEAR: the stream never opens", cycle);
+    // ABORT in CLEAR: the pass's stream, presented from START on, is discarded through its
+    // end-of-pass beat before ABORT_DONE
+    $display("%0d: ABORT in CLEAR: the pass's stream is discarded", cycle);
     allowed_irq = EV_ABORT_DONE;
-    stream_probe = 1'b1;
+    build.delete();
+    for (int i = 0; i < 40; i++)
+      small_patch(c, 16);
+    emit(1'b1, end_beat());
+    total_beats = build.size();
     l2_open_pass();
+    stream_accepted = 0;
+    send_build();
     lite_write(REG_CONTROL, CMD_START);
     lite_write(REG_CONTROL, CMD_ABORT);
     await_event(EV_ABORT_DONE, 3000, "abort in CLEAR", seen);
     if (seen != EV_ABORT_DONE)
       fail($sformatf("abort in CLEAR: events %h", seen));
+    if (stream_queue.size() != 0 || stream_accepted != total_beats)
+      fail($sformatf("abort in CLEAR: %0d of the pass's %0d beats taken by ABORT_DONE", stream_accepted,
+                     total_beats));
     if (l2_writes != 0)
       fail("abort in CLEAR wrote to L2");
     wait_state(ST_IDLE, 1000, "abort in CLEAR");
     lite_write(REG_IRQ_STATUS, 32'h1F);
-    stream_probe = 1'b0;
     wait_clk(4);
 
     // ABORT mid-pass with AW held back and W beats accepted ahead of it
@@ -2100,7 +2195,8 @@ module binner_bench #(
   task automatic abort_in_clear();
     bit [4:0] seen;
     int after_reset[$] = '{1, 2, 128, 254, 255};
-    int after_start[$] = '{7, 127, 255};
+    int after_start[$] = '{7, 127, 249, 251, 253, 255};
+    int total_beats;
     longint lite_edge;
     longint release_edge;
     longint start_edge;
@@ -2111,7 +2207,8 @@ module binner_bench #(
     for (int i = 0; i < after_reset.size() + after_start.size(); i++) begin
       allowed_irq = EV_ABORT_DONE;
       l2_open_pass();
-      stream_probe = 1'b1;
+      // The clear after rst_n belongs to no pass, so a beat offered then must stay at the port.
+      stream_probe = i < after_reset.size();
       if (i < after_reset.size()) begin
         // clear cycle 0 ends at the first edge with rst_n high, and ABORT is taken one cycle
         // after its write completes, at edge lite_edge + 6 + 2 * lite_cycles
@@ -2139,8 +2236,16 @@ module binner_bench #(
           fail($sformatf("ABORT after rst_n aimed at clear cycle %0d, taken in %0d", k,
                          write_edge - release_edge));
       end else begin
-        // START is taken one cycle after its write completes, so clear cycle 0 follows
+        // START is taken one cycle after its write completes, so clear cycle 0 follows. The hull
+        // stage presents the pass from its START on, and the ABORT must discard all of it.
         k = after_start[i - after_reset.size()];
+        build.delete();
+        for (int p = 0; p < 30; p++)
+          small_patch(shadow_config(), 16);
+        emit(1'b1, end_beat());
+        total_beats = build.size();
+        stream_accepted = 0;
+        send_build();
         lite_write(REG_CONTROL, CMD_START);
         start_edge = write_edge;
         while (cycle + 6 < start_edge + k + 1)
@@ -2155,6 +2260,9 @@ module binner_bench #(
         fail($sformatf("ABORT in clear cycle %0d: events %h", k, seen));
       if (l2_writes != 0)
         fail($sformatf("ABORT in clear cycle %0d wrote to L2", k));
+      if (i >= after_reset.size() && (stream_queue.size() != 0 || stream_accepted != total_beats))
+        fail($sformatf("ABORT in clear cycle %0d after START: %0d of the pass's %0d beats taken by ABORT_DONE",
+                       k, stream_accepted, total_beats));
       wait_state(ST_IDLE, 1000, "after ABORT in CLEAR");
       lite_write(REG_IRQ_STATUS, 32'h1F);
       stream_probe = 1'b0;
@@ -3500,8 +3608,8 @@ module binner_bench #(
   string test = "workload";
   bit reset_done = 1'b0;
   bit run_done = 1'b0;
-  string runs[$] = '{"workload", "backpressure", "random", "malformed", "axi_errors", "pool",
-                     "abort", "passes", "registers", "resets", "slverr", "groups"};
+  string runs[$] = '{"workload", "rated", "footprints", "backpressure", "random", "malformed", "axi_errors",
+                     "pool", "abort", "passes", "registers", "resets", "slverr", "groups"};
 
   initial begin
     int seed;
@@ -3540,16 +3648,16 @@ module binner_bench #(
   // a single process holding all runs took most of an hour to compile.
   initial begin
     wait (reset_done);
-    if (test == "workload") begin
-      test_workload(1'b0);
+    if (test == "workload" || test == "rated" || test == "backpressure") begin
+      test_workload(test);
       run_done = 1'b1;
     end
   end
 
   initial begin
     wait (reset_done);
-    if (test == "backpressure") begin
-      test_workload(1'b1);
+    if (test == "footprints") begin
+      test_footprints();
       run_done = 1'b1;
     end
   end
