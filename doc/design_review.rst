@@ -137,10 +137,13 @@ Second review
        decoder takes the held fourth beat as a header, and bit 37 (a bit of
        the first point's y) may close the new pass
      - serious
-     - After ``ABORT`` the decoder accepts and discards beats through the
-       end-of-pass beat, unless it has arrived. The stream's sender is reset
-       with ``rst_n``
-     - bench ``test=abort``
+     - After ``ABORT`` of a pass that ``START`` began, wherever it falls,
+       bank clear included, the decoder accepts and discards beats through
+       the end-of-pass beat, unless it has arrived. The stream's sender is
+       reset with ``rst_n``
+     - bench ``test=abort``: ``ABORT`` mid-pass, and at clear cycles 7, 127,
+       249, 251, 253 and 255 after ``START`` with the pass's stream presented
+       from ``START`` on, each followed by a pass whose image must be exact
    * - R2.2
      - With ``awready`` low and ``wready`` high, W0 is accepted while AW0
        waits. ``ABORT`` dropped AW0, so L2 paired the next pass's first

@@ -199,12 +199,12 @@ Malformed packets
 
    Note that a packet whose last beat lacks ``s_axis_tlast`` is discarded
    through the next ``s_axis_tlast``, which can be that of the end-of-pass
-   beat. The pass then stays open until the sender sends another end-of-pass
-   beat or software writes ``ABORT``.
+   beat. The pass then stays open, and an ``ABORT`` of it waits, until the
+   sender sends another end-of-pass beat.
 
 ``s_axis_tready`` is high only while a pass is open (from the end of the bank
 clear until the end-of-pass beat is accepted) and while an aborted pass
-discards the rest of its stream. It falls when the bound FIFO nears full, so
+discards its stream. It falls when the bound FIFO nears full, so
 that no beat is lost. After ``rst_n`` the first beat is taken as a header.
 
 Bound computation
@@ -402,18 +402,23 @@ A pass runs through the states below. ``STATUS`` shows them.
    * - CLEAR
      - the configuration has been copied. All 256 entries of every bank are
        cleared in 256 cycles. On ``binner4`` both banks of a lane are cleared
-       together, at the same address
+       together, at the same address. The stream opens (``s_axis_tready`` can
+       first be high) at the 259th ``clk`` edge after the edge at which a
+       ``START`` written in IDLE completes
      - RUN
    * - RUN
      - the stream is open. Patches are bound, queued and walked
-     - DRAIN on the end-of-pass beat
+     - DRAIN two cycles after the end-of-pass beat is accepted (``STATUS``
+       reads RUN until then)
    * - DRAIN
      - the walker finishes the patches ahead of the end-of-pass marker, then
        walks every tile of the pass to write its last granule
      - WAIT
    * - WAIT
      - every write has been queued. The block waits for every B response
-     - IDLE, with ``PASS_DONE``
+     - IDLE, with ``PASS_DONE``, at the ``clk`` edge after the one that
+       accepts the last B response, so an ``rst_n`` asserted at that edge
+       loses the event
    * - ABORT
      - see below
      - IDLE, with ``ABORT_DONE``
@@ -425,7 +430,9 @@ a pass never change it. A ``START`` written while the core is not IDLE stays
 pending (``STATUS.CMD_PENDING``) and is taken when the core returns to IDLE.
 
 ``POOL_UPDATE`` copies ``POOL_END`` into the running allocator at any time.
-It is the only way to change the pool limit of a running pass.
+It is the only way to change the pool limit of a running pass. Groups issued
+before a lowered ``POOL_END`` reaches the registered copies can still take
+chunks below the previous ``POOL_END``.
 
 The walker issues a group only if ``POOL_END - POOL_NEXT >= 32``, as seen in
 registered copies. The threshold is the same on both blocks. The difference is
@@ -462,15 +469,17 @@ a group can still be issued while fewer are free:
 * Groups already issued complete, and every granule and record already queued
   is written. No write is withdrawn, and both halves of every write are
   presented until accepted.
-* If the pass had opened the stream and its end-of-pass beat has not arrived,
-  the decoder keeps ``s_axis_tready`` high and discards beats through the
-  end-of-pass beat. The stream sender must therefore finish the pass.
+* A pass that ``START`` began owns the stream from the start of its bank
+  clear. Unless its end-of-pass beat has arrived, the decoder keeps
+  ``s_axis_tready`` high in ABORT and discards beats through the end-of-pass
+  beat, wherever the ``ABORT`` falls, CLEAR included. The stream sender must
+  therefore finish the pass.
 * When all of that is done and no write is outstanding, ``ABORT_DONE`` is set
   and the core returns to IDLE.
 
 ``ABORT`` in IDLE does nothing. An ``ABORT`` during the bank clear that
-follows ``rst_n`` ends that clear too, with ``ABORT_DONE``. Every ``START``
-clears the banks again.
+follows ``rst_n`` ends that clear too, with ``ABORT_DONE``. That clear belongs
+to no pass, so no beat is taken. Every ``START`` clears the banks again.
 
 Registers
 ---------
@@ -568,7 +577,9 @@ honoured byte by byte. Reserved bits read 0.
      - RO
      - 0
      - well-formed patches accepted in the pass, culled ones included, so
-       it equals ``CULL_COUNT + RECORD_COUNT`` once the pass is done
+       it equals ``CULL_COUNT + RECORD_COUNT`` once the pass ends with
+       ``PASS_DONE``. After ``ABORT`` it also counts the patches that the
+       abort dropped from the bound FIFO
    * - 0x044
      - ``CULL_COUNT``
      - RO
@@ -595,12 +606,15 @@ stand. They are cleared by ``START`` and by ``rst_n``.
 
 AXI4-Lite handshakes
    A write is taken when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high
-   and no response is waiting. ``s_axil_awready`` and ``s_axil_wready`` rise
+   and no response is waiting (a response counts as waiting through the edge
+   at which it is accepted). ``s_axil_awready`` and ``s_axil_wready`` rise
    together for one cycle, in the cycle after the slave sees both valids, and
-   ``s_axil_bvalid`` follows. A read is taken when ``s_axil_arvalid`` is high
-   and no read data is waiting. ``s_axil_arready`` rises for one cycle, in the
-   cycle after the slave sees the valid, and ``s_axil_rvalid`` follows with the
-   data. Reads and writes are independent.
+   ``s_axil_bvalid`` follows in the next cycle. A read is taken when
+   ``s_axil_arvalid`` is high and no read data is waiting (a response counts
+   as waiting through the edge at which it is accepted). ``s_axil_arready``
+   rises for one cycle, in the cycle after the slave sees the valid, and
+   ``s_axil_rvalid`` follows in the next cycle with the register's value at
+   the edge of the read handshake. Reads and writes are independent.
 
 Commands and events between the clocks
    A command is a request level that the core acknowledges. It is posted when
@@ -772,9 +786,9 @@ row.
 
 From the clock edge at which the last beat of a patch is accepted to the edge
 at which its first tile state is written into a bank, at most 18 cycles pass
-with the bound FIFO empty. This holds with the walker idle, and on both blocks
-also for rated patches sent back to back, each five cycles after the one
-before.
+with the bound FIFO empty. The rate is one 16-point patch every five cycles on
+``binner`` and every eight on ``binner4``. Both requirements hold for
+footprints up to 3x4 tiles wherever they lie.
 
 The walker issues groups at these rates.
 
@@ -795,24 +809,53 @@ The walker issues groups at these rates.
      - up to four groups, in two group columns of alternating banks, issued
        within five cycles
 
-With rated patches and an L2 that accepts every beat, the stream sets the rate
-at one patch every five cycles on both blocks. The requirement is five cycles
-for ``binner`` and eight for ``binner4``.
+Groups lie on a fixed grid, so a 3x4 footprint off it takes up to six groups
+on either block (two group columns and three group rows; on ``binner`` twelve
+walker cycles). The walker is also held back by its lane-queue
+credits when many tiles of successive footprints reach their fourth append
+together, so that their granules come in bursts. Measured with an L2 that
+accepts every beat (bench runs and ``make latency`` of run r31):
 
-The latency bound for patches back to back and the five-cycle rate both hold
-only while the walker is not held back by its lane-queue credits or by a full
-record queue. That happens on either block when many tiles of successive
-footprints reach their fourth append together, so that their granules come in
-bursts (for example, the same footprint over and over). The patches behind
-then wait in the bound FIFO.
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic, 16-point patches
+     - ``binner``
+     - ``binner4``
+   * - rated footprints (``test=rated``)
+     - 5.004 cycles a patch, met
+     - 5.011 cycles a patch, met
+   * - footprints up to 3x4 at any tile offset (``test=workload``)
+     - 6.350 cycles a patch, **missed**
+     - 5.613 cycles a patch, met
+   * - rated footprints, one repeated; 16 side by side in turn; 16 spread in
+       turn (``test=footprints``)
+     - 5.025, 6.340 and 6.440 cycles a patch, **missed**
+     - 5.710, 6.576 and 6.527 cycles a patch, met
+   * - latency of a 1x1 patch five cycles behind a 3x4 footprint at tiles
+       x 2 to 4, y 1 to 4 (``make latency``)
+     - 22 cycles, **missed**
+     - 16 cycles, met
+   * - latency with the walker idle, and of rated patches back to back
+     - at most 15 cycles, met
+     - at most 15 cycles, met
+
+So ``binner`` meets both requirements only for rated footprints whose
+granules do not come in bursts. Otherwise the patches behind wait in the
+bound FIFO and the stream is held back. ``binner4`` meets both for every
+stream measured.
 
 The testbench measures the rate as ``patch_cycles`` at the output. A record's
 write is the cycle in which its beat is accepted on W. Over a run of at least
-1,000 rated patches, the cycles between the writes of the first and the last
-bound records are divided by the number of patches between them (one less
-than the number of records). A walker slower than the stream therefore shows
-in the figure however much the bound FIFO holds, and no pipeline latency is
-counted. The same measure serves both blocks.
+1,000 patches, the cycles between the writes of the first and the last bound
+records are divided by the number of patches between them (one less than the
+number of records). A walker slower than the stream therefore shows in the
+figure however much the bound FIFO holds, and no pipeline latency is counted.
+A record's write waits on W behind at most one granule write of each lane
+(round-robin), two beats where a chunk fills and its link write follows, and
+with an L2 that accepts every beat the first record waits for none. A figure
+within 2 x LANES / (n - 1) of the limit, for n records, therefore meets it.
+The same measure serves both blocks.
 
 Scan
 ----

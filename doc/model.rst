@@ -147,7 +147,9 @@ The interface note leaves a few points open. The model takes these readings.
   send a later end-of-pass beat.
 * A header with several faults counts once in ``ERROR_COUNT``.
 * ``PATCH_COUNT`` counts well-formed patches whether they are culled or not,
-  so it always equals ``CULL_COUNT + RECORD_COUNT``.
+  so it equals ``CULL_COUNT + RECORD_COUNT`` once a pass ends with
+  ``PASS_DONE``. After ``ABORT`` it also counts the patches that the abort
+  dropped from the bound FIFO.
 * ``POOL_END - POOL_NEXT`` is compared as a signed difference. A ``POOL_END``
   below ``POOL_NEXT`` holds every group back rather than wrapping. Every group
   of a patch is checked, including a group that takes no chunk.

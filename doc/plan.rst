@@ -73,7 +73,10 @@ groups leave within four cycles of its record, and the next rated patch
 arrives five cycles later, so rated patches sent back to back also find the
 walker idle, unless bursts of granules hold it back (`Queue credits and lane
 queue depth`_). A patch that arrives while the walker still steps a larger
-footprint waits for it, because every list stays in patch order.
+footprint waits for it, because every list stays in patch order. Behind a
+3x4 footprint off the group grid (six groups) the wait breaks the bound at
+eight lanes: 22 cycles in run r31's ``make latency``, a listed miss
+(interface note, Latency and throughput).
 
 Append lane
 -----------
@@ -111,7 +114,11 @@ Throughput and write bandwidth
 
 A 16-point patch is five beats. A footprint of up to 3x4 tiles that stays in
 one group column and spans two group rows is two groups, or four cycles, so
-the stream sets the rate at five cycles.
+the stream sets the rate at five cycles. A 3x4 footprint off the group grid
+is up to six groups, or twelve cycles, so the five-cycle rate that the
+requirements ask for footprints wherever they lie is missed at eight lanes:
+6.350 cycles a patch in run r31's workload run, a listed miss (interface note,
+Latency and throughput).
 
 The write channel carries, for each such patch with 12 appends:
 
@@ -251,9 +258,9 @@ slack is one cycle in five, since with records waiting it needs four cycles
 for a rated patch at either lane count. Where many tiles of successive footprints reach their fourth
 append together, their granules come in bursts that hold the walker back at
 either lane count, more often at four lanes, where the requirement leaves no
-entry to wait. The rate and the latency bound of the interface note are
-therefore stated for traffic whose granules do not come in such bursts, and
-the workload run places its footprints at random over the pass.
+entry to wait. At eight lanes such streams miss the five-cycle rate (5.025 to
+6.440 cycles a patch in run r31's footprints run, a listed miss); at four
+lanes they read 5.710 to 6.576, inside the eight cycles required there.
 
 Pool headroom
 ~~~~~~~~~~~~~

@@ -97,14 +97,29 @@ Runs
      - Checks beyond the above
      - Covers
    * - ``+test=workload``
-     - 640 16-point patches back to back on a 32x16 pass, footprints up to
-       3x4 tiles in one group column and two group rows (three quarters of
-       them 3x4), chunks of 8, L2 always ready
-     - ``FIGURE patch_cycles``, the power window
+     - 1,000 16-point patches back to back on a 32x16 pass, footprints up to
+       3x4 tiles at any tile offset (3 wide three times in four, 4 high three
+       times in four), chunks of 8, L2 always ready
+     - ``FIGURE patch_cycles`` within 2 x LANES / (n - 1) of the required
+       rate (5.0 at eight lanes, 8.0 at four), the walker's backlog on the
+       stream at most 50 cycles beyond the required rate's, the power window
        (``workload_from_ns``, ``workload_to_ns``)
      - throughput, requirement 1; OP3
+   * - ``+test=rated +seed=13``
+     - the same traffic with rated footprints: in one 4-wide tile column and
+       two group rows
+     - ``FIGURE rated_patch_cycles`` and the backlog, as above; the power
+       workload
+     - throughput for rated patches; the slowed-walker fault at eight lanes
+   * - ``+test=footprints +seed=14``
+     - three passes of 1,100 rated 3x4 patches on a 64x32 pass: one footprint
+       repeated, 16 side by side taken in turn, 16 spread over the pass taken
+       in turn
+     - the rate and the backlog of each pass, as above, and its exact image;
+       ``FIGURE footprints_patch_cycles`` (the worst)
+     - throughput when granules come in bursts (lane-queue credits)
    * - ``+test=backpressure +seed=2``
-     - the same traffic with ``awready`` and ``wready`` each low one cycle in
+     - the rated traffic with ``awready`` and ``wready`` each low one cycle in
        eight and B latency up to 40 cycles
      - ``FIGURE backpressure_patch_cycles``
      - OP3, OP4
@@ -145,13 +160,15 @@ Runs
        and in WAIT with responses held; ``START`` during a pass;
        ``ABORT`` and ``START`` in one write; the last response swept from 5
        cycles before to 3 after an ``ABORT`` write; ``ABORT`` in clear cycles
-       1, 2, 128, 254 and 255 after ``rst_n`` and 7, 127 and 255 after
-       ``START``, over full banks
+       1, 2, 128, 254 and 255 after ``rst_n`` with a beat offered, and 7,
+       127, 249, 251, 253 and 255 after ``START`` with the pass's stream
+       presented from ``START`` on, over full banks
      - every AW paired with its W, writes a subset of the full pass, the
-       rest of the stream taken through its end-of-pass beat, ``ABORT_DONE``
-       only, a clean pass after, ``CMD_PENDING`` and a single run of a
-       pending ``START``, exactly one completion around a pass end, a clean
-       image after every aborted clear
+       stream of every aborted pass, CLEAR included, taken through its
+       end-of-pass beat by ``ABORT_DONE``, no beat taken in the clear after
+       ``rst_n``, ``ABORT_DONE`` only, a clean pass after, ``CMD_PENDING`` and
+       a single run of a pending ``START``, exactly one completion around a
+       pass end, an exact image in the pass after every aborted clear
      - LM5, CH4.3, CH4.9
    * - ``+test=passes +seed=8``
      - six passes back to back with chunk sizes 3 to 6, origins at both ends

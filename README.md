@@ -113,7 +113,7 @@ doc/verification.rst.
 | Starting utilization | 56% | 56.30%; final 59.33% with the spare cells, 59.00% without | r29, `make utilization`, `make spare-check` |
 | Scan chains | at most 400 flops | 48 chains of 190 to 362 flops (47 on `clk`, 1 on `lite_clk`), spare flops included | r29, `make floorplan-check` |
 | Scan flush through every chain | all pass | 48 of 48 on the routed netlist (16,916 flops) | r29, `make scan-flush` |
-| Four-state check after reset | no unknown control output | pass in both reset orders | r29, `make xcheck` |
+| Four-state check after reset | no unknown control output | pass, both resets released together, at both `lite_clk` phases | r29, `make xcheck` |
 | SLVT share | at most 25% of cells | 7.8% | r29, `make slvt` |
 | Line and branch coverage | 90% | 99.52% and 99.45% | r29 sign-off |
 | Mutants, all and control | 85% and 70% | 27 of 30 and 18 of 20 | r29 sign-off |
