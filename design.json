@@ -23,7 +23,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": true}],
-  "bench": {"top": "binner_tb", "files": ["tb/binner_ref_pkg.sv", "tb/binner_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=rated +seed=13", "+test=footprints +seed=14", "+test=backpressure +seed=2", "+test=random +seed=3", "+test=malformed +seed=4", "+test=axi_errors +seed=5", "+test=pool +seed=6", "+test=abort +seed=7", "+test=passes +seed=8", "+test=registers +seed=9", "+test=resets +seed=10", "+test=slverr +seed=11", "+test=groups +seed=12"]},
+  "bench": {"top": "binner_tb", "files": ["tb/binner_ref_pkg.sv", "tb/binner_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=rated +seed=13", "+test=random +seed=3", "+test=malformed +seed=4", "+test=axi_errors +seed=5", "+test=pool +seed=6", "+test=abort +seed=7", "+test=passes +seed=8", "+test=registers +seed=9", "+test=resets +seed=10", "+test=slverr +seed=11", "+test=groups +seed=12"]},
   "spec": "doc/interface.rst",
   "model": "model/binner_model.py",
   "macros": ["fakeram_256x128"],

@@ -40,7 +40,8 @@ First review
      - serious
      - The five-cycle figure assumes an always-ready L2. Separate AW and W
        queues, and a second run reports the back-pressured figure
-     - bench ``test=workload`` and ``test=backpressure``
+     - bench ``test=rated``, its pass without and its pass with
+       back-pressure
    * - OP4
      - With ``wready`` low, a held U-stage request was granted every cycle
        and leaked chunks
@@ -80,8 +81,8 @@ First review
      - serious
      - Queue credits for two granules per group in flight, a registered
        headroom flag of 32 chunks, so grants are all or none
-     - message and lane pipeline models, bench ``test=pool`` and
-       ``test=backpressure``
+     - message and lane pipeline models, bench ``test=pool`` and the
+       back-pressured pass of ``test=rated``
    * - LM5
      - Ready outputs accepted a transfer in the first reset cycle, and
        ``ABORT`` left writes hanging
@@ -470,7 +471,10 @@ the work that each names.
        while no burst of granules holds the walker back
      - ``make unit-walker4`` (issue by bank parity in ``tile_walker``; 800
        back-to-back groups in 801 cycles), and ``make latency`` with rated
-       patches sent back to back, for both blocks (15 cycles each in r30)
+       patches sent back to back, for both blocks (15 cycles each in r30).
+       The same wait behind a 3x4 footprint off the group grid, six groups,
+       reads 22 cycles at eight lanes and 16 at four in r31's
+       ``make latency``: at eight lanes a listed miss
    * - FL3
      - ``eco/revision2.patch`` is applied without fuzz, and the lines of
        ``lite_regs.sv`` and the reference package that hold the block

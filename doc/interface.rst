@@ -829,7 +829,7 @@ accepts every beat (bench runs and ``make latency`` of run r31):
      - 6.350 cycles a patch, **missed**
      - 5.613 cycles a patch, met
    * - rated footprints, one repeated; 16 side by side in turn; 16 spread in
-       turn (``test=footprints``)
+       turn (``test=workload``, its three later passes)
      - 5.025, 6.340 and 6.440 cycles a patch, **missed**
      - 5.710, 6.576 and 6.527 cycles a patch, met
    * - latency of a 1x1 patch five cycles behind a 3x4 footprint at tiles

@@ -53,11 +53,11 @@ figure = "die_area_um2"         # 1.4:1 outline at 56% starting utilization of t
 max = 39594.2
 
 # FAULTS
-# A walker slower than its required rate misses it in the workload, at any tile offset.
+# A walker slower than its required rate misses it on rated patches.
 [[fault]]
 patch = "tests/faults/slow_walker.patch"
 build = "make rev2-source"                 # the bench reads the revision-2 copy of rtl/
-fails = "bench:run/test=workload"
+fails = "bench:run/test=rated"
 
 # The same walker makes rated patches sent back to back wait past the 18-cycle latency.
 [[fault]]
