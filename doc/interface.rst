@@ -830,8 +830,8 @@ accepts every beat (bench runs and ``make latency`` of run r31):
      - 5.613 cycles a patch, met
    * - rated footprints, one repeated; 16 side by side in turn; 16 spread in
        turn (``test=workload``, its three later passes)
-     - 5.025, 6.340 and 6.440 cycles a patch, **missed**
-     - 5.710, 6.576 and 6.527 cycles a patch, met
+     - 5.025, 6.359 and 6.439 cycles a patch, **missed**
+     - 5.712, 6.605 and 6.520 cycles a patch, met
    * - latency of a 1x1 patch five cycles behind a 3x4 footprint at tiles
        x 2 to 4, y 1 to 4 (``make latency``)
      - 22 cycles, **missed**

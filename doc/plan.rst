@@ -259,8 +259,8 @@ for a rated patch at either lane count. Where many tiles of successive footprint
 append together, their granules come in bursts that hold the walker back at
 either lane count, more often at four lanes, where the requirement leaves no
 entry to wait. At eight lanes such streams miss the five-cycle rate (5.025 to
-6.440 cycles a patch in run r31's workload run, a listed miss); at four
-lanes they read 5.710 to 6.576, inside the eight cycles required there.
+6.439 cycles a patch in run r31's workload run, a listed miss); at four
+lanes they read 5.712 to 6.605, inside the eight cycles required there.
 
 Pool headroom
 ~~~~~~~~~~~~~
