@@ -812,7 +812,9 @@ proc clocks_registers {net} {
 }
 
 # The tree builder can leave a register on a net that also drives buffers. Each such register gets a leaf
-# buffer of its own, so that every trunk net drives repeaters and gates only.
+# buffer of its own, so that every trunk net drives repeaters and gates only. A spare flop's buffer takes a
+# name outside the spare clusters' prefix, since a metal change and the spare check take every cell under
+# that prefix for a spare (in r31 binner4's spare_c07_flop1 was such a register).
 proc separate_trunk_sinks {} {
   global clock_buffers
   set block [ord::get_db_block]
@@ -821,7 +823,8 @@ proc separate_trunk_sinks {} {
   foreach net [trunk_nets] {
     foreach iterm [net_loads $net] {
       if {![is_sink $iterm]} continue
-      set name "[[$iterm getInst] getName]_leaf"
+      set register [[$iterm getInst] getName]
+      set name [expr {[string match spare_* $register] ? "clock_leaf_$register" : "${register}_leaf"}]
       set buffer [odb::dbInst_create $block $master $name]
       set leaf [odb::dbNet_create $block $name]
       $leaf setSigType CLOCK
