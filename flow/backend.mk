@@ -119,10 +119,10 @@ SKEW_ODB ?= $(OUT_DIR)/6_final.odb
 # Parasitics come from the hand-off SPEF of the same database.
 skew: $(SKEW_ODB) $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.spef
 	@rm -f $(OUT_DIR)/skew.txt
-	set -o pipefail; for mode in func shift; do \
+	set -o pipefail; status=0; for mode in func shift; do \
 	  SKEW_MODE=$$mode SKEW_ODB=$(SKEW_ODB) SKEW_LIMIT=$(SKEW_LIMIT) LITE_WINDOW=$(LITE_WINDOW) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(OPENROAD) -no_init -exit checks/skew.tcl 2>&1 | tee -a $(OUT_DIR)/skew.log | grep '^skew' | tee -a $(OUT_DIR)/skew.txt \
-	  || exit 1; done
+	  || status=1; done; exit $$status
 
 clock-slew: $(SKEW_ODB)
 	@echo "The constraints set no clock-path transition limit (set_max_transition -clock_path), so there is none to measure."
