@@ -27,7 +27,7 @@ reason = "scan flops are swapped in and stitched by location after global placem
 
 [power]
 # Rated patches at the stream's full rate: every block keeps pace with them.
-workload = "test=rated"
+workload = "test=rated,seed=13"
 
 # THROUGHPUT
 # Rated patches whose footprints repeat or rotate (the worst of three streams); the requirement's rate
