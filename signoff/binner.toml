@@ -50,4 +50,4 @@ reason = "every write uses ID 0, so responses come back in order and their ID ca
 # A walker slower than the stream falls behind it on rated patches, and misses the required rate.
 [[fault]]
 patch = "tests/faults/slow_walker.patch"
-fails = "bench:run/test=rated"
+fails = "bench:run/test=rated,seed=13"

@@ -57,7 +57,7 @@ max = 39594.2
 [[fault]]
 patch = "tests/faults/slow_walker.patch"
 build = "make rev2-source"                 # the bench reads the revision-2 copy of rtl/
-fails = "bench:run/test=rated"
+fails = "bench:run/test=rated,seed=13"
 
 # The same walker makes rated patches sent back to back wait past the 18-cycle latency.
 [[fault]]
