@@ -261,9 +261,13 @@ farthest of the registers on port paths from that mean.
      - 20.1 ps, 6.4 ps
      - r29 sign-off and ``make skew``
 
-Core skew was 65.8 ps at SS and 43.0 ps at FF against the 80 ps target, and
-the worst clock slew at a register 50.5 ps at TT (r29 sign-off and
-``make skew``).
+The registers' skew was 65.8 ps at SS and 43.0 ps at FF, and the worst clock
+slew at a register 50.5 ps at TT (r29 sign-off and ``make skew``). Those
+skew figures leave out the nine SRAM clock pins, which the tree clocks ahead
+of the registers on purpose. Counted with them, core skew misses the 80 ps
+target: on r31's layout of the same block it is 147.8 ps at SS and 95.4 ps at
+FF, with the SRAMs 46.2 to 118.3 ps (SS) ahead of the registers' mean
+(``make skew``). r29's database was not measured that way.
 
 Resets
 ------

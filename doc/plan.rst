@@ -370,17 +370,38 @@ Clock cells whose trunk pin windows touch another cell's are moved apart
 before the tree is locked, and a trunk that still leaves its own windows after
 the trunk pass is routed again alone (the manufacturability rules below).
 Gated branches are not balanced by buffers, which would sit below the last
-level and make each leaf net a trunk; their spread stays within the 80 ps
-skew limit (58.2 ps at SS at the clock-tree stage of r20).
+level and make each leaf net a trunk; the registers' spread stays within
+80 ps (57.5 ps at SS and 39.3 ps at FF on r31's routed eight-lane block,
+``make skew``).
 
 SRAM clock pins are taken off the tree builder's macro tree and hung on the
 tree through a feed buffer at a node picked so that each macro is clocked
 about 50 ps at FF ahead of the registers that launch its inputs. The macro
 inputs need about 50 ps of hold, while the read path, a 218 ps clock-to-output
 into a register, has setup to spare. The cloned tree has fewer levels to pick
-from, and the lead came out at 41 to 95 ps at FF and 67 to 145 ps at SS in run
-r20 (the clock-tree stage's report). The ``lite_clk`` tree is balanced to the
-core tree's insertion delay within 40 ps. Core skew is held to 80 ps.
+from, and on the routed blocks of r31 and r32 the lead on the registers' mean
+came out as below (``make skew``). The ``lite_clk`` tree is balanced to the
+core tree's insertion delay within 40 ps.
+
+The requirement's core skew of 80 ps counts every sink of the tree, so the
+SRAM clock pins with their lead put it out of reach on both blocks, a listed
+miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block, corner
+     - Registers' skew
+     - SRAM lead on the registers' mean
+     - Core skew, every sink
+   * - ``binner`` SS / FF
+     - 57.5 / 39.3 ps
+     - 46.2 to 118.3 / 20.2 to 73.7 ps
+     - 147.8 / 95.4 ps, missed
+   * - ``binner4`` SS / FF
+     - 52.4 / 38.8 ps
+     - 54.9 to 85.2 / 29.5 to 51.0 ps
+     - 114.9 / 75.9 ps, missed at SS
 
 Timing budget at the slow corner (SS, 0.63 V, 100 C):
 

@@ -260,13 +260,18 @@ Where the interface note leaves a choice, the bench takes these readings.
 Results
 -------
 
-At four lanes all twelve runs pass in the sign-off of run r30, with
-``patch_cycles`` 5.004 (goal at most 8.0), line and branch coverage 99.77%
-and 99.73%, and 28 of 30 and 20 of 20 mutants caught. With the ``groups``
-run and the output-side figure, the eight-lane bench also passes all twelve
-runs (CI of commit ``a671ec3``: ``patch_cycles`` 5.0, coverage 99.76% and
-99.73%, mutants 27 of 30 and 18 of 20). The table below is the eight-lane
-bench as it stood before those two changes.
+In the sign-off of runs r31 and r32 (from a clone of commit ``95e0009``)
+all twelve runs pass on both blocks. The eight-lane block misses its rate
+goals: ``patch_cycles`` 6.350 and ``footprints_patch_cycles`` 6.439 against
+5.0, listed in signoff/pending, with ``rated_patch_cycles`` 5.004. At four
+lanes they read 5.613, 6.605 and 5.011 against 8.0. Line and branch coverage
+are 99.76% and 99.72% at eight lanes and 99.76% and 99.73% at four, and the
+mutant check catches 27 of 30 and 18 of 20, and 28 of 30 and 20 of 20. The
+uncovered lines are the two of pass control's default state branch. On the
+RTL before ``637f469`` the new ``ABORT`` case failed at its first step (no
+beat of the aborted pass taken by ``ABORT_DONE``). The table below is the
+eight-lane bench as it stood before the ``groups`` run and the output-side
+figure.
 
 All ten runs pass on the RTL. Local run times with ``make bench`` are below
 0.3 s each. The sign-off bench check passed all ten runs in 96 s, including

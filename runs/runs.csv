@@ -60,3 +60,7 @@ r29_signoff,2026-12-26,signoff,81.1,0.0,5.0,0,0,,24a8022
 r29_rev2,2026-12-26,signoff,67.7,0.0,5.0,0,0,,24a8022
 r30_binner4_pass1,2026-12-26,signoff,86.2,0.0,-5.2,0,0,7833.7,working tree (RTL before 7820bb7)
 r30_binner4,2026-12-26,signoff,37.9,0.0,0.8,0,0,7832.3,5c81b2e flow and 7820bb7 RTL; sign-off at a671ec3
+r31_signoff,2026-12-27,signoff,30.4,0.0,4.9,0,0,10792.6,f6e9ff7 (sign-off from 95e0009)
+r31_rev2,2026-12-27,eco,,,,,43,,f6e9ff7 (metal ECO route ended with 43 violations)
+r31_binner4,2026-12-27,signoff,37.9,0.0,4.9,0,0,7834.6,f6e9ff7 (spare check failed; superseded by r32)
+r32_binner4,2026-12-27,signoff,37.9,0.0,4.9,0,0,7834.6,aba8f8a (sign-off from 95e0009)

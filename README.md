@@ -12,172 +12,158 @@ The repository builds two blocks from one RTL and one set of flow scripts:
 
 | Block | Lanes | Banks | Groups | Synthesized cells | Die | State |
 | --- | --- | --- | --- | --- | --- | --- |
-| `binner`, revisions 1 and 2 | 8 | one a lane | 4x2 tiles | 50,949 | 177.429 x 248.400 um | signed off in r29 |
-| `binner4` (revision 2 from its first tape-out) | 4 | two a lane | 2x2 tiles | 37,896 | 168.171 x 235.440 um | first full pass in r30 with SIGNOFF PASS, not yet from a clean `make signoff` |
+| `binner`, revisions 1 and 2 | 8 | one a lane | 4x2 tiles | 50,800 | 177.429 x 248.400 um | revision 1 SIGNOFF OPEN in r31: rate, latency and core skew missed (listed); revision 2 open, its metal ECO on r31 not routed clean |
+| `binner4` (revision 2 from its first tape-out) | 4 | two a lane | 2x2 tiles | 38,115 | 168.171 x 235.440 um | SIGNOFF PASS in r32; core skew at SS missed in an own check (listed) |
 
 `LANES` other than 4 or 8 stops elaboration.
 
 <img src="runs/binner_trunks.png" width="240" alt="macros, cell area and the M6 and M7 clock trunks of the routed block">
 
 The picture shows the macros (dark), the cell area (grey) and the clock trunk
-wires on M6 (blue) and M7 (red) of revision 1's routed database in run r29.
+wires on M6 (blue) and M7 (red) of revision 1's routed database in run r31.
 
 ## Status
 
+The figures below come from runs r31 and r32 (runs/r31_signoff.rst) and
+from `signoff run` on their databases from a clone of commit `95e0009`;
+later commits change only documents, run records and the project's own rows
+of signoff/pending. Both runs carry the RTL with which an `ABORT` in a
+pass's bank clear discards that pass's stream, and a timing ECO that repairs
+input ports' hold 12 ps inside the budget. The bench measures the rate for
+footprints at any tile offset and for repeated and rotated footprints,
+`make latency` sends a patch behind a 3x4 footprint off the group grid, and
+`make skew` counts the SRAM clock pins. Those tests show three requirements
+that the eight-lane block misses, listed below and in signoff/pending.
+
 ### Eight-lane block
 
-Both revisions of `binner` are **signed off** from one clean checkout in run r29
-(runs/r29_signoff.rst): `make signoff SIGNOFF_ARGS=--record` of commit
-`24a8022` in a clean clone, at 8 threads, built revision 1 from synthesis to
-its own checks and then revision 2 as a metal-only ECO of the routed database
-that the same run built. It ended:
+`binner` revision 1 is **not signed off**. Run r31 is `make signoff
+SIGNOFF_ARGS=--record` of commit `f6e9ff7` in a clean clone at 8 threads,
+from synthesis to the own checks. `signoff run signoff/binner.toml --record`
+on its database, from a clone of `95e0009` beside the specification lock,
+ended:
 
-    SIGNOFF PASS binner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    OWN CHECKS PASSED: scan-flush xcheck latency slvt skew utilization rules clock-slew floorplan-check spare-check handoff-check
-    SIGNOFF PASS binner-rev2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    REVISION 2 OWN CHECKS PASSED: eco-compare scan-flush skew rules spare-check handoff-check
+    SIGNOFF OPEN binner (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
 
-Revision 2 (SLVERR for unmapped or misaligned AXI4-Lite addresses, `ID`
-revision 2) changed 0 cells (none added, removed, resized or moved, fill and
-taps included) and rerouted 70 nets, with the base layers, ports, pins, pin
-order, outline, clock tree and V7 to M9 unchanged; it uses 36 spare cells of
-the two AXI4-Lite clusters (runs/r29_edits.txt). The rows of
-runs/signoff.csv for both configurations come from r29 (commit `294cb8c`),
-except the bench figures, which `signoff run --only bench --record` renewed
-at commit `1175da5` after the workload figure moved to the output (5.0 before
-and after).
+The open items are the rate goals, which stand in signoff/pending. The own
+checks ended `OWN CHECKS FAILED: latency skew`. Both are listed misses, and
+every other own check passed. The in-run `signoff run` of r31 used the bench
+of `f6e9ff7`, whose `ABORT` test still expected the old behaviour, so its
+verdict does not count. The layout is unchanged since then: the later flow
+commits name only a spare flop's clock leaf buffer, and the eight-lane block
+has no spare flop on a trunk net.
 
-What made revision 2 pass on the repeatable flow: the 30 AXI4-Lite inputs
-that a fix of those registers reads now take BUFx4 port buffers, held
-against resizing (commit `24a8022`). On BUFx2, the ECO's added loads and new
-routes took five such nets over the 320 ps slew limit at SS in run r28
-(runs/r28_signoff.rst) and two in r27; in r29 the changed nets read at most
-260 ps. BUFx4's input is BUFx2's size, so the ports' load is unchanged.
+Missed, measured and listed:
 
-The flow repeats itself at 8 threads: placement ends without
-`optimize_mirroring`, each trunk that strays from its pin windows is routed
-again alone, and the trunks are held as special nets through the signal
-route and the timing ECO's route (doc/plan.rst, Repeatable builds). The
-revision-2 stage, made a second time from a copy of r29's revision 1,
-wrote a byte-identical database.
+* Rate for footprints off the group grid: the walker steps fixed 4x2 groups,
+  so a 3x4 footprint at any tile offset is up to six groups. The workload
+  reads 6.350 cycles a patch against 5.0 (goal `bench_patch_cycles`).
+* Rate for rated footprints that repeat or rotate: bursts of granules fill
+  the six-entry lane queues, and the credits hold the walker back. The three
+  streams read 5.025, 6.359 and 6.439 cycles a patch (goal
+  `bench_footprints_patch_cycles`).
+* Latency: a 1x1 patch five cycles behind a 3x4 footprint at tiles x 2 to 4,
+  y 1 to 4 reaches its first bank write in 22 cycles, against 18
+  (`make latency-binner`).
+* Core skew with the nine SRAM clock pins: 147.8 ps at SS and 95.4 ps at FF,
+  against 80 ps. The registers alone read 57.5 and 39.3 ps. The tree clocks
+  each SRAM 46.2 to 118.3 ps (SS) and 20.2 to 73.7 ps (FF) ahead of the
+  registers' mean, on purpose, for the macros' input hold (doc/plan.rst,
+  Clocks; `make skew`).
 
-Releases: release 1.4 rests on r29, both revision 2 and the revision-1
-database that it is a metal change of, each with `signoff run ... --release`
-passed on r29's build from a clone of `294cb8c` (`SIGNOFF PASS binner: 29
-passed` and `SIGNOFF PASS binner-rev2: 30 passed`, the record check and the
-specification lock included; runs/r29_signoff.rst). `make signoff` at the
-release commit rebuilds both revisions with the same flow (a second full
-rebuild at `24a8022` was not made; the revision-2 stage was repeated and
-matched byte for byte). Earlier, release 1.3 rested on r23 and the first release 1.4 on r26,
-the metal change of r23's own database; r23's flow did not repeat itself
-(runs/r24_r25_rebuilds.rst), so those databases cannot be rebuilt byte for
-byte from any commit, and r29's revision 1 is a new layout of the same RTL
-and constraints with its AXI4-Lite port buffers one size up. Release 1.2
-rested on r20, 1.1 on r18 and 1.0 on r17.
+Revision 2 is **open** on this layout. Its metal-only ECO on r31's revision 1
+(`make signoff-rev2` within r31) routed its 70 changed nets and then stopped
+with 43 routing violations, all inside one 6 x 5 um area near (44, 120) um on
+M1 to M3, mostly between held nets. The detailed router had reached 1
+violation by its fourth iteration and 43 by its 57th. It was not traced
+further or tried again, and there is no revision-2 database of r31, so
+`signoff run signoff/binner_rev2.toml` was not run on a layout. In CI the
+revision-2 sources pass the bench, coverage and mutant checks.
 
-Revision 1 in r29: 1,076 spare cells in 49 clusters (1.80% of the core
-cells), every register within 20.3 um of one; the low byte of `ID` from eight
-tie pairs that a metal change can swap (doc/plan.rst, doc/integration.rst).
-Hold at FF reads +5.0 ps in both revisions, at the ECO's 5 ps margin. Power
-and IR drop rest on the typical-only SRAM model with 3 mW per macro, so they
-are estimates.
+Release 1.4 rests on r29 (runs/r29_signoff.rst), which was signed off on the
+RTL before the `ABORT` fix: there an `ABORT` in a pass's bank clear leaves the
+pass's stream at the port, and the next pass bins it as its own. No release
+rests on r31.
 
-Open: revision 2's worst slew at SS, 305.4 ps, is on a write-data port net
-that the ECO does not change, whose extracted capacitance rose from 30.7 to
-36.0 fF, most likely from the ECO's new wires beside it (not traced further), so a later fix near the write-data inputs has
-less headroom than one near the address inputs; the SRAM clocks lead their
-launching registers by more than the 50 ps that the plan asks at FF (up to
-81 ps in r22); detailed routes of the ECOs still stop on pins of cells that
-they did not change (DRT-1231, once in r29's timing ECO) and recover by
-clearing and routing again; port budgets count from a register that each
-timer picks itself; four mutants survive, and a fifth (a revision tie stuck
-at its own value) is an equivalent mutant, with reasoning but no proof in
-doc/verification.rst.
-
-| Target | Limit | Measured | Run |
+| Target (binner, revision 1) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 1.176 ns | >= 0 | +81.1 ps (r27: +53.5, r23: +20.9) | r29 sign-off |
-| Hold at SS / TT / FF | >= 0 | +8.9 / +11.1 / +5.0 ps | r29 sign-off |
-| `lite_clk` at 2.352 ns, shift mode at 10 ns | >= 0 | setup and hold met at every corner | r29 sign-off |
-| Slew at SS | 320 ps | 0 pins over, worst 298.4 ps | r29 sign-off |
-| Ports meeting logic without a buffer | 0 | 0 | r29 sign-off |
-| Core skew, SS / FF | 80 ps | 65.8 / 43.0 ps | r29, `make skew` |
-| `lite_clk` insertion against `clk`, SS / FF | 40 ps | +2.9 / +3.6 ps | r29, `make skew` |
-| Clock slew at registers (TT) | 60 ps | 50.5 ps | r29 sign-off |
-| Throughput, 16-point patches, footprints up to 3x4 | 5.0 cycles a patch | 5.000 (r29, from the stream's beats); 5.0 taken at the L2 writes of the bound records | r29 bench `test=workload`; CI of `a671ec3` |
-| Same traffic with L2 back-pressure | reported only | 5.000 | r29 bench `test=backpressure` |
-| Last beat to first tile-state write | 18 cycles | 15 | r29, `make latency` |
-| Static IR drop, VDD / VSS (estimate) | 3% | 1.17% / 1.54% | r29 sign-off |
-| Power at the workload, TT (estimate) | | 59.23 mW, of which the clock 3.93 mW | r29 sign-off |
-| Die area | 44,074 um2 | 44,073 um2 (177.429 x 248.400 um, 1.4:1) | r29 sign-off |
-| Starting utilization | 56% | 56.30%; final 59.33% with the spare cells, 59.00% without | r29, `make utilization`, `make spare-check` |
-| Scan chains | at most 400 flops | 48 chains of 190 to 362 flops (47 on `clk`, 1 on `lite_clk`), spare flops included | r29, `make floorplan-check` |
-| Scan flush through every chain | all pass | 48 of 48 on the routed netlist (16,916 flops) | r29, `make scan-flush` |
-| Four-state check after reset | no unknown control output | pass, both resets released together, at both `lite_clk` phases | r29, `make xcheck` |
-| SLVT share | at most 25% of cells | 7.8% | r29, `make slvt` |
-| Line and branch coverage | 90% | 99.52% and 99.45% | r29 sign-off |
-| Mutants, all and control | 85% and 70% | 27 of 30 and 18 of 20 | r29 sign-off |
-| Equivalence, DRC, LVS, routing | clean | pass | r29 sign-off |
-| Spare cells | about 1 to 2% of the cells, every register within 25 um | 1,076 cells in 49 clusters, 1.80%; 20.3 um | r29, `make spare-check` |
-| Manufacturability rules 1 / 2 / 3 | 0 | 0 / 0 / 0 | r29, `make rules` |
-| Hand-off views read back | all read, timing within 5 ps of sign-off | pass: every view read; setup and hold within 0.1 ps of sign-off | r29, `make handoff-check` |
-| Revision 2, metal-only, on r29's revision 1 | signed off with the base layers frozen | SIGNOFF PASS; 0 cells added, removed, resized or moved, 70 nets rerouted, V7 to M9 and the clock tree unchanged | r29 sign-off |
-| Revision 2 timing at SS / TT / FF | >= 0 | setup +67.7 / +221.1 / +307.6 ps, hold +9.5 / +11.1 / +5.0 ps | r29 sign-off |
-| Revision 2 slew, power, IR drop | 320 ps; reported; 3% | worst 305.4 ps at SS; 59.24 mW at TT; 1.17% / 1.54% | r29 sign-off |
-| Revision 2 coverage and mutants | 90%; 85% and 70% | 99.53% and 99.46%; 27 of 30 and 18 of 20 | r29 sign-off (revision-2 sources) |
-| Revision 2 rules 1 / 2 / 3, hand-off read-back | 0; within 5 ps | 0 / 0 / 0; within 0.1 ps | r29, `make rules`, `make handoff-check` |
-| Revision 2 on r27's and r28's revision 1, BUFx2 port buffers | signed off | SIGNOFF FAIL on slew at SS (8 pins, worst 381.2 ps; 21 pins, worst 352.5 ps) | r27, r28 sign-off |
+| Setup at SS, 0.63 V, 100 C, 1.176 ns / TT / FF | >= 0 | +30.4 / +191.8 / +203.6 ps | r31 sign-off |
+| Hold at SS / TT / FF | >= 0 | +19.6 / +11.1 / +4.9 ps | r31 sign-off |
+| `lite_clk` at 2.352 ns, shift mode at 10 ns | >= 0 | met at every corner; shift setup +3.53 ns at SS | r31 sign-off |
+| Slew at SS | 320 ps | 0 pins over, worst 299.4 ps | r31 sign-off |
+| Core skew, SS / FF, every sink | 80 ps | **147.8 / 95.4 ps, missed**: registers 57.5 / 39.3 ps, the nine SRAM clock pins 46.2 to 118.3 / 20.2 to 73.7 ps ahead of the registers' mean | r31, `make skew` |
+| `lite_clk` insertion against `clk`, SS / FF | 40 ps | +2.5 / +3.6 ps | r31, `make skew` |
+| Clock slew at registers (TT) | 60 ps | 50.2 ps | r31 sign-off |
+| Throughput, 16-point patches, footprints up to 3x4 at any tile offset | 5.0 cycles a patch | **6.350, missed** | r31 bench `test=workload` |
+| Throughput, rated footprints repeated or rotated | 5.0 cycles a patch | **5.025 / 6.359 / 6.439, missed** | r31 bench `test=workload` |
+| Throughput, rated footprints (one 4-wide column, two group rows) | 5.0 cycles a patch | 5.004 (within 2 x 8 / 999 of 5.0) | r31 bench `test=rated` |
+| Same traffic with L2 back-pressure | reported only | 5.021 | r31 bench `test=rated` |
+| Last beat to first tile-state write | 18 cycles | **22 behind a 3x4 footprint off the group grid, missed**; 15 with the walker idle and for rated patches back to back | r31, `make latency` |
+| Static IR drop, VDD / VSS (estimate) | 3% | 1.16% / 1.42% | r31 sign-off |
+| Power at the rated workload, TT (estimate) | | 60.12 mW, of which the clock 4.06 mW | r31 sign-off |
+| Die area | 44,074 um2 | 44,073 um2 (177.429 x 248.400 um, 1.4:1) | r31 sign-off |
+| Starting utilization | 56% | 56.23%; final 59.41% with the spare cells, 59.07% without | r31, `make utilization`, `make spare-check` |
+| Scan chains | at most 400 flops | 48 chains of 190 to 359 flops, spare flops included | r31, `make floorplan-check` |
+| Scan flush through every chain | all pass | 48 of 48 on the routed netlist (16,915 flops) | r31, `make scan-flush` |
+| Four-state check after reset | no unknown control output | pass, both resets released together, at both `lite_clk` phases | r31, `make xcheck` |
+| SLVT share | at most 25% of cells | 7.6% | r31, `make slvt` |
+| Line and branch coverage | 90% | 99.76% and 99.72% | r31 sign-off |
+| Mutants, all and control | 85% and 70% | 27 of 30 and 18 of 20 | r31 sign-off |
+| Equivalence, DRC, LVS, routing | clean | pass | r31 sign-off |
+| Spare cells | about 1 to 2% of the cells, every register within 25 um | 1,076 cells in 49 clusters, 1.79%; 20.5 um | r31, `make spare-check` |
+| Manufacturability rules 1 / 2 / 3 | 0 | 0 / 0 / 0 | r31, `make rules` |
+| Hand-off views read back | all read, timing within 5 ps of sign-off | pass | r31, `make handoff-check` |
+| Revision 2, metal-only, on r31's revision 1 | signed off with the base layers frozen | **open**: the ECO's route ended with 43 violations | r31, `make signoff-rev2` |
 
 ### Four-lane block
 
-`binner4` is **not signed off**: it has had its first full pass, not a clean
-`make signoff`. Run r30 (runs/r30_binner4.rst) built it in the working
-checkout from synthesis to GDS and hand-off views, at 8 threads, with the flow
-scripts of commit `5c81b2e`, and read it with `signoff run
-signoff/binner4.toml` in both modes and every own check that `binner` runs.
-The final `signoff run signoff/binner4.toml --record` on pass 2's database,
-with the bench and fault entries of commit `a671ec3`, ended:
+`binner4` has **SIGNOFF PASS** at this commit, and misses one requirement in
+an own check: core skew with the SRAM clock pins at SS. Run r32 is
+`make rev2-source && make signoff-four SIGNOFF_ARGS=--record` of commit
+`aba8f8a` in a clean clone at 8 threads, the four-lane half of
+`make signoff`: synthesis to GDS and the hand-off views. `signoff run
+signoff/binner4.toml --record` on its database, from a clone of `95e0009`
+beside the specification lock, ended:
 
     SIGNOFF PASS binner4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-Pass 1 of r30 missed hold by 5.2 ps at SS on three scan-input paths, which
-the flow and sign-off count from different registers; pass 2, a new layout
-from the frozen RTL, meets hold by +3.5 ps at SS and +0.8 ps at FF. The ECO keeps
-`binner`'s 5 ps hold margin. binner4's row of runs/signoff.csv comes from
-this run. A clean `make signoff`, which now builds `binner`, `binner-rev2`
-and `binner4` (binner4 beside binner, 8 threads each), has not been run.
-Power and IR drop rest on the typical-only SRAM model, so they are
-estimates. The routed picture is runs/binner4_trunks.png.
-
-Found and left open on both blocks: a probe outside the repository sent
-rated patches that repeat one footprint or rotate 16 footprints, and lane
-credits held the walker back, to about 6.2 cycles a patch with an L2 that
-accepts every beat (the bench's own workload reads 5.0). The specification
-states that the rate holds only while credits do not hold the walker back;
-no test measures such streams yet.
+r31 had built the same layout, but its spare check failed: a spare flop's
+clock leaf buffer carried the spare clusters' prefix (runs/r31_signoff.rst).
+`aba8f8a` renames such a buffer, and r32 passes every own check but
+`make skew`: 114.9 ps at SS against 80 ps, with the registers alone at
+52.4 ps and the SRAMs 54.9 to 85.2 ps ahead of their mean (75.9 ps at FF,
+within the limit). The rates and latency are met for every stream measured.
+Hold at FF, +0.8 ps in r30, reads +4.9 ps now that the ECO repairs input
+ports' hold 12 ps inside the budget. Power and IR drop rest on the
+typical-only SRAM model, so they are estimates.
 
 | Target (binner4) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS / TT / FF, 1.176 ns | >= 0 | +37.9 / +200.7 / +286.8 ps | r30 sign-off |
-| Hold at SS / TT / FF | >= 0 | +3.5 / +5.0 / +0.8 ps (pass 1: -5.2 ps at SS) | r30 sign-off |
-| Shift mode at 10 ns | >= 0 | setup +3.59 ns, hold met | r30 sign-off |
-| Slew at SS | 320 ps | 0 pins over, worst 287.5 ps | r30 sign-off |
-| Core skew, SS / FF | 80 ps | 48.6 / 29.6 ps | r30, `make skew` |
-| Throughput, 16-point patches, footprints up to 3x4 | 8.0 cycles a patch | 5.004 | r30 bench `test=workload` |
-| Last beat to first tile-state write, rated patches back to back included | 18 cycles | 15 | r30, `make latency` |
-| Static IR drop, VDD / VSS (estimate) | 3% | 1.15% / 1.53% | r30 sign-off |
-| Power at the workload, TT (estimate) | | 59.36 mW, of which the clock 3.28 mW | r30 sign-off |
-| Die area (goal until the limits carry it) | 39,594.2 um2 | 39,594 um2 (168.171 x 235.440 um, 1.4:1) | r30 sign-off |
-| Starting utilization | 56% | 55.60% at the floorplan, 56.27% placed | r30, `make utilization`, `make floorplan-check` |
-| Scan chains | at most 400 flops | 48 chains of 192 to 257 flops | r30, `make floorplan-check` |
-| Scan flush through every chain | all pass | 48 of 48 (12,024 flops) | r30, `make scan-flush` |
-| SLVT share | at most 25% of cells | 11.2% | r30, `make slvt` |
-| Line and branch coverage | 90% | 99.77% and 99.73% | r30 sign-off |
-| Mutants, all and control | 85% and 70% | 28 of 30 and 20 of 20 | r30 sign-off |
-| Equivalence, DRC, LVS, routing | clean | pass | r30 sign-off |
-| Spare cells | about 1 to 2%, every register within 25 um | 856 cells in 38 clusters, 1.93%; 19.6 um | r30, `make spare-check` |
-| Manufacturability rules 1 / 2 / 3 | 0 | 0 / 0 / 0 | r30, `make rules` |
-| Hand-off views read back | timing within 5 ps of sign-off | pass, within 1.8 ps | r30, `make handoff-check` |
+| Setup at SS / TT / FF, 1.176 ns | >= 0 | +37.9 / +185.3 / +199.7 ps | r32 sign-off |
+| Hold at SS / TT / FF | >= 0 | +16.9 / +9.5 / +4.9 ps | r32 sign-off |
+| Shift mode at 10 ns | >= 0 | setup +3.65 ns at SS, hold met | r32 sign-off |
+| Slew at SS | 320 ps | 0 pins over, worst 290.2 ps | r32 sign-off |
+| Core skew, SS / FF, every sink | 80 ps | **114.9, missed** / 75.9 ps: registers 52.4 / 38.8 ps, the nine SRAM clock pins 54.9 to 85.2 / 29.5 to 51.0 ps ahead of the registers' mean | r32, `make skew` |
+| `lite_clk` insertion against `clk`, SS / FF | 40 ps | +11.9 / +10.7 ps | r32, `make skew` |
+| Clock slew at registers (TT) | 60 ps | 44.1 ps | r32 sign-off |
+| Throughput, footprints up to 3x4 at any tile offset | 8.0 cycles a patch | 5.613 | r32 bench `test=workload` |
+| Throughput, rated footprints repeated or rotated | 8.0 cycles a patch | 5.712 / 6.605 / 6.520 | r32 bench `test=workload` |
+| Throughput, rated footprints | 8.0 cycles a patch | 5.011 | r32 bench `test=rated` |
+| Last beat to first tile-state write | 18 cycles | 16 behind a 3x4 footprint off the group grid; 15 with the walker idle and for rated patches back to back | r32, `make latency` |
+| Static IR drop, VDD / VSS (estimate) | 3% | 1.12% / 1.42% | r32 sign-off |
+| Power at the rated workload, TT (estimate) | | 59.34 mW, of which the clock 3.24 mW | r32 sign-off |
+| Die area | 39,594.2 um2 (goal) | 39,594 um2 (168.171 x 235.440 um, 1.4:1) | r32 sign-off |
+| Starting utilization | 56% | 55.66% at the floorplan, 56.32% placed; final 58.10% with the spare cells | r32, `make utilization`, `make floorplan-check`, `make spare-check` |
+| Scan chains | at most 400 flops | 48 chains of 192 to 254 flops | r32, `make floorplan-check` |
+| Scan flush through every chain | all pass | 48 of 48 (12,017 flops) | r32, `make scan-flush` |
+| Four-state check after reset | no unknown control output | pass, both resets released together, at both `lite_clk` phases | r32, `make xcheck` |
+| SLVT share | at most 25% of cells | 10.8% | r32, `make slvt` |
+| Line and branch coverage | 90% | 99.76% and 99.73% | r32 sign-off |
+| Mutants, all and control | 85% and 70% | 28 of 30 and 20 of 20 | r32 sign-off |
+| Equivalence, DRC, LVS, routing, faults | clean | pass | r32 sign-off |
+| Spare cells | about 1 to 2%, every register within 25 um | 796 cells in 35 clusters, 1.79%; 20.2 um | r32, `make spare-check` |
+| Manufacturability rules 1 / 2 / 3 | 0 | 0 / 0 / 0 | r32, `make rules` |
+| Hand-off views read back | timing within 5 ps of sign-off | pass: every view read; setup and hold within 0.1 ps of sign-off | r32, `make handoff-check` |
 
 ## RTL freeze
 
@@ -196,10 +182,11 @@ report, a review or a failing test. At that commit:
 | Event spacing after the freeze (review CH4.4) | commit `21d1923`, eight flops more in pass control, so that two events of one kind in consecutive cycles still reach the registers; 50,945 synthesized cells |
 | Revision field after the freeze (doc/design_review.rst, metal-only revision) | commit `2192d2f`, the low byte of `ID` from tie pairs in `revision_field`, so that a metal change can set the revision; 50,949 synthesized cells |
 | Four-lane block after the freeze (doc/plan.rst, Four-lane block; review FL1 to FL7) | commits `17c7fe8` to `7820bb7`: `binner4`, the dual-bank lane, the walker's issue by bank parity, `BLOCK_ID` as a parameter of `lite_regs`; the eight-lane netlist is byte-identical to release 1.4's (runs/r30_binner4.rst) |
+| `ABORT` in the bank clear after the freeze (interface note, Pass control; review R2.1) | commit `637f469`, in pass control for both blocks: a pass owns the stream from the start of its clear, one register fewer; 50,800 synthesized cells (binner) and 38,115 (binner4) by sign-off's count |
 
-The four-lane RTL is frozen at commit `7820bb7`, after its first full pass
-(r30), which called for no RTL change. From there CI runs its coverage. At
-that commit:
+The four-lane RTL was frozen at commit `7820bb7`, after its first full pass
+(r30); the only RTL change since is the `ABORT` fix of `637f469`, shared with
+the eight-lane block. At `7820bb7`:
 
 | Item (binner4) | Value |
 | --- | --- |
