@@ -814,7 +814,7 @@ on either block (two group columns and three group rows; on ``binner`` twelve
 walker cycles). The walker is also held back by its lane-queue
 credits when many tiles of successive footprints reach their fourth append
 together, so that their granules come in bursts. Measured with an L2 that
-accepts every beat (bench runs and ``make latency`` of run r31):
+accepts every beat (bench runs and ``make latency`` of runs r31 and r32):
 
 .. list-table::
    :header-rows: 1
