@@ -38,8 +38,8 @@ def shape_layers(shape):
 # WIRE SHAPES
 # A shape is (layer, xlo, ylo, xhi, yhi) for metal and ("via", name, x, y) for a via. The decoder gives no
 # patch offsets, so a patch (RECT) is read from the wire's own data, whose patch entry holds the first offset
-# and the next three entries the others.
-def wire_shapes(wire, decoder):
+# and the next three entries the others. Patches are also counted in the patches counter, when one is given.
+def wire_shapes(wire, decoder, patches=None):
     shapes = Counter()
     points = {}
     layer = None
@@ -78,6 +78,8 @@ def wire_shapes(wire, decoder):
             x, y = last[:2]
             dx0, dy0, dx1, dy1 = (wire.getData(index + k) for k in range(4))
             shapes[(layer.getName(), x + dx0, y + dy0, x + dx1, y + dy1)] += 1
+            if patches is not None:
+                patches[(layer.getName(), x + dx0, y + dy0, x + dx1, y + dy1)] += 1
         elif op == DECODER.RULE:
             raise ValueError(f"net {wire.getNet().getName()} has a non-default rule")
     return shapes
@@ -238,4 +240,5 @@ def main():
     print(f"METAL COMPARE PASS: {len(rerouted)} nets changed, all of them allowed")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -34,39 +34,90 @@ set ::env(METAL_ROUTE_REPORT) $scratch/drc.rpt
 set held_script [file join [file dirname [file normalize [info script]]] metal_route_held.tcl]
 
 # NEIGHBOURS
-# The detailed router can stop on a pin of a net that it is not routing (DRT-1231: none of the pin's access
-# points lies in the box that it works on). On r23's database it did so in round 2, every time, on the scan
-# enable pin of one flop. That pin's net then loses its wire in the copy as well and is routed again with
-# the changed nets, up to metal_route_attempts sessions; eco_neighbours names such nets.
+# A changed net can need room that a held net takes. The detailed router can stop on a pin of a net that it
+# is not routing (DRT-1231: none of the pin's access points lies in the box that it works on); on r23's
+# database it did so in round 2, every time, on the scan enable pin of one flop. And a changed pin's access
+# point can lie under a held wire, which the router cannot move: on r31 the tie-low output of revision bit 0
+# had its only access point under a held M2 wire, the route kept that one short from round 3 on, and the
+# router's near-marker rounds then ripped up and rerouted 172 held nets around it. Either way, the held net
+# (the one named by DRT-1231, or each held signal net that shares a marker with a changed net) loses its
+# wire in the copy as well and is routed again with the changed nets in the next session, up to
+# metal_route_attempts sessions; eco_neighbours names such nets.
 set metal_route_attempts 3
 set eco_neighbours {}
+
+proc marker_neighbours {report} {
+  global block eco_nets
+  set found {}
+  if {![file exists $report]} {
+    return $found
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  foreach {-> sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+    set nets {}
+    foreach source [split [string trim $sources]] {
+      if {[string match net:* $source]} {
+        lappend nets [string range $source 4 end]
+      }
+    }
+    set held {}
+    foreach name $nets {
+      if {[lsearch -exact $eco_nets $name] < 0} {
+        lappend held $name
+      }
+    }
+    if {[llength $held] == [llength $nets]} {
+      continue
+    }
+    # Supply nets and clock nets stay as they are; a marker against one of them ends the route.
+    foreach name $held {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL RESET SCAN TIEOFF}
+          && [lsearch -exact $found $name] < 0} {
+        lappend found $name
+      }
+    }
+  }
+  return $found
+}
+
 for {set attempt 1} {$attempt <= $metal_route_attempts} {incr attempt} {
   set channel [open $scratch/nets.txt w]
   puts $channel [join $eco_nets \n]
   close $channel
-  file delete -force $scratch/routed.odb
+  file delete -force $scratch/routed.odb $scratch/drc.rpt
   set log $scratch/held_$attempt.log
-  if {![catch {exec openroad -no_init -exit $held_script |& tee $log >@ stdout} message]} {
+  if {[catch {exec openroad -no_init -exit $held_script |& tee $log >@ stdout} message]} {
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      error "METAL ROUTE: held route session failed, see $log: $message"
+    }
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "METAL ROUTE: DRT-1231 names $pin, whose cell is not in the block"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [lsearch -exact $eco_nets [$net getName]] >= 0} {
+      error "METAL ROUTE: DRT-1231 on $pin, which no further routing can mend, see $log"
+    }
+    puts "Metal route: DRT-1231 on $pin in session $attempt; its net [$net getName] is routed again too"
+    lappend eco_nets [$net getName]
+    lappend eco_neighbours [$net getName]
+    continue
+  }
+  set blocking [marker_neighbours $scratch/drc.rpt]
+  if {![llength $blocking] || $attempt == $metal_route_attempts} {
     break
   }
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-    error "METAL ROUTE: held route session failed, see $log: $message"
-  }
-  set cut [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-  if {$inst eq "NULL"} {
-    error "METAL ROUTE: DRT-1231 names $pin, whose cell is not in the block"
-  }
-  set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-  if {$net eq "NULL" || [$net isSpecial] || [lsearch -exact $eco_nets [$net getName]] >= 0} {
-    error "METAL ROUTE: DRT-1231 on $pin, which no further routing can mend, see $log"
-  }
-  puts "Metal route: DRT-1231 on $pin in session $attempt; its net [$net getName] is routed again too"
-  lappend eco_nets [$net getName]
-  lappend eco_neighbours [$net getName]
+  puts "Metal route: session $attempt ended with markers between changed and held nets; routed again too:\
+    [join $blocking]"
+  lappend eco_nets {*}$blocking
+  lappend eco_neighbours {*}$blocking
 }
 if {![file exists $scratch/routed.odb]} {
   error "METAL ROUTE: no held route session of $metal_route_attempts wrote a database, see $scratch"
@@ -76,6 +127,15 @@ if {[file exists $scratch/drc.rpt]} {
   set channel [open $scratch/drc.rpt]
   set metal_route_violations [regexp -all -line {^violation type} [read $channel]]
   close $channel
+}
+
+# HELD CHECK
+# Every held net must come back from the copy with exactly its wire (eco/held_check.py), or the changed
+# nets were routed against wires that this block does not have.
+set held_check [file join [file dirname [file normalize [info script]]] held_check.py]
+if {[catch {exec openroad -no_init -python -exit $held_check $scratch/start.odb $scratch/routed.odb \
+              $scratch/nets.txt |& tee $scratch/held_check.txt >@ stdout} message]} {
+  error "METAL ROUTE: the held route moved held nets, see $scratch/held_check.txt"
 }
 
 # SPLICE
