@@ -3,6 +3,10 @@ source $::env(FLOW_DIR)/backend_settings.tcl
 # A changed net whose pins span more than eco_long_net um is laid on eco_long_layers (see LONG NETS).
 set eco_long_net 20.0
 set eco_long_layers {M4 M7}
+# Rounds of the held detailed route. From round 33 on, this router's rounds rip up every net near a marker,
+# held nets included (r31: a marker that stayed from round 3 on, then 172 held nets rerouted from round 33).
+# The route stops before them; a marker left then names the held net to route again (metal_route.tcl).
+set held_drt_iterations 24
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set started [clock seconds]
@@ -202,7 +206,7 @@ puts "Metal route: $held nets held with $held_shapes shapes, $cleared nets to ro
 # found), and no wire reached the database.
 set report $::env(METAL_ROUTE_REPORT)
 file delete -force $report
-detailed_route -droute_end_iter $drt_iterations -output_drc $report -verbose 1 -no_pin_access
+detailed_route -droute_end_iter $held_drt_iterations -output_drc $report -verbose 1 -no_pin_access
 set markers 0
 if {[file exists $report]} {
   set channel [open $report]
