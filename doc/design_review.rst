@@ -413,8 +413,12 @@ requirements, the sign-off command's checks and the flow of release 1.2.
        a special net, and only the changed nets' wires come back into the
        block; the unchanged metal layers are named in the frozen table, and
        the rules run on the revision-2 database and abstract. Where the
-       router stops on an untouched net's pin (DRT-1231), that net is routed
-       again too and named as a neighbour
+       router stops on an untouched net's pin (DRT-1231), or an untouched
+       net shares a marker with a changed net when the held route ends, that
+       net is routed again too and named as a neighbour. The held route ends
+       before the router's near-marker rounds, which rip up held nets as
+       well, and eco/held_check.py fails the stage if any held net comes back
+       with another wire
      - frozen check of run r26 (0 cells added, removed, resized or moved; 71
        nets rerouted, of which one neighbour; clock tree and V7 to V9
        unchanged), ``make eco-compare`` on r23 against r26 (no net
@@ -427,7 +431,14 @@ requirements, the sign-off command's checks and the flow of release 1.2.
        checkout: frozen check 0 cells changed and 70 nets rerouted, no
        neighbour, ``make eco-compare`` passed, rules 1 to 3 at 0 on the
        revision-2 database and abstract, SIGNOFF PASS
-       (runs/r29_signoff.rst)
+       (runs/r29_signoff.rst); in run r33 on r31's revision 1, where r31's
+       own ECO route had ended with 43 markers after 172 held nets were
+       rerouted: held check passed (60,822 held nets, one added patch
+       listed), one neighbour (``_14330_``), frozen check 0 cells changed
+       and 71 nets rerouted, ``make eco-compare`` passed, rules at 0, sign-off
+       open only on the rate goals that revision 1 misses too
+       (runs/r33_rev2.rst); the held check fails on r31's routed copy and in
+       ``make held-check-fault``
 
 Four-lane derivative
 --------------------

@@ -683,13 +683,25 @@ into the block (eco/metal_route.tcl), so every other net keeps its wire:
    150 um address nets mostly on M2 and M3, and seven pins then missed the
    slew limit by up to 31 ps.
 3. Every other net becomes a special net whose special wires are exactly its
-   shapes, so that the detailed router cannot move it, and the changed nets
-   are routed in full.
-4. The detailed router can stop on a pin of a net that it is not routing
-   (DRT-1231). The session is then repeated with that pin's net routed as
-   well, up to three sessions, and the stage names such nets as neighbours.
-   On r23's database this happened once, on a 32-load scan-enable net, which
-   came back 0.7 um longer.
+   shapes, and the changed nets are routed in full. The router routes no
+   special net, but its near-marker rounds rip up every net beside a marker,
+   held ones included: on r31 a marker that stayed from round 3 on was
+   followed from round 33 by 172 held nets routed anew and 43 markers
+   between held nets. The held route therefore ends at round 24, and
+   eco/held_check.py compares every held net's written-back wire with its
+   wire before the route. Any change but an added patch fails the stage; an
+   added patch is listed, since the block does not take it and its rules
+   check judges the block without it.
+4. A changed net can need room that a held net takes. The detailed router
+   can stop on a pin of a net that it is not routing (DRT-1231), and a
+   changed pin's access point can lie under a held wire. The session is then
+   repeated with the net named by DRT-1231, or with every held signal net
+   that shares a marker with a changed net at the end of the session, routed
+   as well, up to three sessions, and the stage names such nets as
+   neighbours. On r23's database DRT-1231 came once, on a 32-load
+   scan-enable net, which came back 0.7 um longer. On r31's, the tie-low
+   output of revision bit 0 had its one access point under a held M2 wire of
+   ``_14330_``, and the second session routed that net too (run r33).
 
 Manufacturability rules
 -----------------------

@@ -9,14 +9,15 @@ REV2_KEEP := -o $(REV2_OUT)/6_final.odb
 REV2_REVISION = $(shell sed -n "s/.*localparam logic \[7:0\] *REVISION *= *8'd\([0-9]*\);.*/\1/p" $(REV2_DIR)/rtl/lite_regs.sv)
 REV2_OWN := scan-flush skew rules spare-check handoff-check
 
-.PHONY: eco-rev2 synth-rev2 handoff-rev2 signoff-rev2 signoff-rev2-run signoff-rev2-own eco-compare eco-compare-fault eco-edit-list eco-image
+.PHONY: eco-rev2 synth-rev2 handoff-rev2 signoff-rev2 signoff-rev2-run signoff-rev2-own eco-compare eco-compare-fault held-check-fault
+.PHONY: eco-edit-list eco-image
 
 synth-rev2: rev2-source
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(REV2_DESIGN) OUT_DIR=$(REV2_SYNTH)
 
 $(REV2_OUT)/eco.stamp: $(REV2_START) FORCE
 	$(call refresh_stamp,$(REV2_START) $(BACKEND_COMMON) eco/stage.tcl eco/revision2.tcl eco/metal_route.tcl \
-	  eco/metal_route_held.tcl)
+	  eco/metal_route_held.tcl eco/held_check.py eco/metal_compare.py)
 
 $(REV2_OUT)/6_final.odb: $(REV2_OUT)/eco.stamp
 	@mkdir -p $(REV2_OUT)/logs
@@ -65,6 +66,20 @@ eco-compare-fault: eco-compare
 	  --allow-file $(REV2_OUT)/reports/eco_allowed_short.txt > $(REV2_OUT)/reports/metal_compare_short.txt
 	grep "^METAL COMPARE FAIL" $(REV2_OUT)/reports/metal_compare_short.txt
 	@echo "eco-compare-fault: the shortened edit list was refused"
+
+# HELD CHECK FAULT
+# The stage's held check (eco/held_check.py, run inside the metal route) on the held route's own copy with
+# one held net's wire removed must fail.
+REV2_HELD = $(REV2_OUT)/metal_route
+
+held-check-fault: eco-rev2
+	$(OPENROAD) -no_init -python -exit eco/held_check_fault.py $(REV2_HELD)/routed.odb $(REV2_HELD)/nets.txt \
+	  $(REV2_HELD)/damaged.odb
+	! $(OPENROAD) -no_init -python -exit eco/held_check.py $(REV2_HELD)/start.odb $(REV2_HELD)/damaged.odb \
+	  $(REV2_HELD)/nets.txt > $(REV2_HELD)/held_check_fault.txt
+	grep "^HELD CHECK FAIL" $(REV2_HELD)/held_check_fault.txt
+	rm -f $(REV2_HELD)/damaged.odb
+	@echo "held-check-fault: the damaged copy was refused"
 
 eco-edit-list: eco-rev2
 	EDIT_DB=$(REV2_OUT)/6_final.odb EDIT_LIST=$(REV2_EDITS) EDIT_OUT=$(REV2_OUT)/reports/eco_edit_list.txt \

@@ -64,3 +64,4 @@ r31_signoff,2026-12-27,signoff,30.4,0.0,4.9,0,0,10792.6,f6e9ff7 (sign-off from 9
 r31_rev2,2026-12-27,eco,,,,,43,,f6e9ff7 (metal ECO route ended with 43 violations)
 r31_binner4,2026-12-27,signoff,37.9,0.0,4.9,0,0,7834.6,f6e9ff7 (spare check failed; superseded by r32)
 r32_binner4,2026-12-27,signoff,37.9,0.0,4.9,0,0,7834.6,aba8f8a (sign-off from 95e0009)
+r33_rev2,2026-12-27,signoff,30.1,0.0,4.9,0,0,10792.6,7d86b8e on r31's revision 1 (metal ECO, two held-route sessions)

@@ -18,23 +18,25 @@ binner,setup_slack_ns,0.030432
 binner,synth_cells,50800
 binner,timed_endpoints,90271
 binner,wire_length_um,559705
-binner-rev2,bench_backpressure_patch_cycles,5.041
-binner-rev2,bench_cycles,6238
-binner-rev2,bench_patch_cycles,5
+binner-rev2,bench_backpressure_patch_cycles,5.021
+binner-rev2,bench_cycles,12370
+binner-rev2,bench_footprints_patch_cycles,6.439
+binner-rev2,bench_patch_cycles,6.35
+binner-rev2,bench_rated_patch_cycles,5.004
 binner-rev2,bench_workload_from_ns,412.2
 binner-rev2,bench_workload_to_ns,7313
-binner-rev2,cell_area_um2,10763.2
+binner-rev2,cell_area_um2,10792.6
 binner-rev2,core_area_um2,39730.5
 binner-rev2,die_area_um2,44073.4
 binner-rev2,excepted_endpoints,0
 binner-rev2,exceptions,1
-binner-rev2,hold_slack_ns,0.005009
+binner-rev2,hold_slack_ns,0.004923
 binner-rev2,period_ns,1.176
-binner-rev2,power_mw,59.2351
-binner-rev2,setup_slack_ns,0.067719
-binner-rev2,synth_cells,50839
-binner-rev2,timed_endpoints,90152
-binner-rev2,wire_length_um,573987
+binner-rev2,power_mw,60.1175
+binner-rev2,setup_slack_ns,0.030131
+binner-rev2,synth_cells,50944
+binner-rev2,timed_endpoints,90279
+binner-rev2,wire_length_um,559804
 binner4,bench_backpressure_patch_cycles,5.068
 binner4,bench_cycles,12416
 binner4,bench_footprints_patch_cycles,6.605

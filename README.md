@@ -12,7 +12,7 @@ The repository builds two blocks from one RTL and one set of flow scripts:
 
 | Block | Lanes | Banks | Groups | Synthesized cells | Die | State |
 | --- | --- | --- | --- | --- | --- | --- |
-| `binner`, revisions 1 and 2 | 8 | one a lane | 4x2 tiles | 50,800 | 177.429 x 248.400 um | revision 1 SIGNOFF OPEN in r31: rate, latency and core skew missed (listed); revision 2 open, its metal ECO on r31 not routed clean |
+| `binner`, revisions 1 and 2 | 8 | one a lane | 4x2 tiles | 50,800 | 177.429 x 248.400 um | SIGNOFF OPEN, revision 1 in r31 and revision 2 (a metal-only change of it) in r33: rate, latency and core skew missed (listed) |
 | `binner4` (revision 2 from its first tape-out) | 4 | two a lane | 2x2 tiles | 38,115 | 168.171 x 235.440 um | SIGNOFF PASS in r32; core skew at SS missed in an own check (listed) |
 
 `LANES` other than 4 or 8 stops elaboration.
@@ -25,9 +25,10 @@ wires on M6 (blue) and M7 (red) of revision 1's routed database in run r31.
 ## Status
 
 The figures below come from runs r31 and r32 (runs/r31_signoff.rst) and
-from `signoff run` on their databases from a clone of commit `95e0009`;
-later commits change only documents, run records and the project's own rows
-of signoff/pending. Both runs carry the RTL with which an `ABORT` in a
+from `signoff run` on their databases from a clone of commit `95e0009`, and
+from run r33 (runs/r33_rev2.rst), revision 2 made on r31's revision 1 at
+commit `7d86b8e` and signed off from a clone of it; later commits change
+only documents, run records and the project's own rows of signoff/pending. Both runs carry the RTL with which an `ABORT` in a
 pass's bank clear discards that pass's stream, and a timing ECO that repairs
 input ports' hold 12 ps inside the budget. The bench measures the rate for
 footprints at any tile offset and for repeated and rotated footprints,
@@ -71,19 +72,29 @@ Missed, measured and listed:
   registers' mean, on purpose, for the macros' input hold (doc/plan.rst,
   Clocks; `make skew`).
 
-Revision 2 is **open** on this layout. Its metal-only ECO on r31's revision 1
-(`make signoff-rev2` within r31) routed its 70 changed nets and then stopped
-with 43 routing violations, all inside one 6 x 5 um area near (44, 120) um on
-M1 to M3, mostly between held nets. The detailed router had reached 1
-violation by its fourth iteration and 43 by its 57th. It was not traced
-further or tried again, and there is no revision-2 database of r31, so
-`signoff run signoff/binner_rev2.toml` was not run on a layout. In CI the
-revision-2 sources pass the bench, coverage and mutant checks.
+Revision 2 is laid out as a metal-only change of r31's revision 1 (run
+r33, `make signoff-rev2 SIGNOFF_ARGS=--record` of `7d86b8e` in a clean
+clone, with revision 1's stage outputs held by `make -o`). `signoff run
+signoff/binner_rev2.toml --record` from a clone of `7d86b8e` beside the
+specification lock ended:
+
+    SIGNOFF OPEN binner-rev2 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Its open items are the same two rate goals, and its own checks miss core
+skew as revision 1 does (147.7 ps at SS and 95.3 ps at FF); every other own
+check passed. The frozen check reads 0 cells added, removed, resized or
+moved, 71 nets rerouted, and the clock tree and V7 to M9 unchanged. In r31
+the same ECO had ended with 43 routing violations: the tie-low output of
+revision bit 0 had its one access point under a held M2 wire, and the
+router's near-marker rounds then rerouted 172 held nets. The stage now ends
+the held route before those rounds, routes such a blocking net again in a
+second session and names it (`_14330_`), and fails if any held net comes
+back changed (runs/r33_rev2.rst).
 
 Release 1.4 rests on r29 (runs/r29_signoff.rst), which was signed off on the
 RTL before the `ABORT` fix: there an `ABORT` in a pass's bank clear leaves the
 pass's stream at the port, and the next pass bins it as its own. No release
-rests on r31.
+rests on r31 or r33.
 
 | Target (binner, revision 1) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -113,7 +124,7 @@ rests on r31.
 | Spare cells | about 1 to 2% of the cells, every register within 25 um | 1,076 cells in 49 clusters, 1.79%; 20.5 um | r31, `make spare-check` |
 | Manufacturability rules 1 / 2 / 3 | 0 | 0 / 0 / 0 | r31, `make rules` |
 | Hand-off views read back | all read, timing within 5 ps of sign-off | pass | r31, `make handoff-check` |
-| Revision 2, metal-only, on r31's revision 1 | signed off with the base layers frozen | **open**: the ECO's route ended with 43 violations | r31, `make signoff-rev2` |
+| Revision 2, metal-only, on r31's revision 1 | signed off with the base layers frozen | SIGNOFF OPEN on the rate goals only, as revision 1; frozen check 0 cells changed, 71 nets rerouted; setup +30.1 ps and hold +4.9 ps at the worst corners; own checks pass but core skew (147.7 / 95.3 ps) | r33 sign-off, `make signoff-rev2` |
 
 ### Four-lane block
 
@@ -219,14 +230,14 @@ Other targets:
 | `make signoff` | `binner` revision 1 as `make signoff-base` does, then revision 2 as `make signoff-rev2` does, and beside them `binner4` as `make BLOCK=binner4 signoff-base` does; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make signoff-base` | everything above, then `signoff run` and every own check on revision 1, the hand-off read-back last |
 | `make signoff-rev2` | revision 2 as a metal-only change of revision 1's routed database (eco/), its views, `signoff run signoff/binner_rev2.toml` and the own checks on it |
-| `make eco-compare`, `make eco-edit-list`, `make eco-image` | revision 1's and revision 2's routed databases compared cell by cell and net by net against the ECO's edit list (part of `make signoff-rev2`), the list of spare cells used with their nets, and the picture of the edit (runs/r29_eco.png) |
+| `make eco-compare`, `make eco-edit-list`, `make eco-image` | revision 1's and revision 2's routed databases compared cell by cell and net by net against the ECO's edit list (part of `make signoff-rev2`), the list of spare cells used with their nets, and the picture of the edit (runs/r33_eco.png) |
 | `make spare-check` | the revision ties by name and every spare cluster on a routed database (`SPARE_DB`), with utilization with and without the spares |
 | `make bench-rev2` | the testbench on the revision-2 sources, a copy of rtl/ and tb/ with eco/revision2.patch applied |
 | `make handoff-check` | reads every hand-off view back in the tool that consumes it and compares its timing with the sign-off report |
 | `make rules` | the manufacturability rule report on the routed database and its abstract |
 | `make trunk-image` | the picture above, from the routed database |
 | `make tree-report`, `make tree-power ACTIVITY=...` | the clock tree of a database (`TREE_DB`, default the clock-tree stage): gates, trunks and their pin windows, depth, insertion, skew, clock slew and gate-enable slack, and its clock power at TT with a workload's switching activity |
-| `make eco-compare-fault`, `make held-wires-selftest`, `make spare-check-fault`, `make rules-selftest`, `make handoff-check-fault`, `make backend-checks-fault`, `make floorplan-check-fault`, `make scan-flush-selftest`, `make xcheck-selftest` | each own check run on a damaged input, where it must fail |
+| `make eco-compare-fault`, `make held-check-fault`, `make held-wires-selftest`, `make spare-check-fault`, `make rules-selftest`, `make handoff-check-fault`, `make backend-checks-fault`, `make floorplan-check-fault`, `make scan-flush-selftest`, `make xcheck-selftest` | each own check run on a damaged input, where it must fail |
 | `make model` | the Murphi models of the list protocol and of the two-bank lane (needs rumur) |
 | `make bench` | every testbench run in Verilator |
 | `make smoke`, `make latency`, `make unit-lane`, `make unit-dual-lane`, `make unit-walker`, `make unit-walker4`, `make unit-front` | integration, latency (both blocks) and unit tests |
