@@ -321,8 +321,9 @@ in a granule that holds 0xFFFFFFFF. Tiles outside the pass are not written.
 The flush walks the pass in the groups of the block, so a 64x32 pass flushes
 256 tiles in each lane of ``binner`` and 512 in each lane of ``binner4``.
 
-A footprint is walked in footprint-aligned groups, group rows ``ty0 >> 1`` to
-``ty1 >> 1`` in the outer loop and group columns in the inner one.
+A footprint is walked in the groups of the block's fixed grid that it
+touches, group rows ``ty0 >> 1`` to ``ty1 >> 1`` in the outer loop and group
+columns in the inner one.
 
 .. list-table::
    :header-rows: 1
@@ -787,8 +788,9 @@ row.
 From the clock edge at which the last beat of a patch is accepted to the edge
 at which its first tile state is written into a bank, at most 18 cycles pass
 with the bound FIFO empty. The rate is one 16-point patch every five cycles on
-``binner`` and every eight on ``binner4``. Both requirements hold for
-footprints up to 3x4 tiles wherever they lie.
+``binner`` and every eight on ``binner4``. The requirements ask both for
+footprints up to 3x4 tiles wherever they lie; the table below shows where
+each block meets them.
 
 The walker issues groups at these rates.
 

@@ -82,8 +82,8 @@ Append lane
 -----------
 
 Each bank is single-ported, so a lane takes one group every two cycles. Reads
-fall on one parity of the cycle and writes on the other. A footprint-aligned
-4x2 group gives every lane at most one tile. The walker issues a group only on
+fall on one parity of the cycle and writes on the other. A 4x2 group of the
+grid gives every lane at most one tile. The walker issues a group only on
 parity 0, so a group issued at cycle t reads at t+1 and writes at t+4, and the
 next group reads at t+3. A group that updates the tile that the previous group
 wrote one cycle before its read takes the state from the written-state register
@@ -158,7 +158,7 @@ bank therefore holds the 256 tiles of one eight-lane bank, and the clear
 counter, the cleared pointer ``t << CHUNK_LOG2`` and the 64x32 pass carry
 over unchanged.
 
-The walker steps footprint-aligned 2x2 groups, group rows ``ty[4:1]`` outside
+The walker steps the 2x2 groups of the grid, group rows ``ty[4:1]`` outside
 and group columns ``tx[5:1]`` inside. Bit 0 of the group column is the bank,
 and its upper four bits are the bank address column, so the four tiles of a
 group fall in the four lanes, all in one bank. The bank travels with the group
