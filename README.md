@@ -27,8 +27,10 @@ wires on M6 (blue) and M7 (red) of revision 1's routed database in run r31.
 The figures below come from runs r31 and r32 (runs/r31_signoff.rst) and
 from `signoff run` on their databases from a clone of commit `95e0009`, and
 from run r33 (runs/r33_rev2.rst), revision 2 made on r31's revision 1 at
-commit `7d86b8e` and signed off from a clone of it; later commits change
-only documents, run records and the project's own rows of signoff/pending. Both runs carry the RTL with which an `ABORT` in a
+commit `7d86b8e` and signed off from a clone of it. Later commits change
+documents, run records and the project's own rows of signoff/pending, add
+eco/held_check.py and eco/metal_compare.py to the revision-2 stage's inputs
+and add `make held-check-fault`; none of them changes a database. Both runs carry the RTL with which an `ABORT` in a
 pass's bank clear discards that pass's stream, and a timing ECO that repairs
 input ports' hold 12 ps inside the budget. The bench measures the rate for
 footprints at any tile offset and for repeated and rotated footprints,
