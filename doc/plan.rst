@@ -262,6 +262,14 @@ entry to wait. At eight lanes such streams miss the five-cycle rate (5.025 to
 6.439 cycles a patch in run r31's workload run, a listed miss); at four
 lanes they read 5.712 to 6.605, inside the eight cycles required there.
 
+Deeper queues do not mend it at a cost that fits. With 16 footprints side by
+side, taken in turn, all 192 of their tiles reach a fourth append within the
+same 16 patches, and their granules, links and records need about 230 beats
+in the 80 cycles that the stream gives those patches. The backlog is then
+about 150 beats against 48 lane queue entries of 189 bits. A bench trial with
+14-entry queues (trial q14, runs/r33_rev2.rst) read 5.921 and 5.969 cycles a
+patch for the side-by-side and the spread streams, against 6.359 and 6.439.
+
 Pool headroom
 ~~~~~~~~~~~~~
 

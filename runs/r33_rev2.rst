@@ -142,6 +142,23 @@ The miss is listed in the README and in signoff/pending. The hand-off views
 read back within 1.0 ps of sign-off (setup at SS +31.1 ps, hold at SS
 +19.5 ps, hold at FF +4.9 ps; tolerance 5 ps).
 
+Trial q14: deeper lane queues
+-----------------------------
+
+Beside r33, the bench of commit ``c27a530`` was built once more, outside the
+tree, with ``QUEUE_DEPTH`` 14 instead of 6 in rtl/append_lane.sv (and a
+four-bit write slot), and run ``+test=workload`` alone. It ended BENCH PASS
+with the rate misses reported::
+
+    workload: 6.348 cycles a patch
+    one footprint repeated: 5.025 cycles a patch
+    16 footprints side by side: 5.921 cycles a patch
+    16 footprints spread: 5.969 cycles a patch
+
+Against 6.350, 5.025, 6.359 and 6.439 with six entries, the queues take
+about a third of the burst; the rest needs a backlog of some 150 beats
+(doc/plan.rst, Queue credits and lane queue depth). No layout was made.
+
 What failed, what went unchecked, what we would change
 ------------------------------------------------------
 
