@@ -30,9 +30,10 @@ from run r33 (runs/r33_rev2.rst), revision 2 made on r31's revision 1 at
 commit `7d86b8e` and signed off from a clone of it. Later commits change
 documents, run records and the project's own rows of signoff/pending, add
 eco/held_check.py and eco/metal_compare.py to the revision-2 stage's inputs
-and add `make held-check-fault`; none of them changes a database. Both runs carry the RTL with which an `ABORT` in a
-pass's bank clear discards that pass's stream, and a timing ECO that repairs
-input ports' hold 12 ps inside the budget. The bench measures the rate for
+and add `make held-check-fault`; none of them changes a database. The three
+runs carry the RTL with which an `ABORT` in a pass's bank clear discards that
+pass's stream, and a timing ECO that repairs input ports' hold 12 ps inside
+the budget. The bench measures the rate for
 footprints at any tile offset and for repeated and rotated footprints,
 `make latency` sends a patch behind a 3x4 footprint off the group grid, and
 `make skew` counts the SRAM clock pins. Those tests show three requirements
