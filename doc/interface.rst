@@ -321,43 +321,63 @@ in a granule that holds 0xFFFFFFFF. Tiles outside the pass are not written.
 The flush walks the pass in the groups of the block, so a 64x32 pass flushes
 256 tiles in each lane of ``binner`` and 512 in each lane of ``binner4``.
 
-A footprint is walked in the groups of the block's fixed grid that it
-touches, group rows ``ty0 >> 1`` to ``ty1 >> 1`` in the outer loop and group
-columns in the inner one.
+``binner4`` walks a footprint in the 2x2 groups of its fixed grid that the
+footprint touches. ``binner`` walks it in 4x2 windows that start at the
+footprint's own corner. Any 4x2 window, wherever it starts, holds one tile of
+each of the eight lanes, so lane ``l`` takes the tile of the window whose
+``tx % 4`` and ``ty % 2`` are its own. In both blocks group rows form the outer
+loop and group columns the inner one, and a lane whose tile lies outside the
+footprint does nothing for that group.
 
 .. list-table::
    :header-rows: 1
 
    * - Block
      - Group
-     - Group columns
-     - Tile of lane ``l`` in group column ``gx``, group row ``gy``
+     - Groups, rows outer
+     - Tile of lane ``l`` in the group at ``gx``, ``gy``
    * - ``binner``
      - 4x2 tiles
-     - ``tx0 >> 2`` to ``tx1 >> 2``
-     - ``(4 * gx + l % 4, 2 * gy + l / 4)``
+     - ``gy`` = ``ty0``, ``ty0 + 2`` ... up to ``ty1``, ``gx`` = ``tx0``,
+       ``tx0 + 4`` ... up to ``tx1``
+     - ``(gx + (l % 4 - gx) mod 4, gy + (l / 4 - gy) mod 2)``
    * - ``binner4``
      - 2x2 tiles
-     - ``tx0 >> 1`` to ``tx1 >> 1``
+     - ``gy`` = ``ty0 >> 1`` to ``ty1 >> 1``, ``gx`` = ``tx0 >> 1`` to
+       ``tx1 >> 1``
      - ``(2 * gx + l % 2, 2 * gy + l / 2)``
+
+The end-of-pass walk of ``binner`` starts at tile (0, 0), so its windows are
+those of the fixed 4x2 grid.
 
 Pool chunks are handed out in a fixed order on both blocks: groups in issue
 order (patches in stream order, see `Ordering`_), and within a group by lane
 number. Since the groups differ, so does the order of the tiles. If every
-tile of the footprint ``tx`` 4 to 6, ``ty`` 2 to 5 took a chunk in one patch,
-the chunks would go to these tiles in turn:
+tile of a 3x4 footprint took a chunk in one patch, the chunks would go to
+these tiles in turn:
 
 .. list-table::
    :header-rows: 1
 
-   * - Block
+   * - Footprint
+     - Block
      - Tiles (``tx``, ``ty``) in chunk order
-   * - ``binner``
+   * - ``tx`` 4 to 6, ``ty`` 2 to 5
+     - ``binner``
      - (4,2) (5,2) (6,2) (4,3) (5,3) (6,3), then (4,4) (5,4) (6,4) (4,5) (5,5)
        (6,5)
-   * - ``binner4``
+   * -
+     - ``binner4``
      - (4,2) (5,2) (4,3) (5,3), then (6,2) (6,3), then (4,4) (5,4) (4,5)
        (5,5), then (6,4) (6,5)
+   * - ``tx`` 2 to 4, ``ty`` 1 to 4
+     - ``binner``
+     - (4,2) (2,2) (3,2) (4,1) (2,1) (3,1), then (4,4) (2,4) (3,4) (4,3) (2,3)
+       (3,3)
+   * -
+     - ``binner4``
+     - (2,1) (3,1), then (4,1), then (2,2) (3,2) (2,3) (3,3), then (4,2) (4,3),
+       then (2,4) (3,4), then (4,4)
 
 The lists hold the same entries in the same order on both blocks, and the
 records and each tile's first chunk are the same, but the two L2 images of
@@ -748,8 +768,9 @@ Where requests meet on one address or resource, the outcome is as follows.
      - Outcome
    * - two appends to one tile in consecutive groups
      - the second sees the first's state, including a new chunk. Entries stay
-       in patch order. On ``binner4`` this also holds with a group for the
-       other bank between the two
+       in patch order. On ``binner`` this holds whichever tiles the two
+       groups start at, and on ``binner4`` also with a group for the other
+       bank between the two
    * - chunk requests in one cycle (up to eight on ``binner``, four on
        ``binner4``)
      - all from one group, granted in lane order, all in one cycle, never
@@ -802,7 +823,8 @@ The walker issues groups at these rates.
      - Rated footprint
    * - ``binner``
      - one 4x2 group every two cycles
-     - two groups, issued in at most four cycles
+     - two groups, issued in at most four cycles, and so for any 3x4
+       footprint
    * - ``binner4``
      - a group for bank 0 (``tx[1]`` = 0) only on even cycles and one for bank
        1 only on odd cycles, so a group can follow one for the other bank in
@@ -811,12 +833,13 @@ The walker issues groups at these rates.
      - up to four groups, in two group columns of alternating banks, issued
        within five cycles
 
-Groups lie on a fixed grid, so a 3x4 footprint off it takes up to six groups
-on either block (two group columns and three group rows; on ``binner`` twelve
-walker cycles). The walker is also held back by its lane-queue
-credits when many tiles of successive footprints reach their fourth append
-together, so that their granules come in bursts. Measured with an L2 that
-accepts every beat (bench runs and ``make latency`` of runs r31 and r32):
+The groups of ``binner4`` lie on its fixed grid, so a 3x4 footprint off it
+takes up to six groups (two group columns and three group rows). Those of
+``binner`` start at the footprint, so any 3x4 footprint is two groups. On
+both blocks the walker is also held back by its lane-queue credits when many
+tiles of successive footprints reach their fourth append together, so that
+their granules come in bursts. Measured with an L2 that accepts every beat
+(bench runs and ``make latency``, ``binner4`` in run r32):
 
 .. list-table::
    :header-rows: 1
@@ -828,7 +851,7 @@ accepts every beat (bench runs and ``make latency`` of runs r31 and r32):
      - 5.004 cycles a patch, met
      - 5.011 cycles a patch, met
    * - footprints up to 3x4 at any tile offset (``test=workload``)
-     - 6.350 cycles a patch, **missed**
+     - 5.000 cycles a patch, met
      - 5.613 cycles a patch, met
    * - rated footprints, one repeated; 16 side by side in turn; 16 spread in
        turn (``test=workload``, its three later passes)
@@ -836,16 +859,16 @@ accepts every beat (bench runs and ``make latency`` of runs r31 and r32):
      - 5.712, 6.605 and 6.520 cycles a patch, met
    * - latency of a 1x1 patch five cycles behind a 3x4 footprint at tiles
        x 2 to 4, y 1 to 4 (``make latency``)
-     - 22 cycles, **missed**
+     - 14 cycles, met
      - 16 cycles, met
    * - latency with the walker idle, and of rated patches back to back
      - at most 15 cycles, met
      - at most 15 cycles, met
 
-So ``binner`` meets both requirements only for rated footprints whose
-granules do not come in bursts. Otherwise the patches behind wait in the
-bound FIFO and the stream is held back. ``binner4`` meets both for every
-stream measured.
+So ``binner`` meets both requirements for footprints at any tile offset
+whose granules do not come in bursts. Where they do, the patches behind wait
+in the bound FIFO and the stream is held back. ``binner4`` meets both for
+every stream measured.
 
 The testbench measures the rate as ``patch_cycles`` at the output. A record's
 write is the cycle in which its beat is accepted on W. Over a run of at least

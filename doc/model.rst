@@ -19,9 +19,9 @@ We model every rule of a pass that decides the L2 image or a counter:
   18.8, the floor to whole pixels, cull and clamp against the tile origin and
   pass size,
 * the bound record and its sequence number,
-* the walk of each footprint in 4x2 groups, row-major over group rows
-  (``ty >> 1``) and group columns (``tx >> 2``), lanes in number order inside
-  a group,
+* the walk of each footprint in 4x2 windows from its corner, rows
+  (``ty0``, ``ty0 + 2`` ...) outside and columns (``tx0``, ``tx0 + 4`` ...)
+  inside, lanes in number order inside a group (``group_walk``),
 * the three pending entries, data granules, links and pool chunks, handed out
   in group issue order and then lane order,
 * the end-of-pass flush of every tile of the pass,

@@ -44,8 +44,8 @@ Data flow
        register when empty
      - 2
    * - ``tile_walker``
-     - steps each footprint in 4x2 groups, one every two cycles, and hands
-       each record to the write master
+     - steps each footprint in 4x2 groups from its corner, one every two
+       cycles, and hands each record to the write master
      - 1, plus up to 1 to reach parity
    * - ``append_lane`` (x8)
      - read-modify-write of its tile-state bank, forwarding, granule and link
@@ -73,23 +73,34 @@ groups leave within four cycles of its record, and the next rated patch
 arrives five cycles later, so rated patches sent back to back also find the
 walker idle, unless bursts of granules hold it back (`Queue credits and lane
 queue depth`_). A patch that arrives while the walker still steps a larger
-footprint waits for it, because every list stays in patch order. Behind a
-3x4 footprint off the group grid (six groups) the wait breaks the bound at
-eight lanes: 22 cycles in run r31's ``make latency``, a listed miss
-(interface note, Latency and throughput).
+footprint waits for it, because every list stays in patch order. Because
+the groups start at the footprint's corner, a 3x4 footprint is two groups
+wherever it lies, and the patch behind it finds the walker idle as well. On
+the fixed 4x2 grid of runs up to r33 such a footprint took up to six groups,
+and the patch behind read 22 cycles in r31's ``make latency``.
 
 Append lane
 -----------
 
 Each bank is single-ported, so a lane takes one group every two cycles. Reads
-fall on one parity of the cycle and writes on the other. A 4x2 group of the
-grid gives every lane at most one tile. The walker issues a group only on
-parity 0, so a group issued at cycle t reads at t+1 and writes at t+4, and the
-next group reads at t+3. A group that updates the tile that the previous group
+fall on one parity of the cycle and writes on the other. A 4x2 window gives
+every lane exactly one tile, wherever the window starts. The walker issues a
+group only on parity 0, so a group issued at cycle t reads at t+1 and writes
+at t+4, and the next group reads at t+3. A group that updates the tile that the previous group
 wrote one cycle before its read takes the state from the written-state register
 of W instead of the read data. Since that register holds the state after the
 grant has been folded in, a following group on the same tile sees the new
-chunk (finding OP1 of the design review).
+chunk (finding OP1 of the design review). The compare is on the lane's bank
+address, so it holds when the two groups start at different tiles, as
+consecutive footprints at different offsets do.
+
+A group carries its origin tile (``gx``, ``gy``) and the far corner of its
+footprint. The lane's tile is ``gx + (LANE % 4 - gx) mod 4``,
+``gy + (LANE / 4 - gy) mod 2``, a two-bit subtraction and an add, and the
+lane compares it with the far corner only, since the origin already lies in
+the footprint. G registers the bank address ``{ty[4:1], tx[5:2]}`` for R, so
+the arithmetic ends at a flop and the path into the macro's address pins is
+the address multiplexer alone.
 
 In U the lane adds the entry. On the fourth append it emits the data granule
 and clears the count. If that granule fills the last data slot of the chunk,
@@ -112,13 +123,12 @@ kept out of the allocator's loop. Lanes never stall.
 Throughput and write bandwidth
 ------------------------------
 
-A 16-point patch is five beats. A footprint of up to 3x4 tiles that stays in
-one group column and spans two group rows is two groups, or four cycles, so
-the stream sets the rate at five cycles. A 3x4 footprint off the group grid
-is up to six groups, or twelve cycles, so the five-cycle rate that the
-requirements ask for footprints wherever they lie is missed at eight lanes:
-6.350 cycles a patch in run r31's workload run, a listed miss (interface note,
-Latency and throughput).
+A 16-point patch is five beats. A footprint of up to 3x4 tiles is at most one
+window across and two down from its corner, so two groups, or four cycles,
+wherever it lies, and the stream sets the rate at five cycles. The bench's
+workload run, with footprints at any tile offset, reads 5.000 cycles a patch.
+On the fixed grid of runs up to r33 such a footprint took up to six groups,
+or twelve cycles, and r31's workload run read 6.350.
 
 The write channel carries, for each such patch with 12 appends:
 
@@ -136,9 +146,11 @@ Lane count
 The requirements accept four to eight lanes. ``binner`` takes ``LANES`` = 8,
 and ``binner4`` is a wrapper that sets ``LANES`` = 4 and its own block
 identifier on ``binner``. For any other value ``binner`` stops elaboration
-with a message, so that no tool builds a third block by mistake. The
-eight-lane branch of the RTL (``g_lane`` of ``append_lane``) is left as it
-was, so the eight-lane elaboration does not change.
+with a message, so that no tool builds a third block by mistake. Each lane
+count has its own generate branches: ``g_lane`` of ``append_lane`` and
+``g_dual_lane`` of ``dual_bank_lane`` in the top, and the group step and issue
+slot in the walker. The eight-lane walk from the footprint's corner therefore
+leaves the four-lane elaboration as it was.
 
 Four-lane block
 ---------------

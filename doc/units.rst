@@ -202,8 +202,10 @@ Walker, lanes and allocator
 
 At eight lanes the walker issues a group only in cycles where the global
 parity is 0, so every lane reads its bank in one parity and writes it in the
-other. At four lanes it steps 2x2 groups by group column ``tx[5:1]``, and bit
-0 of that column (``tx[1]``) selects the bank. A group for bank 0 is issued
+other. It steps 4x2 windows from the footprint's corner, ``gx`` from ``tx0``
+by 4 and ``gy`` from ``ty0`` by 2 up to the far corner, and a group carries
+its origin tile. At four lanes it steps 2x2 groups by group column
+``tx[5:1]``, and bit 0 of that column (``tx[1]``) selects the bank. A group for bank 0 is issued
 only on parity 0 and one for bank 1 only on parity 1, so each bank keeps the
 eight-lane parities and groups for alternating banks can come in consecutive
 cycles.
@@ -224,11 +226,13 @@ cycles.
      - 1
      - bank of the group (``tx[1]``) at four lanes, tied to 0 at eight
    * - ``group_col``, ``group_row``
-     - 4, 4
-     - group column (``tx[5:2]``) and row (``ty[4:1]``), the bank address
+     - 6, 5 (5, 4 at four lanes)
+     - origin tile ``gx``, ``gy``. At four lanes the group column
+       (``tx[5:1]``, bank in bit 0) and row (``ty[4:1]``)
    * - ``group_tx0``, ``group_tx1``, ``group_ty0``, ``group_ty1``
      - 6, 6, 5, 5
-     - footprint, so each lane knows whether its tile is inside
+     - footprint, so each lane knows whether its tile is inside. Eight-lane
+       lanes take only ``group_tx1`` and ``group_ty1``
    * - ``group_id``
      - 32
      - patch ID
@@ -299,10 +303,11 @@ The lane pipeline is timed from the cycle g in which ``group_valid`` is high.
      - Work
    * - G
      - g+1
-     - group register, tile inside the footprint
+     - group register, the lane's tile and whether it is inside the
+       footprint, bank address registered
    * - R
      - g+2
-     - bank read, address from the group register
+     - bank read at the registered address
    * - C
      - g+3
      - read data arrives. The chunk request is registered
@@ -314,8 +319,12 @@ The lane pipeline is timed from the cycle g in which ``group_valid`` is high.
      - g+5
      - grant folded in, bank write, link target written, queue entry counted
 
-The group register is not copied into an R register, and the append register
-serves both C and U, because groups are at least two cycles apart. Reads fall
+The lane's tile is ``tx = gx + (LANE % 4 - gx) mod 4``,
+``ty = gy + (LANE / 4 - gy) mod 2``, and it is inside when ``tx <= tx1`` and
+``ty <= ty1``. Only its bank address is registered for R, so that the
+arithmetic stays off the macro's address pins. The rest of the group register
+is not copied into an R register, and the append register serves both C and
+U, because groups are at least two cycles apart. Reads fall
 in cycles g+2 and writes in g+5, so a lane's bank never sees both in one cycle
 while every group is issued on the same parity.
 

@@ -90,6 +90,36 @@ def tile_place(tx, ty, lanes=LANES):
     return tx % 2 + 2 * (ty % 2), tx >> 1 & 1, address
 
 
+def group_walk(box, lanes=LANES):
+    """Groups of a footprint in issue order: column, row, bank and the (lane, tx, ty) inside.
+
+    Four lanes step the 2x2 groups of the fixed grid. Eight lanes step 4x2 windows from the
+    footprint's corner, and lane l takes the tile of the window whose low bits are its own.
+    """
+    check_lanes(lanes)
+    width = group_width(lanes)
+    if lanes == 4:
+        for row in range(box.ty0 >> 1, (box.ty1 >> 1) + 1):
+            for column in range(box.tx0 >> 1, (box.tx1 >> 1) + 1):
+                tiles = []
+                for lane in range(lanes):
+                    tx = width * column + lane % width
+                    ty = 2 * row + lane // width
+                    if box.tx0 <= tx <= box.tx1 and box.ty0 <= ty <= box.ty1:
+                        tiles.append((lane, tx, ty))
+                yield column, row, column & 1, tiles
+        return
+    for gy in range(box.ty0, box.ty1 + 1, 2):
+        for gx in range(box.tx0, box.tx1 + 1, width):
+            tiles = []
+            for lane in range(lanes):
+                tx = gx + (lane % width - gx) % width
+                ty = gy + (lane // width - gy) % 2
+                if tx <= box.tx1 and ty <= box.ty1:
+                    tiles.append((lane, tx, ty))
+            yield gx, gy, 0, tiles
+
+
 # CONFIGURATION
 
 @dataclass
@@ -385,8 +415,8 @@ class Granule:
 @dataclass
 class Group:
     patch_id: int               # None for the end-of-pass walk
-    column: int                 # tx >> 2, or tx >> 1 at four lanes
-    row: int                    # ty >> 1
+    column: int                 # origin tx, or tx >> 1 at four lanes
+    row: int                    # origin ty, or ty >> 1 at four lanes
     tiles: list                 # (lane, tx, ty) inside the footprint
     pool_next: int              # allocator pointer before the group
     chunks: list                # chunks granted, in lane order
@@ -481,19 +511,12 @@ class Binner:
             state.pointer = target
 
     def walk(self, patch_id, box):
-        width = group_width(self.lanes)
-        shift = width.bit_length() - 1
-        for row in range(box.ty0 >> 1, (box.ty1 >> 1) + 1):
-            for column in range(box.tx0 >> shift, (box.tx1 >> shift) + 1):
-                bank = column & 1 if self.lanes == 4 else 0
-                group = Group(patch_id, column, row, [], self.pool_next, [], bank)
-                for lane in range(self.lanes):
-                    tx = width * column + lane % width
-                    ty = 2 * row + lane // width
-                    if box.tx0 <= tx <= box.tx1 and box.ty0 <= ty <= box.ty1:
-                        group.tiles.append((lane, tx, ty))
-                        self.append(tx, ty, patch_id, group)
-                self.groups.append(group)
+        for column, row, bank, tiles in group_walk(box, self.lanes):
+            group = Group(patch_id, column, row, [], self.pool_next, [], bank)
+            for lane, tx, ty in tiles:
+                group.tiles.append((lane, tx, ty))
+                self.append(tx, ty, patch_id, group)
+            self.groups.append(group)
 
     def bin(self, patch_id, box):
         sequence = len(self.records)

@@ -201,7 +201,7 @@ def case_chunks():
     for _ in range(30):
         beats += patch_beats(random_id(rng), tile_hull(0, 0, 4, 2), 0, 0)
 
-    # Footprints of two groups in one row and in one column
+    # Footprints across the fixed grid, in one row and in one column
     for _ in range(6):
         beats += patch_beats(random_id(rng), tile_hull(2, 0, 3, 1), 0, 0)
         beats += patch_beats(random_id(rng), tile_hull(5, 1, 1, 2), 0, 0)

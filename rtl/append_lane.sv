@@ -10,11 +10,9 @@ module append_lane #(
   input  logic [7:0]   clear_addr,
   input  logic         group_valid,
   input  logic         group_flush,
-  input  logic [3:0]   group_col,
-  input  logic [3:0]   group_row,
-  input  logic [5:0]   group_tx0,
+  input  logic [5:0]   group_col,      // origin tx
+  input  logic [4:0]   group_row,      // origin ty
   input  logic [5:0]   group_tx1,
-  input  logic [4:0]   group_ty0,
   input  logic [4:0]   group_ty1,
   input  logic [31:0]  group_id,
   output logic         chunk_request,
@@ -62,17 +60,19 @@ module append_lane #(
   // the R stage.
   logic        g_valid;
   logic        g_flush;
-  logic [3:0]  g_col;
-  logic [3:0]  g_row;
-  logic [5:0]  g_tx0;
+  logic [5:0]  g_col;
+  logic [4:0]  g_row;
   logic [5:0]  g_tx1;
-  logic [4:0]  g_ty0;
   logic [4:0]  g_ty1;
   logic [31:0] g_id;
   logic        group_clk;
-  logic [5:0]  g_tx;
-  logic [4:0]  g_ty;
+  logic [6:0]  g_tx;
+  logic [5:0]  g_ty;
   logic        g_inside;
+  logic [1:0]  x_offset;
+  logic        y_offset;
+  logic        tile_clk;
+  logic [7:0]  r_address;
 
   clock_gate u_group_gate (
     .clk         (clk),
@@ -92,16 +92,34 @@ module append_lane #(
     g_flush <= group_flush;
     g_col <= group_col;
     g_row <= group_row;
-    g_tx0 <= group_tx0;
     g_tx1 <= group_tx1;
-    g_ty0 <= group_ty0;
     g_ty1 <= group_ty1;
     g_id <= group_id;
   end
 
-  assign g_tx = {g_col, LANE_X};
-  assign g_ty = {g_row, LANE_Y};
-  assign g_inside = g_tx >= g_tx0 && g_tx <= g_tx1 && g_ty >= g_ty0 && g_ty <= g_ty1;
+  // LANE TILE
+  // The group's origin is a tile of its footprint, and the lane takes the
+  // first tile at or past it with the lane's low bits, so only the far edges
+  // are compared. A carry past tile 63 or row 31 is outside every footprint,
+  // which the extra top bit keeps visible.
+  assign x_offset = LANE_X - g_col[1:0];
+  assign y_offset = LANE_Y ^ g_row[0];
+  assign g_tx = {1'b0, g_col} + {5'd0, x_offset};
+  assign g_ty = {1'b0, g_row} + {5'd0, y_offset};
+  assign g_inside = g_tx <= {1'b0, g_tx1} && g_ty <= {1'b0, g_ty1};
+
+  // The bank address is registered at the end of G, so that the tile
+  // arithmetic stays off the path into the macro's address pins.
+  clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (g_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
+    r_address <= {g_ty[4:1], g_tx[5:2]};
+  end
 
   // R: BANK READ
   logic r_valid;
@@ -137,7 +155,7 @@ module append_lane #(
 
   always_ff @(posedge append_clk) begin
     a_flush <= g_flush;
-    a_address <= {g_row, g_col};
+    a_address <= r_address;
     a_id <= g_id;
   end
 
@@ -160,7 +178,7 @@ module append_lane #(
 
   assign bank_enable = clear_valid || r_valid || w_valid;
   assign bank_write = clear_valid || w_valid;
-  assign bank_address = clear_valid ? clear_addr : w_valid ? w_address : {g_row, g_col};
+  assign bank_address = clear_valid ? clear_addr : w_valid ? w_address : r_address;
   assign bank_write_data = clear_valid ? cleared : final_state;
 
   sram_256x128 u_bank (

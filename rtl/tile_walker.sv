@@ -1,7 +1,8 @@
 // Steps each bound record's footprint in tile groups for the append lanes.
 module tile_walker #(
   parameter int LANES = 8,
-  localparam int COL_BITS = LANES == 4 ? 5 : 4    // group column, tx[5:1] or tx[5:2]
+  localparam int COL_BITS = LANES == 4 ? 5 : 6,   // group column tx[5:1], or origin tx
+  localparam int ROW_BITS = LANES == 4 ? 4 : 5    // group row ty[4:1], or origin ty
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -32,7 +33,7 @@ module tile_walker #(
   output logic               group_valid,
   output logic               group_flush,
   output logic [COL_BITS-1:0] group_col,
-  output logic [3:0]         group_row,
+  output logic [ROW_BITS-1:0] group_row,
   output logic [5:0]         group_tx0,
   output logic [5:0]         group_tx1,
   output logic [4:0]         group_ty0,
@@ -64,7 +65,7 @@ module tile_walker #(
   logic [4:0]  current_ty0;
   logic [4:0]  current_ty1;
   logic [COL_BITS-1:0] current_col;
-  logic [3:0]  current_row;
+  logic [ROW_BITS-1:0] current_row;
 
   logic        record_space;
   logic [5:0]  head_tx1;
@@ -76,12 +77,14 @@ module tile_walker #(
   logic [5:0]  next_tx1;
   logic [4:0]  next_ty0;
   logic [4:0]  next_ty1;
+  logic [COL_BITS-1:0] head_col;
+  logic [ROW_BITS-1:0] head_row;
   logic [COL_BITS-1:0] next_col;
-  logic [3:0]  next_row;
+  logic [ROW_BITS-1:0] next_row;
   logic        last_col;
   logic        last_group;
   logic [COL_BITS-1:0] step_col;
-  logic [3:0]  step_row;
+  logic [ROW_BITS-1:0] step_row;
 
   logic        issue;
   logic        current_free;
@@ -166,13 +169,29 @@ module tile_walker #(
   assign next_tx1 = current_valid ? current_tx1 : record_tx1;
   assign next_ty0 = current_valid ? current_ty0 : record_ty0;
   assign next_ty1 = current_valid ? current_ty1 : record_ty1;
-  assign next_col = current_valid ? current_col : record_tx0[5:6-COL_BITS];
-  assign next_row = current_valid ? current_row : record_ty0[4:1];
+  assign next_col = current_valid ? current_col : head_col;
+  assign next_row = current_valid ? current_row : head_row;
 
-  assign last_col = next_col == next_tx1[5:6-COL_BITS];
-  assign last_group = last_col && next_row == next_ty1[4:1];
-  assign step_col = last_col ? next_tx0[5:6-COL_BITS] : next_col + COL_BITS'(1);
-  assign step_row = last_col ? next_row + 4'd1 : next_row;
+  // GROUP STEP
+  // Four lanes step the 2x2 groups of the fixed grid. Eight lanes step 4x2
+  // groups from the footprint's own corner, because any 4x2 window falls in
+  // eight different lanes, so a 3x4 footprint is two groups wherever it lies.
+  // The flush walk starts at tile 0 and so stays on the grid.
+  if (LANES == 4) begin : g_grid_step
+    assign head_col = record_tx0[5:1];
+    assign head_row = record_ty0[4:1];
+    assign last_col = next_col == next_tx1[5:1];
+    assign last_group = last_col && next_row == next_ty1[4:1];
+    assign step_col = last_col ? next_tx0[5:1] : next_col + 5'd1;
+    assign step_row = last_col ? next_row + 4'd1 : next_row;
+  end else begin : g_aligned_step
+    assign head_col = record_tx0;
+    assign head_row = record_ty0;
+    assign last_col = next_tx1 - next_col < 6'd4;
+    assign last_group = last_col && next_ty1 - next_row < 5'd2;
+    assign step_col = last_col ? next_tx0 : next_col + 6'd4;
+    assign step_row = last_col ? next_row + 5'd2 : next_row;
+  end
 
   // ISSUE AND TAKE
   // The next record is taken while the last group of the current one issues,
@@ -250,8 +269,8 @@ module tile_walker #(
 
   always_ff @(posedge clk) begin
     if (load_first) begin
-      current_col <= record_tx0[5:6-COL_BITS];
-      current_row <= record_ty0[4:1];
+      current_col <= head_col;
+      current_row <= head_row;
     end else if (issue) begin
       current_col <= step_col;
       current_row <= step_row;

@@ -355,19 +355,34 @@ package binner_ref_pkg;
           {ry1[9:0], ry0[9:0], rx1[10:0], rx0[10:0], ty1[4:0], ty0[4:0], tx1[5:0], tx0[5:0],
            seq_number[31:0], id});
 
-      // Groups in raster order, lanes in order inside a group
+      // Groups in issue order, lanes in order inside a group. Four lanes step
+      // the fixed grid, eight lanes 4x2 windows from the footprint's corner.
       width = group_width(lanes);
-      for (int gy = ty0 >> 1; gy <= ty1 >> 1; gy++)
-        for (int gx = tx0 / width; gx <= tx1 / width; gx++) begin
-          for (int lane = 0; lane < lanes; lane++) begin
-            int tx, ty;
-            tx = width * gx + lane % width;
-            ty = 2 * gy + lane / width;
-            if (tx >= tx0 && tx <= tx1 && ty >= ty0 && ty <= ty1)
-              append(64 * ty + tx, id);
+      if (lanes == 4) begin
+        for (int gy = ty0 >> 1; gy <= ty1 >> 1; gy++)
+          for (int gx = tx0 / width; gx <= tx1 / width; gx++) begin
+            for (int lane = 0; lane < lanes; lane++) begin
+              int tx, ty;
+              tx = width * gx + lane % width;
+              ty = 2 * gy + lane / width;
+              if (tx >= tx0 && tx <= tx1 && ty >= ty0 && ty <= ty1)
+                append(64 * ty + tx, id);
+            end
+            groups++;
           end
-          groups++;
-        end
+      end else begin
+        for (int gy = ty0; gy <= ty1; gy += 2)
+          for (int gx = tx0; gx <= tx1; gx += width) begin
+            for (int lane = 0; lane < lanes; lane++) begin
+              int tx, ty;
+              tx = gx + (lane % width - gx % width + width) % width;
+              ty = gy + (lane / width - gy % 2 + 2) % 2;
+              if (tx <= tx1 && ty <= ty1)
+                append(64 * ty + tx, id);
+            end
+            groups++;
+          end
+      end
     endfunction
 
     // One accepted beat of the pass; returns 1 on the end-of-pass beat

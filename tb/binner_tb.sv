@@ -2748,6 +2748,29 @@ module binner_bench #(
     if (order != expected_order)
       fail($sformatf("3x4 chunk order: chunks go to %s, expected %s", order, expected_order));
 
+    // the same off the grid, at tx 2 to 4, ty 1 to 4
+    $display("%0d: chunk order of a 3x4 footprint off the grid whose every tile links", cycle);
+    program_pass(c);
+    build.delete();
+    for (int i = 0; i < 27; i++)
+      whole_pass_patch(c);
+    exact_patch(c, 2, 1, 4, 4, 16);
+    emit(1'b1, end_beat());
+    set_pool_for_build(shadow_config());
+    run_pass("off-grid chunk order", 40000);
+    void'(check_lists(last_model, "off-grid chunk order"));
+    order = "";
+    foreach (last_model.chunk_tile[i])
+      order = {order, $sformatf("(%0d,%0d)", last_model.chunk_tile[i] % 64,
+                                last_model.chunk_tile[i] / 64)};
+    if (LANES == 4)
+      expected_order = "(2,1)(3,1)(4,1)(2,2)(3,2)(2,3)(3,3)(4,2)(4,3)(2,4)(3,4)(4,4)";
+    else
+      expected_order = "(4,2)(2,2)(3,2)(4,1)(2,1)(3,1)(4,4)(2,4)(3,4)(4,3)(2,3)(3,3)";
+    $display("off-grid chunk order: %s", order);
+    if (order != expected_order)
+      fail($sformatf("off-grid chunk order: chunks go to %s, expected %s", order, expected_order));
+
     // pool stalls, at different phases of the blocks
     $display("%0d: pool stalls with every lane of a group taking a chunk", cycle);
     full_group_pool(32);

@@ -98,8 +98,8 @@ class PlacementTest(unittest.TestCase):
 
 class GroupTest(unittest.TestCase):
     def test_rated_footprint(self):
-        # Tiles 4..6 x 2..5 lie in one 4-wide column: two groups at eight
-        # lanes, four at four lanes with the banks alternating
+        # Tiles 4..6 x 2..5: two groups at eight lanes, four at four lanes
+        # with the banks alternating
         config = small_config(height=8)
         packet = model.patch_beats(9, hull(4 * 32 + 5, 2 * 32 + 5, 6 * 32 + 20, 5 * 32 + 20), 0, 0)
 
@@ -111,7 +111,7 @@ class GroupTest(unittest.TestCase):
         self.assertEqual(result.groups[3].tiles, [(0, 6, 4), (2, 6, 5)])
 
         result = run(config, 8, packet)
-        self.assertEqual([(g.row, g.column, g.bank) for g in result.groups], [(1, 1, 0), (2, 1, 0)])
+        self.assertEqual([(g.row, g.column, g.bank) for g in result.groups], [(2, 4, 0), (4, 4, 0)])
 
     def test_chunk_order(self):
         # 28 appends to tiles 0..2 x 0..1. At four lanes the first group

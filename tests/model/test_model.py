@@ -171,16 +171,31 @@ class ListTest(unittest.TestCase):
         self.assertEqual(links, {tile: chunk << 3 for tile, chunk in expected.items()})
 
     def test_group_order_before_lane_order(self):
-        # Tile (3, 0) is lane 3 of group column 0, tile (4, 0) is lane 0 of column 1
+        # Tiles 1..5 x 0: the group at tx 1 holds tiles 4, 1, 2 and 3 in lanes
+        # 0 to 3, and tile 5 (lane 1) follows in the group at tx 5
         config = small_config()
-        result = run(config, *[model.patch_beats(i, hull(100, 4, 140, 20), 0, 0) for i in range(28)])
+        result = run(config, *[model.patch_beats(i, hull(36, 4, 180, 20), 0, 0) for i in range(28)])
         links = {g.tile: g.data >> 32 for g in result.granules if g.kind == "link"}
-        self.assertEqual(links, {(3, 0): 2048 << 3, (4, 0): 2049 << 3})
+        expected = {(4, 0): 2048, (1, 0): 2049, (2, 0): 2050, (3, 0): 2051, (5, 0): 2052}
+        self.assertEqual(links, {tile: chunk << 3 for tile, chunk in expected.items()})
 
-        # Tile (0, 1) is in group row 0, tile (0, 2) in group row 1
-        result = run(config, *[model.patch_beats(i, hull(4, 40, 20, 80), 0, 0) for i in range(28)])
+        # Tiles 0 x 1..3: the group at ty 1 holds tile (0, 2) in lane 0 and
+        # (0, 1) in lane 4, and tile (0, 3) follows in the group at ty 3
+        result = run(config, *[model.patch_beats(i, hull(4, 40, 20, 110), 0, 0) for i in range(28)])
         links = {g.tile: g.data >> 32 for g in result.granules if g.kind == "link"}
-        self.assertEqual(links, {(0, 1): 2048 << 3, (0, 2): 2049 << 3})
+        self.assertEqual(links, {(0, 2): 2048 << 3, (0, 1): 2049 << 3, (0, 3): 2050 << 3})
+
+    def test_groups_start_at_the_footprint(self):
+        # A 3x4 footprint off the grid, tiles 2..4 x 1..4, is two groups
+        config = small_config(height=8)
+        packet = model.patch_beats(9, hull(2 * 32 + 5, 32 + 5, 4 * 32 + 20, 4 * 32 + 20), 0, 0)
+        result = run(config, packet)
+        self.assertEqual([(g.column, g.row) for g in result.groups], [(2, 1), (2, 3)])
+        self.assertEqual(result.groups[0].tiles,
+                         [(0, 4, 2), (2, 2, 2), (3, 3, 2), (4, 4, 1), (6, 2, 1), (7, 3, 1)])
+        for group in result.groups:
+            for lane, tx, ty in group.tiles:
+                self.assertEqual(model.tile_place(tx, ty)[0], lane)
 
     def test_pool_headroom(self):
         config = small_config()

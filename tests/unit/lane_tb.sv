@@ -22,11 +22,9 @@ module lane_tb;
   logic                    pass_start = 1'b0;
   logic                    group_valid = 1'b0;
   logic                    group_flush = 1'b0;
-  logic [3:0]              group_col = '0;
-  logic [3:0]              group_row = '0;
-  logic [5:0]              group_tx0 = '0;
+  logic [5:0]              group_col = '0;    // origin tx
+  logic [4:0]              group_row = '0;    // origin ty
   logic [5:0]              group_tx1 = '0;
-  logic [4:0]              group_ty0 = '0;
   logic [4:0]              group_ty1 = '0;
   logic [31:0]             group_id = '0;
   logic [23:0]             pool_end = '0;
@@ -55,9 +53,7 @@ module lane_tb;
       .group_flush     (group_flush),
       .group_col       (group_col),
       .group_row       (group_row),
-      .group_tx0       (group_tx0),
       .group_tx1       (group_tx1),
-      .group_ty0       (group_ty0),
       .group_ty1       (group_ty1),
       .group_id        (group_id),
       .chunk_request   (chunk_request[lane]),
@@ -96,6 +92,7 @@ module lane_tb;
   int           granules = 0;
   int           links = 0;
   int           same_tile = 0;
+  int           shifted_same_tile = 0;
   int           wide_requests = 0;
   int           stall_cycles = 0;
 
@@ -228,8 +225,14 @@ module lane_tb;
   int          issue_cycle [$];
   int          ready_percent = 100;
   int          chunk_log2 = 3;
-  logic [3:0]  last_col = '0;
-  logic [3:0]  last_row = '0;
+  logic [5:0]  last_col = '0;
+  logic [4:0]  last_row = '0;
+  int          previous_tile [LANES];
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++)
+      previous_tile[lane] = -1;
+  end
 
   function automatic bit credits_ok();
     int in_flight = 0;
@@ -242,9 +245,15 @@ module lane_tb;
     return 1'b1;
   endfunction
 
-  task automatic issue(input bit flush, input logic [3:0] col, input logic [3:0] row,
+  // A group starts at tile (col, row) of its footprint, as the walker steps it, and lane l takes
+  // the tile of the 4x2 window there whose low bits are l % 4 and l / 4.
+  task automatic issue(input bit flush, input logic [5:0] col, input logic [4:0] row,
                        input logic [5:0] tx0, input logic [5:0] tx1, input logic [4:0] ty0, input logic [4:0] ty1,
                        input logic [31:0] id);
+    bit hit;
+    bit shifted_hit;
+    if (col < tx0 || row < ty0)
+      fail($sformatf("stimulus: origin %0d, %0d before the footprint", col, row));
     do begin
       @(negedge clk);
       if (!flush && !pool_headroom && credits_ok()) begin
@@ -257,9 +266,7 @@ module lane_tb;
     group_flush = flush;
     group_col = col;
     group_row = row;
-    group_tx0 = tx0;
     group_tx1 = tx1;
-    group_ty0 = ty0;
     group_ty1 = ty1;
     group_id = id;
     issue_cycle.push_back(cycle);
@@ -267,57 +274,66 @@ module lane_tb;
       busy_until[lane] = cycle + 1 > busy_until[lane] ? cycle + 1 : busy_until[lane];
     if (issue_cycle.size() > 4)
       void'(issue_cycle.pop_front());
-    if (!flush && col == last_col && row == last_row)
-      same_tile++;
-    if (!flush) begin
-      last_col = col;
-      last_row = row;
-    end
+    hit = 1'b0;
+    shifted_hit = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       int tx;
       int ty;
-      tx = 4 * col + lane % 4;
-      ty = 2 * row + lane / 4;
+      int tile;
+      tx = int'(col) + (lane % 4 - int'(col) % 4 + 4) % 4;
+      ty = int'(row) + (lane / 4 - int'(row) % 2 + 2) % 2;
+      tile = -1;
       if (tx >= tx0 && tx <= tx1 && ty >= ty0 && ty <= ty1) begin
+        tile = 64 * ty + tx;
         busy_until[lane] = cycle + 5;
         if (flush)
-          model_flush(lane, 64 * ty + tx);
+          model_flush(lane, tile);
         else
-          model_append(lane, 64 * ty + tx, id, chunk_log2);
+          model_append(lane, tile, id, chunk_log2);
       end
+      if (!flush && tile >= 0 && tile == previous_tile[lane]) begin
+        hit = 1'b1;
+        if (col != last_col || row != last_row)
+          shifted_hit = 1'b1;
+      end
+      previous_tile[lane] = flush ? -1 : tile;
+    end
+    same_tile += int'(hit);
+    shifted_same_tile += int'(shifted_hit);
+    if (!flush) begin
+      last_col = col;
+      last_row = row;
     end
     @(negedge clk);
     group_valid = 1'b0;
   endtask
 
-  task automatic issue_random(input int cols, input int rows, input int width, input int height, input int repeat_percent);
-    logic [3:0]  col;
-    logic [3:0]  row;
-    int          x0;
-    int          x1;
-    int          y0;
-    int          y1;
-    int          limit;
-    col = ($urandom % 100 < repeat_percent) ? last_col : 4'($urandom % cols);
-    row = ($urandom % 100 < repeat_percent) ? last_row : 4'($urandom % rows);
-    x0 = 4 * col + $urandom % 4;
-    x1 = 4 * col + $urandom % 4;
-    y0 = 2 * row + $urandom % 2;
-    y1 = 2 * row + $urandom % 2;
-    if ($urandom % 2 == 0) begin
-      x0 = 4 * col - $urandom % 8;
-      x1 = 4 * col + 3 + $urandom % 8;
+  // The origin is random, or with repeat_percent near the last one, so that a lane meets the tile
+  // that it wrote in the group before, from the same origin or from a shifted one. The footprint
+  // starts a whole number of groups before the origin and ends at or past it.
+  task automatic issue_random(input int width, input int height, input int repeat_percent);
+    int col;
+    int row;
+    int x0;
+    int x1;
+    int y0;
+    int y1;
+    if ($urandom % 100 < repeat_percent) begin
+      col = int'(last_col) + ($urandom % 2 == 0 ? 0 : int'($urandom % 7) - 3);
+      row = int'(last_row) + ($urandom % 2 == 0 ? 0 : int'($urandom % 3) - 1);
+    end else begin
+      col = $urandom % width;
+      row = $urandom % height;
     end
-    if (x0 > x1)
-      {x0, x1} = {x1, x0};
-    if (y0 > y1)
-      {y0, y1} = {y1, y0};
-    x0 = x0 < 0 ? 0 : x0;
-    limit = width - 1;
-    x1 = x1 > limit ? limit : x1;
-    limit = height - 1;
-    y1 = y1 > limit ? limit : y1;
-    issue(1'b0, col, row, 6'(x0), 6'(x1), 5'(y0), 5'(y1), {1'b0, 31'($urandom)});
+    col = col < 0 ? 0 : col > width - 1 ? width - 1 : col;
+    row = row < 0 ? 0 : row > height - 1 ? height - 1 : row;
+    x0 = col - 4 * ($urandom % (col / 4 + 1));
+    y0 = row - 2 * ($urandom % (row / 2 + 1));
+    x1 = col + ($urandom % 2 == 0 ? $urandom % 4 : $urandom % 12);
+    y1 = row + $urandom % 4;
+    x1 = x1 > width - 1 ? width - 1 : x1;
+    y1 = y1 > height - 1 ? height - 1 : y1;
+    issue(1'b0, 6'(col), 5'(row), 6'(x0), 6'(x1), 5'(y0), 5'(y1), {1'b0, 31'($urandom)});
   endtask
 
   // GRANULE READY
@@ -346,7 +362,7 @@ module lane_tb;
   task automatic flush_pass(input int width, input int height);
     for (int row = 0; row < (height + 1) / 2; row++)
       for (int col = 0; col < (width + 3) / 4; col++)
-        issue(1'b1, 4'(col), 4'(row), 6'd0, 6'(width - 1), 5'd0, 5'(height - 1), 32'd0);
+        issue(1'b1, 6'(4 * col), 5'(2 * row), 6'd0, 6'(width - 1), 5'd0, 5'(height - 1), 32'd0);
   endtask
 
   task automatic drain();
@@ -368,10 +384,6 @@ module lane_tb;
   endtask
 
   task automatic run_pass(input int new_chunk_log2, input int width, input int height, input int groups, input int repeat_percent);
-    int cols;
-    int rows;
-    cols = (width + 3) / 4;
-    rows = (height + 1) / 2;
     clear_banks(new_chunk_log2);
 
     // The first group lands where the last pass wrote last, so forwarding
@@ -389,7 +401,7 @@ module lane_tb;
         ready_percent = 60;
       if (index > groups / 2 && $urandom % 10 == 0)
         repeat ($urandom % 5) @(negedge clk);
-      issue_random(cols, rows, width, height, repeat_percent);
+      issue_random(width, height, repeat_percent);
     end
     ready_percent = 100;
 
@@ -397,12 +409,12 @@ module lane_tb;
     // after every 40 cycles of waiting.
     pool_end = pool_next + 24'd34;
     for (int index = 0; index < 80; index++)
-      issue_random(cols, rows, width, height, repeat_percent);
+      issue_random(width, height, repeat_percent);
     pool_end = 24'hFF_FFFF;
 
     // Last write at a known place, then the end of the pass.
-    last_col = 4'd0;
-    last_row = 4'd0;
+    last_col = 6'd0;
+    last_row = 5'd0;
     issue(1'b0, last_col, last_row, 6'd0, 6'(width - 1), 5'd0, 5'(height - 1), 32'h3000_0000);
     flush_pass(width, height);
     drain();
@@ -424,9 +436,9 @@ module lane_tb;
     run_pass(4, 16, 6, 2000, 30);
     run_pass(6, 5, 3, 1000, 50);
 
-    $display("granules %0d links %0d same-tile groups %0d cycles with more than two requests %0d pool stall cycles %0d",
-             granules, links, same_tile, wide_requests, stall_cycles);
-    if (links == 0 || same_tile == 0 || wide_requests == 0 || stall_cycles == 0)
+    $display("granules %0d links %0d same-tile groups %0d from a shifted origin %0d cycles with more than two requests %0d pool stall cycles %0d",
+             granules, links, same_tile, shifted_same_tile, wide_requests, stall_cycles);
+    if (links == 0 || same_tile == 0 || shifted_same_tile == 0 || wide_requests == 0 || stall_cycles == 0)
       fail("a case was not reached");
     if (errors == 0)
       $display("UNIT PASS");

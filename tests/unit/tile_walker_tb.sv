@@ -5,10 +5,12 @@ module tile_walker_tb #(
   parameter int LANES = 8
 );
 
-  // Eight lanes take 4x2 groups, four lanes 2x2 groups in two banks, whose
-  // bank is bit 0 of the group column.
+  // Eight lanes take 4x2 groups from the footprint's corner, so their column
+  // and row are the origin tile. Four lanes take the 2x2 groups of the grid
+  // in two banks, whose bank is bit 0 of the group column.
   localparam int QUEUE_DEPTH = LANES == 4 ? 8 : 6;
-  localparam int COL_BITS = LANES == 4 ? 5 : 4;
+  localparam int COL_BITS = LANES == 4 ? 5 : 6;
+  localparam int ROW_BITS = LANES == 4 ? 4 : 5;
   localparam int GROUP_WIDTH = LANES == 4 ? 2 : 4;
   localparam int RECORD_DEPTH = 4;
 
@@ -28,8 +30,8 @@ module tile_walker_tb #(
 
   typedef struct {
     bit        flush;
-    bit [4:0]  col;
-    bit [3:0]  row;
+    bit [5:0]  col;
+    bit [4:0]  row;
     bit [5:0]  tx0;
     bit [5:0]  tx1;
     bit [4:0]  ty0;
@@ -61,7 +63,7 @@ module tile_walker_tb #(
   logic               group_valid;
   logic               group_flush;
   logic [COL_BITS-1:0] group_col;
-  logic [3:0]         group_row;
+  logic [ROW_BITS-1:0] group_row;
   logic [5:0]         group_tx0;
   logic [5:0]         group_tx1;
   logic [4:0]         group_ty0;
@@ -219,11 +221,32 @@ module tile_walker_tb #(
   task automatic expect_walk(input bit flush, input bit [31:0] id, input bit [5:0] tx0, input bit [5:0] tx1,
                              input bit [4:0] ty0, input bit [4:0] ty1);
     group_t group;
-    for (int row = int'(ty0 >> 1); row <= int'(ty1 >> 1); row++)
-      for (int col = int'(tx0) / GROUP_WIDTH; col <= int'(tx1) / GROUP_WIDTH; col++) begin
+    int     row_first;
+    int     row_last;
+    int     row_step;
+    int     col_first;
+    int     col_last;
+    int     col_step;
+    if (LANES == 4) begin
+      row_first = int'(ty0 >> 1);
+      row_last = int'(ty1 >> 1);
+      row_step = 1;
+      col_first = int'(tx0) / GROUP_WIDTH;
+      col_last = int'(tx1) / GROUP_WIDTH;
+      col_step = 1;
+    end else begin
+      row_first = int'(ty0);
+      row_last = int'(ty1);
+      row_step = 2;
+      col_first = int'(tx0);
+      col_last = int'(tx1);
+      col_step = GROUP_WIDTH;
+    end
+    for (int row = row_first; row <= row_last; row += row_step)
+      for (int col = col_first; col <= col_last; col += col_step) begin
         group.flush = flush;
-        group.col = 5'(col);
-        group.row = 4'(row);
+        group.col = 6'(col);
+        group.row = 5'(row);
         group.tx0 = tx0;
         group.tx1 = tx1;
         group.ty0 = ty0;
@@ -275,7 +298,7 @@ module tile_walker_tb #(
         end else begin
           group_t want;
           want = expected_groups.pop_front();
-          if (want.flush != group_flush || want.col != 5'(group_col) || want.row != group_row
+          if (want.flush != group_flush || want.col != 6'(group_col) || want.row != 5'(group_row)
               || want.tx0 != group_tx0 || want.tx1 != group_tx1 || want.ty0 != group_ty0
               || want.ty1 != group_ty1 || (!want.flush && want.id != group_id))
             fail($sformatf("group got flush %0d col %0d row %0d rect %0d-%0d %0d-%0d id %h, want flush %0d col %0d row %0d rect %0d-%0d %0d-%0d id %h",
@@ -286,8 +309,13 @@ module tile_walker_tb #(
           for (int lane = 0; lane < LANES; lane++) begin
             int tx;
             int ty;
-            tx = GROUP_WIDTH * int'(group_col) + lane % GROUP_WIDTH;
-            ty = 2 * int'(group_row) + lane / GROUP_WIDTH;
+            if (LANES == 4) begin
+              tx = GROUP_WIDTH * int'(group_col) + lane % GROUP_WIDTH;
+              ty = 2 * int'(group_row) + lane / GROUP_WIDTH;
+            end else begin
+              tx = int'(group_col) + (lane % GROUP_WIDTH - int'(group_col) % GROUP_WIDTH + GROUP_WIDTH) % GROUP_WIDTH;
+              ty = int'(group_row) + (lane / GROUP_WIDTH - int'(group_row) % 2 + 2) % 2;
+            end
             if (tx <= int'(group_tx1) && ty <= int'(group_ty1))
               covered[tx][ty]++;
           end
@@ -465,6 +493,28 @@ module tile_walker_tb #(
       fail($sformatf("full rate: 300 records took %0d cycles", last_take_cycle - start));
     $display("full rate: 300 two-group records in %0d cycles, longest wait %0d cycles", last_take_cycle - start,
              worst_take_wait);
+
+    // FULL RATE OFF THE GRID
+    // At eight lanes a 3x4 footprint is two groups wherever it lies, so the
+    // same rate holds at any tile offset.
+    if (LANES == 8) begin
+      worst_take_wait = 0;
+      start = cycle + 2;
+      for (int i = 0; i < 300; i++) begin
+        int col;
+        int row;
+        col = $urandom_range(61);
+        row = $urandom_range(28);
+        add_record(32'(i), col, col + 2, row, row + 3, start + 5 * i);
+      end
+      wait_idle("full rate off the grid");
+      if (worst_take_wait > 2)
+        fail($sformatf("full rate off the grid: a record waited %0d cycles", worst_take_wait));
+      if (last_take_cycle - start > 5 * 299 + 2)
+        fail($sformatf("full rate off the grid: 300 records took %0d cycles", last_take_cycle - start));
+      $display("full rate off the grid: 300 records in %0d cycles, longest wait %0d cycles",
+               last_take_cycle - start, worst_take_wait);
+    end
 
     // BACK TO BACK
     // With the FIFO never empty the walker issues a group in every slot. At
