@@ -51,11 +51,8 @@ ended:
 
 The open items are the rate goals, which stand in signoff/pending. The own
 checks ended `OWN CHECKS FAILED: latency skew`. Both are listed misses, and
-every other own check passed. The in-run `signoff run` of r31 used the bench
-of `f6e9ff7`, whose `ABORT` test still expected the old behaviour, so its
-verdict does not count. The layout is unchanged since then: the later flow
-commits name only a spare flop's clock leaf buffer, and the eight-lane block
-has no spare flop on a trunk net.
+every other own check passed. The verdict above is that of the sign-off run
+from the clone of `95e0009`.
 
 Missed, measured and listed:
 
@@ -86,13 +83,7 @@ specification lock ended:
 Its open items are the same two rate goals, and its own checks miss core
 skew as revision 1 does (147.7 ps at SS and 95.3 ps at FF); every other own
 check passed. The frozen check reads 0 cells added, removed, resized or
-moved, 71 nets rerouted, and the clock tree and V7 to M9 unchanged. In r31
-the same ECO had ended with 43 routing violations: the tie-low output of
-revision bit 0 had its one access point under a held M2 wire, and the
-router's near-marker rounds then rerouted 172 held nets. The stage now ends
-the held route before those rounds, routes such a blocking net again in a
-second session and names it (`_14330_`), and fails if any held net comes
-back changed (runs/r33_rev2.rst).
+moved, 71 nets rerouted, and the clock tree and V7 to M9 unchanged.
 
 Release 1.4 rests on r29 (runs/r29_signoff.rst), which was signed off on the
 RTL before the `ABORT` fix: there an `ABORT` in a pass's bank clear leaves the
@@ -141,15 +132,11 @@ beside the specification lock, ended:
 
     SIGNOFF PASS binner4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-r31 had built the same layout, but its spare check failed: a spare flop's
-clock leaf buffer carried the spare clusters' prefix (runs/r31_signoff.rst).
-`aba8f8a` renames such a buffer, and r32 passes every own check but
-`make skew`: 114.9 ps at SS against 80 ps, with the registers alone at
-52.4 ps and the SRAMs 54.9 to 85.2 ps ahead of their mean (75.9 ps at FF,
-within the limit). The rates and latency are met for every stream measured.
-Hold at FF, +0.8 ps in r30, reads +4.9 ps now that the ECO repairs input
-ports' hold 12 ps inside the budget. Power and IR drop rest on the
-typical-only SRAM model, so they are estimates.
+r32 passes every own check but `make skew`: 114.9 ps at SS against 80 ps,
+with the registers alone at 52.4 ps and the SRAMs 54.9 to 85.2 ps ahead of
+their mean (75.9 ps at FF, within the limit). The rates and latency are met
+for every stream measured. Hold at FF reads +4.9 ps. Power and IR drop rest
+on the typical-only SRAM model, so they are estimates.
 
 | Target (binner4) | Limit | Measured | Run |
 | --- | --- | --- | --- |
