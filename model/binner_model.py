@@ -93,21 +93,22 @@ def tile_place(tx, ty, lanes=LANES):
 def group_walk(box, lanes=LANES):
     """Groups of a footprint in issue order: column, row, bank and the (lane, tx, ty) inside.
 
-    Four lanes step the 2x2 groups of the fixed grid. Eight lanes step 4x2 windows from the
-    footprint's corner, and lane l takes the tile of the window whose low bits are its own.
+    Group rows start at the footprint's top row. Four lanes step the 2-wide columns of the
+    fixed grid, whose bit 0 is the bank. Eight lanes step 4-wide windows from the footprint's
+    left column. Lane l takes the tile of the window whose low bits are its own.
     """
     check_lanes(lanes)
     width = group_width(lanes)
     if lanes == 4:
-        for row in range(box.ty0 >> 1, (box.ty1 >> 1) + 1):
+        for gy in range(box.ty0, box.ty1 + 1, 2):
             for column in range(box.tx0 >> 1, (box.tx1 >> 1) + 1):
                 tiles = []
                 for lane in range(lanes):
                     tx = width * column + lane % width
-                    ty = 2 * row + lane // width
-                    if box.tx0 <= tx <= box.tx1 and box.ty0 <= ty <= box.ty1:
+                    ty = gy + (lane // width - gy) % 2
+                    if box.tx0 <= tx <= box.tx1 and ty <= box.ty1:
                         tiles.append((lane, tx, ty))
-                yield column, row, column & 1, tiles
+                yield column, gy, column & 1, tiles
         return
     for gy in range(box.ty0, box.ty1 + 1, 2):
         for gx in range(box.tx0, box.tx1 + 1, width):
@@ -416,7 +417,7 @@ class Granule:
 class Group:
     patch_id: int               # None for the end-of-pass walk
     column: int                 # origin tx, or tx >> 1 at four lanes
-    row: int                    # origin ty, or ty >> 1 at four lanes
+    row: int                    # origin ty
     tiles: list                 # (lane, tx, ty) inside the footprint
     pool_next: int              # allocator pointer before the group
     chunks: list                # chunks granted, in lane order

@@ -74,7 +74,7 @@ module binner #(
   localparam int SINGLE_BANK_LANES = LANES == 8 ? LANES : 0;
   localparam int DUAL_BANK_LANES = LANES == 4 ? LANES : 0;
   localparam int GROUP_COL_BITS = LANES == 4 ? 5 : 6;
-  localparam int GROUP_ROW_BITS = LANES == 4 ? 4 : 5;
+  localparam int GROUP_ROW_BITS = 5;
 
   // CONFIGURATION
   logic [10:0] reg_origin_x;
@@ -178,10 +178,10 @@ module binner #(
   logic        group_valid;
   logic        group_flush;
   logic [GROUP_COL_BITS-1:0] group_col;    // origin tx, or the grid column with the bank in bit 0
-  logic [GROUP_ROW_BITS-1:0] group_row;    // origin ty, or the grid row
+  logic [GROUP_ROW_BITS-1:0] group_row;    // origin ty
   /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]  group_tx0;                  // near corner, read by the four-lane banks only
-  logic [4:0]  group_ty0;
+  logic [4:0]  group_ty0;                  // read by no lane
   /* verilator lint_on UNUSEDSIGNAL */
   logic [5:0]  group_tx1;
   logic [4:0]  group_ty1;
@@ -402,7 +402,6 @@ module binner #(
       .group_row       (group_row),
       .group_tx0       (group_tx0),
       .group_tx1       (group_tx1),
-      .group_ty0       (group_ty0),
       .group_ty1       (group_ty1),
       .group_id        (group_id),
       .chunk_request   (chunk_request[lane]),

@@ -12,10 +12,9 @@ module dual_bank_lane #(
   input  logic         group_flush,
   input  logic         group_bank,
   input  logic [3:0]   group_col,
-  input  logic [3:0]   group_row,
+  input  logic [4:0]   group_row,      // origin ty
   input  logic [5:0]   group_tx0,
   input  logic [5:0]   group_tx1,
-  input  logic [4:0]   group_ty0,
   input  logic [4:0]   group_ty1,
   input  logic [31:0]  group_id,
   output logic         chunk_request,
@@ -63,15 +62,15 @@ module dual_bank_lane #(
   logic        g_flush;
   logic        g_bank;
   logic [3:0]  g_col;
-  logic [3:0]  g_row;
+  logic [4:0]  g_row;
   logic [5:0]  g_tx0;
   logic [5:0]  g_tx1;
-  logic [4:0]  g_ty0;
   logic [4:0]  g_ty1;
   logic [31:0] g_id;
   logic        group_clk;
   logic [5:0]  g_tx;
-  logic [4:0]  g_ty;
+  logic [5:0]  g_ty;
+  logic        y_offset;
   logic        g_inside;
 
   clock_gate u_group_gate (
@@ -95,14 +94,19 @@ module dual_bank_lane #(
     g_row <= group_row;
     g_tx0 <= group_tx0;
     g_tx1 <= group_tx1;
-    g_ty0 <= group_ty0;
     g_ty1 <= group_ty1;
     g_id <= group_id;
   end
 
+  // LANE TILE
+  // The group's origin row is the footprint's top row, and the lane takes the
+  // first row at or below it with the lane's low bit, so only the far edge is
+  // compared in y. A carry past row 31 is outside every footprint, which the
+  // extra top bit keeps visible.
+  assign y_offset = LANE_Y ^ g_row[0];
   assign g_tx = {g_col, g_bank, LANE_X};
-  assign g_ty = {g_row, LANE_Y};
-  assign g_inside = g_tx >= g_tx0 && g_tx <= g_tx1 && g_ty >= g_ty0 && g_ty <= g_ty1;
+  assign g_ty = {1'b0, g_row} + {5'd0, y_offset};
+  assign g_inside = g_tx >= g_tx0 && g_tx <= g_tx1 && g_ty <= {1'b0, g_ty1};
 
   // R: BANK READ
   // Groups can come in consecutive cycles, one for each bank, so every stage
@@ -129,7 +133,7 @@ module dual_bank_lane #(
 
   always_ff @(posedge read_issue_clk) begin
     r_flush <= g_flush;
-    r_address <= {g_bank, g_row, g_col};
+    r_address <= {g_bank, g_ty[4:1], g_col};
     r_id <= g_id;
   end
 

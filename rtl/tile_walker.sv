@@ -2,7 +2,7 @@
 module tile_walker #(
   parameter int LANES = 8,
   localparam int COL_BITS = LANES == 4 ? 5 : 6,   // group column tx[5:1], or origin tx
-  localparam int ROW_BITS = LANES == 4 ? 4 : 5    // group row ty[4:1], or origin ty
+  localparam int ROW_BITS = 5                     // origin ty
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -173,17 +173,21 @@ module tile_walker #(
   assign next_row = current_valid ? current_row : head_row;
 
   // GROUP STEP
-  // Four lanes step the 2x2 groups of the fixed grid. Eight lanes step 4x2
-  // groups from the footprint's own corner, because any 4x2 window falls in
-  // eight different lanes, so a 3x4 footprint is two groups wherever it lies.
+  // Groups start at the footprint's own top row, because any two rows fall
+  // in different lanes, so a footprint up to four tiles high is two group
+  // rows wherever it lies. Eight lanes also step 4x2 windows from the
+  // footprint's own left column, because any four columns fall in different
+  // lanes, so a 3x4 footprint is two groups. Four lanes keep the 2-wide
+  // columns of the fixed grid, since bit 0 of the column is the bank that
+  // sets the group's issue slot, and a 3x4 footprint is four groups.
   // The flush walk starts at tile 0 and so stays on the grid.
-  if (LANES == 4) begin : g_grid_step
+  if (LANES == 4) begin : g_row_aligned_step
     assign head_col = record_tx0[5:1];
-    assign head_row = record_ty0[4:1];
+    assign head_row = record_ty0;
     assign last_col = next_col == next_tx1[5:1];
-    assign last_group = last_col && next_row == next_ty1[4:1];
+    assign last_group = last_col && next_ty1 - next_row < 5'd2;
     assign step_col = last_col ? next_tx0[5:1] : next_col + 5'd1;
-    assign step_row = last_col ? next_row + 4'd1 : next_row;
+    assign step_row = last_col ? next_row + 5'd2 : next_row;
   end else begin : g_aligned_step
     assign head_col = record_tx0;
     assign head_row = record_ty0;

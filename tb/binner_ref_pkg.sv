@@ -355,17 +355,18 @@ package binner_ref_pkg;
           {ry1[9:0], ry0[9:0], rx1[10:0], rx0[10:0], ty1[4:0], ty0[4:0], tx1[5:0], tx0[5:0],
            seq_number[31:0], id});
 
-      // Groups in issue order, lanes in order inside a group. Four lanes step
-      // the fixed grid, eight lanes 4x2 windows from the footprint's corner.
+      // Groups in issue order, lanes in order inside a group. Group rows start
+      // at the footprint's top row. Four lanes step the 2-wide columns of the
+      // fixed grid, eight lanes 4-wide windows from the footprint's left column.
       width = group_width(lanes);
       if (lanes == 4) begin
-        for (int gy = ty0 >> 1; gy <= ty1 >> 1; gy++)
+        for (int gy = ty0; gy <= ty1; gy += 2)
           for (int gx = tx0 / width; gx <= tx1 / width; gx++) begin
             for (int lane = 0; lane < lanes; lane++) begin
               int tx, ty;
               tx = width * gx + lane % width;
-              ty = 2 * gy + lane / width;
-              if (tx >= tx0 && tx <= tx1 && ty >= ty0 && ty <= ty1)
+              ty = gy + (lane / width - gy % 2 + 2) % 2;
+              if (tx >= tx0 && tx <= tx1 && ty <= ty1)
                 append(64 * ty + tx, id);
             end
             groups++;

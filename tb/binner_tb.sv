@@ -1260,6 +1260,8 @@ module binner_bench #(
 
   // kind: the workload at any tile offset, rated footprints, or rated footprints under back-pressure.
   // The rated pass is the power workload, and its window is given in figures.
+  real workload_figure = 0.0;    // the workload pass at any tile offset
+
   task automatic test_workload(input string kind);
     pass_config_t c;
     int patches;
@@ -1294,9 +1296,50 @@ module binner_bench #(
         $display("FIGURE workload_from_ns %0.1f", pass_started_ns);
         $display("FIGURE workload_to_ns %0.1f", $realtime);
       end else
-        $display("FIGURE patch_cycles %0.3f", figure);
+        $display("FIGURE any_offset_patch_cycles %0.3f", figure);
     end
     lite_write(REG_IRQ_STATUS, 32'h1F);
+    if (kind == "workload")
+      workload_figure = figure;
+  endtask
+
+  // RUN: FOOTPRINTS OFF THE GRID
+  // 16-point patches whose every footprint is 3x4 tiles at tiles x0 to x0+2 and y0 to y0+3, with x0
+  // equal to 2 or 3 modulo 4 and y0 odd, so that each lies off the fixed 4x2 grid the most. The
+  // requirement's rate is a bound over every footprint up to 3x4, so the workload run's figure,
+  // patch_cycles, is the worse of this pass and the workload at any tile offset.
+  task automatic test_off_grid();
+    pass_config_t c;
+    int patches;
+    int tx0, ty0;
+    real figure;
+    longint backlog;
+    lite_write(REG_IRQ_ENABLE, 32'h1F);
+    patches = 1100;
+    c.origin_x = 0;
+    c.origin_y = 0;
+    c.width = 64;
+    c.height = 32;
+    c.chunk_log2 = 3;
+    c.list_base = 40'h23_0000_0000;
+    c.record_base = 40'h24_0000_0000;
+    c.pool_end = 24'hFF_FFFF;
+    program_pass(c);
+    build.delete();
+    for (int i = 0; i < patches; i++) begin
+      tx0 = 4 * urange(0, 14) + urange(2, 3);
+      ty0 = 2 * urange(0, 13) + 1;
+      patch_in_tiles(c, tx0, ty0, tx0 + 2, ty0 + 3, 16, random_id());
+      if (i == 0)
+        first_patch_end = build.size() - 1;
+    end
+    last_patch_end = build.size() - 1;
+    emit(1'b1, end_beat());
+    timed_pass(c, patches, "footprints off the grid", 1'b0, figure, backlog);
+    check_rate("footprints off the grid", patches, figure, backlog, 1'b0);
+    lite_write(REG_IRQ_STATUS, 32'h1F);
+    $display("FIGURE off_grid_patch_cycles %0.3f", figure);
+    $display("FIGURE patch_cycles %0.3f", figure > workload_figure ? figure : workload_figure);
   endtask
 
   // RUN: FOOTPRINT STREAMS
@@ -2764,7 +2807,7 @@ module binner_bench #(
       order = {order, $sformatf("(%0d,%0d)", last_model.chunk_tile[i] % 64,
                                 last_model.chunk_tile[i] / 64)};
     if (LANES == 4)
-      expected_order = "(2,1)(3,1)(4,1)(2,2)(3,2)(2,3)(3,3)(4,2)(4,3)(2,4)(3,4)(4,4)";
+      expected_order = "(2,2)(3,2)(2,1)(3,1)(4,2)(4,1)(2,4)(3,4)(2,3)(3,3)(4,4)(4,3)";
     else
       expected_order = "(4,2)(2,2)(3,2)(4,1)(2,1)(3,1)(4,4)(2,4)(3,4)(4,3)(2,3)(3,3)";
     $display("off-grid chunk order: %s", order);
@@ -3691,8 +3734,10 @@ module binner_bench #(
       kinds = test == "workload" ? '{"workload"} : '{"rated", "backpressure"};
       foreach (kinds[i])
         test_workload(kinds[i]);
-      if (test == "workload")
+      if (test == "workload") begin
+        test_off_grid();
         test_footprints();
+      end
       run_done = 1'b1;
     end
   end

@@ -396,10 +396,11 @@ module latency_tb #(
       worst = rated_worst;
   endtask
 
-  // A 1x1 16-point patch right behind a 3x4 footprint at any tile offset: its last beat comes five
-  // cycles after the footprint's, so its record finds the bound FIFO empty while the walker may still
-  // step the footprint's groups. The requirement's latency holds for footprints wherever they lie.
-  task automatic measure_behind(input int tx0, input int ty0, input int px, input int py);
+  // A 1x1 patch of `count` points right behind a 3x4 footprint at any tile offset: its header follows
+  // the footprint's last beat at once, so its record finds the bound FIFO empty while the walker may
+  // still step the footprint's groups. The shortest patch, three points in one beat, arrives soonest.
+  // The requirement's latency holds for footprints wherever they lie.
+  task automatic measure_behind(input int tx0, input int ty0, input int px, input int py, input int count);
     int  xs[16];
     int  ys[16];
     int  cycles;
@@ -424,8 +425,8 @@ module latency_tb #(
       ys[i] = 32 * py + 5 + i / 4;
     end
     claim(patches, px, py, px, py);
-    send_patch(16, xs, ys, second_edge);
-    if (second_edge - first_edge != 5 * 2 * CLK_HALF_PS) begin
+    send_patch(count, xs, ys, second_edge);
+    if (second_edge - first_edge != time'((count + 3) / 4 + 1) * 2 * CLK_HALF_PS) begin
       $display("FAIL patch behind the footprint at tile %0d, %0d: last beat %0d cycles after the footprint's",
                tx0, ty0, (second_edge - first_edge) / (2 * CLK_HALF_PS));
       failures++;
@@ -434,8 +435,8 @@ module latency_tb #(
     wait_written(patches);
     cycles = latency_of(patches, second_edge);
     patches++;
-    $display("1x1 patch at tile %0d, %0d behind the 3x4 footprint at tiles x %0d to %0d, y %0d to %0d: %0d cycles",
-             px, py, tx0, tx0 + 2, ty0, ty0 + 3, cycles);
+    $display("1x1 patch of %0d points at tile %0d, %0d behind the 3x4 footprint at tiles x %0d to %0d, y %0d to %0d: %0d cycles",
+             count, px, py, tx0, tx0 + 2, ty0, ty0 + 3, cycles);
     if (cycles > worst)
       worst = cycles;
   endtask
@@ -478,12 +479,23 @@ module latency_tb #(
     measure_rated(48);
 
     // Footprints off the group grid: the review's case at x 2 to 4, y 1 to 4, and others, with the
-    // 1x1 patch in tiles of both group parities.
-    measure_behind(2, 1, 40, 20);
-    measure_behind(2, 1, 41, 21);
-    measure_behind(5, 2, 42, 20);
-    measure_behind(9, 7, 43, 21);
-    measure_behind(13, 11, 40, 21);
+    // 1x1 patch in tiles of both group parities, of 16 points and of the shortest three.
+    for (int count = 16; count >= 3; count -= 13) begin
+      measure_behind(2, 1, 40, 20, count);
+      measure_behind(2, 1, 41, 21, count);
+      measure_behind(5, 2, 42, 20, count);
+      measure_behind(9, 7, 43, 21, count);
+      measure_behind(13, 11, 40, 21, count);
+      measure_behind(3, 3, 41, 20, count);
+      measure_behind(6, 5, 40, 21, count);
+    end
+
+    // Every footprint offset in x modulo 4 and in y modulo 2, with the patch behind in each of
+    // the eight lanes, or each lane and bank at four lanes.
+    for (int count = 16; count >= 3; count -= 13)
+      for (int offset = 0; offset < 8; offset++)
+        for (int tile = 0; tile < 8; tile++)
+          measure_behind(4 + offset % 4, 2 + offset / 4, 40 + tile % 4, 20 + tile / 4, count);
 
     $display("latency at %0d lanes %0d cycles, limit %0d", LANES, worst, limit);
     if (failures == 0 && worst <= limit)

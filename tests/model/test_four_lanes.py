@@ -105,13 +105,29 @@ class GroupTest(unittest.TestCase):
 
         result = run(config, 4, packet)
         self.assertEqual([(g.row, g.column, g.bank) for g in result.groups],
-                         [(1, 2, 0), (1, 3, 1), (2, 2, 0), (2, 3, 1)])
+                         [(2, 2, 0), (2, 3, 1), (4, 2, 0), (4, 3, 1)])
         self.assertEqual(result.groups[0].tiles, [(0, 4, 2), (1, 5, 2), (2, 4, 3), (3, 5, 3)])
         self.assertEqual(result.groups[1].tiles, [(0, 6, 2), (2, 6, 3)])
         self.assertEqual(result.groups[3].tiles, [(0, 6, 4), (2, 6, 5)])
 
         result = run(config, 8, packet)
         self.assertEqual([(g.row, g.column, g.bank) for g in result.groups], [(2, 4, 0), (4, 4, 0)])
+
+    def test_footprint_off_the_grid(self):
+        # Tiles 2..4 x 1..4: group rows start at row 1, so four groups at four
+        # lanes, where the fixed grid would take six, and two at eight lanes
+        config = small_config(height=8)
+        packet = model.patch_beats(9, hull(2 * 32 + 5, 1 * 32 + 5, 4 * 32 + 20, 4 * 32 + 20), 0, 0)
+
+        result = run(config, 4, packet)
+        self.assertEqual([(g.row, g.column, g.bank) for g in result.groups],
+                         [(1, 1, 1), (1, 2, 0), (3, 1, 1), (3, 2, 0)])
+        self.assertEqual(result.groups[0].tiles, [(0, 2, 2), (1, 3, 2), (2, 2, 1), (3, 3, 1)])
+        self.assertEqual(result.groups[1].tiles, [(0, 4, 2), (2, 4, 1)])
+        self.assertEqual(result.groups[3].tiles, [(0, 4, 4), (2, 4, 3)])
+
+        result = run(config, 8, packet)
+        self.assertEqual([(g.row, g.column, g.bank) for g in result.groups], [(1, 2, 0), (3, 2, 0)])
 
     def test_chunk_order(self):
         # 28 appends to tiles 0..2 x 0..1. At four lanes the first group

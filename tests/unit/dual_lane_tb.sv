@@ -24,10 +24,9 @@ module dual_lane_tb;
   logic                    group_flush = 1'b0;
   logic                    group_bank = 1'b0;
   logic [3:0]              group_col = '0;
-  logic [3:0]              group_row = '0;
+  logic [4:0]              group_row = '0;    // origin ty
   logic [5:0]              group_tx0 = '0;
   logic [5:0]              group_tx1 = '0;
-  logic [4:0]              group_ty0 = '0;
   logic [4:0]              group_ty1 = '0;
   logic [31:0]             group_id = '0;
   logic [23:0]             pool_end = '0;
@@ -59,7 +58,6 @@ module dual_lane_tb;
       .group_row       (group_row),
       .group_tx0       (group_tx0),
       .group_tx1       (group_tx1),
-      .group_ty0       (group_ty0),
       .group_ty1       (group_ty1),
       .group_id        (group_id),
       .chunk_request   (chunk_request[lane]),
@@ -233,9 +231,9 @@ module dual_lane_tb;
   int          ready_percent = 100;
   int          chunk_log2 = 3;
   logic [3:0]  last_col = '0;
-  logic [3:0]  last_row = '0;
+  logic [4:0]  last_row = '0;
   logic        last_bank = 1'b0;
-  logic [8:0]  bank_last [2] = '{9'h1FF, 9'h1FF};    // last tile address issued to each bank
+  logic [9:0]  bank_last [2] = '{10'h3FF, 10'h3FF};  // last group issued to each bank
   int          last_issue = -10;
 
   function automatic bit credits_ok();
@@ -249,11 +247,14 @@ module dual_lane_tb;
     return 1'b1;
   endfunction
 
-  // A bank 0 group enters on even cycles and a bank 1 group on odd ones.
+  // A bank 0 group enters on even cycles and a bank 1 group on odd ones. The
+  // group's origin row is the top row of the footprint or a row two, four or
+  // more below it, as the walker steps, so a lane's tile is never above ty0,
+  // which the lane therefore does not take.
   // Credits are read in the issuing cycle here, so the least safe rule is
   // used: one entry for each group of the last five cycles and one for the new
   // group. The walker registers its flag and keeps one entry more.
-  task automatic issue(input bit flush, input logic bank, input logic [3:0] col, input logic [3:0] row,
+  task automatic issue(input bit flush, input logic bank, input logic [3:0] col, input logic [4:0] row,
                        input logic [5:0] tx0, input logic [5:0] tx1, input logic [4:0] ty0, input logic [4:0] ty1,
                        input logic [31:0] id);
     do begin
@@ -272,7 +273,6 @@ module dual_lane_tb;
     group_row = row;
     group_tx0 = tx0;
     group_tx1 = tx1;
-    group_ty0 = ty0;
     group_ty1 = ty1;
     group_id = id;
     issue_cycle.push_back(cycle);
@@ -297,8 +297,10 @@ module dual_lane_tb;
       int tx;
       int ty;
       tx = 4 * col + 2 * bank + lane % 2;
-      ty = 2 * row + lane / 2;
-      if (tx >= tx0 && tx <= tx1 && ty >= ty0 && ty <= ty1) begin
+      ty = int'(row) + (lane / 2 + int'(row) % 2) % 2;
+      if (int'(row) < int'(ty0))
+        fail($sformatf("bench: group row %0d above the footprint's top row %0d", row, ty0));
+      if (tx >= tx0 && tx <= tx1 && ty <= ty1) begin
         busy_until[lane] = cycle + 5;
         if (flush)
           model_flush(lane, 64 * ty + tx);
@@ -319,7 +321,7 @@ module dual_lane_tb;
 
   task automatic issue_random(input int cols, input int rows, input int width, input int height, input int repeat_percent);
     logic [3:0]  col;
-    logic [3:0]  row;
+    logic [4:0]  row;
     logic        bank;
     int          x0;
     int          x1;
@@ -327,22 +329,21 @@ module dual_lane_tb;
     int          y1;
     int          limit;
     col = ($urandom % 100 < repeat_percent) ? last_col : 4'($urandom % cols);
-    row = ($urandom % 100 < repeat_percent) ? last_row : 4'($urandom % rows);
+    row = ($urandom % 100 < repeat_percent) ? last_row : 5'($urandom % (2 * rows));
     bank = ($urandom % 100 < 70) ? !last_bank : last_bank;
     if (4 * col + 2 * bank >= width)
       bank = 1'b0;
     x0 = 4 * col + 2 * bank + $urandom % 2;
     x1 = 4 * col + 2 * bank + $urandom % 2;
-    y0 = 2 * row + $urandom % 2;
-    y1 = 2 * row + $urandom % 2;
+    y0 = int'(row) - 2 * int'($urandom % 2);
+    y1 = int'(row) + int'($urandom % 3);
     if ($urandom % 2 == 0) begin
       x0 = 4 * col - $urandom % 8;
       x1 = 4 * col + 3 + $urandom % 8;
     end
     if (x0 > x1)
       {x0, x1} = {x1, x0};
-    if (y0 > y1)
-      {y0, y1} = {y1, y0};
+    y0 = y0 < 0 ? 0 : y0;
     x0 = x0 < 0 ? 0 : x0;
     limit = width - 1;
     x1 = x1 > limit ? limit : x1;
@@ -377,7 +378,7 @@ module dual_lane_tb;
   task automatic flush_pass(input int width, input int height);
     for (int row = 0; row < (height + 1) / 2; row++)
       for (int column = 0; column < (width + 1) / 2; column++)
-        issue(1'b1, 1'(column % 2), 4'(column / 2), 4'(row), 6'd0, 6'(width - 1), 5'd0, 5'(height - 1), 32'd0);
+        issue(1'b1, 1'(column % 2), 4'(column / 2), 5'(2 * row), 6'd0, 6'(width - 1), 5'd0, 5'(height - 1), 32'd0);
   endtask
 
   task automatic drain();
@@ -440,7 +441,7 @@ module dual_lane_tb;
 
     // Last write at a known place, then the end of the pass.
     last_col = 4'd0;
-    last_row = 4'd0;
+    last_row = 5'd0;
     last_bank = 1'b0;
     issue(1'b0, last_bank, last_col, last_row, 6'd0, 6'(width - 1), 5'd0, 5'(height - 1), 32'h3000_0000);
     flush_pass(width, height);

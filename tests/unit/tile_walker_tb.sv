@@ -10,7 +10,7 @@ module tile_walker_tb #(
   // in two banks, whose bank is bit 0 of the group column.
   localparam int QUEUE_DEPTH = LANES == 4 ? 8 : 6;
   localparam int COL_BITS = LANES == 4 ? 5 : 6;
-  localparam int ROW_BITS = LANES == 4 ? 4 : 5;
+  localparam int ROW_BITS = 5;
   localparam int GROUP_WIDTH = LANES == 4 ? 2 : 4;
   localparam int RECORD_DEPTH = 4;
 
@@ -227,17 +227,14 @@ module tile_walker_tb #(
     int     col_first;
     int     col_last;
     int     col_step;
+    row_first = int'(ty0);
+    row_last = int'(ty1);
+    row_step = 2;
     if (LANES == 4) begin
-      row_first = int'(ty0 >> 1);
-      row_last = int'(ty1 >> 1);
-      row_step = 1;
       col_first = int'(tx0) / GROUP_WIDTH;
       col_last = int'(tx1) / GROUP_WIDTH;
       col_step = 1;
     end else begin
-      row_first = int'(ty0);
-      row_last = int'(ty1);
-      row_step = 2;
       col_first = int'(tx0);
       col_last = int'(tx1);
       col_step = GROUP_WIDTH;
@@ -309,13 +306,11 @@ module tile_walker_tb #(
           for (int lane = 0; lane < LANES; lane++) begin
             int tx;
             int ty;
-            if (LANES == 4) begin
+            if (LANES == 4)
               tx = GROUP_WIDTH * int'(group_col) + lane % GROUP_WIDTH;
-              ty = 2 * int'(group_row) + lane / GROUP_WIDTH;
-            end else begin
+            else
               tx = int'(group_col) + (lane % GROUP_WIDTH - int'(group_col) % GROUP_WIDTH + GROUP_WIDTH) % GROUP_WIDTH;
-              ty = int'(group_row) + (lane / GROUP_WIDTH - int'(group_row) % 2 + 2) % 2;
-            end
+            ty = int'(group_row) + (lane / GROUP_WIDTH - int'(group_row) % 2 + 2) % 2;
             if (tx <= int'(group_tx1) && ty <= int'(group_ty1))
               covered[tx][ty]++;
           end
@@ -495,9 +490,9 @@ module tile_walker_tb #(
              worst_take_wait);
 
     // FULL RATE OFF THE GRID
-    // At eight lanes a 3x4 footprint is two groups wherever it lies, so the
-    // same rate holds at any tile offset.
-    if (LANES == 8) begin
+    // A 3x4 footprint is two groups at eight lanes and four at four lanes
+    // wherever it lies, so the same rate holds at any tile offset.
+    begin
       worst_take_wait = 0;
       start = cycle + 2;
       for (int i = 0; i < 300; i++) begin
