@@ -483,9 +483,7 @@ the work that each names.
      - ``make unit-walker4`` (issue by bank parity in ``tile_walker``; 800
        back-to-back groups in 801 cycles), and ``make latency`` with rated
        patches sent back to back, for both blocks (15 cycles each in r30).
-       The same wait behind a 3x4 footprint off the group grid, six groups,
-       reads 22 cycles at eight lanes and 16 at four in r31's
-       ``make latency``: at eight lanes a listed miss
+       The wait behind a 3x4 footprint off the grid is WF2
    * - FL3
      - ``eco/revision2.patch`` is applied without fuzz, and the lines of
        ``lite_regs.sv`` and the reference package that hold the block
@@ -533,3 +531,90 @@ the work that each names.
      - elaboration of ``binner`` with ``LANES`` = 4 (``binner4``, r30) and
        with ``LANES`` = 6, which Verilator stops at the guard's ``$fatal``,
        CH4.11
+
+Walk from the footprint
+-----------------------
+
+The walker's groups lay on each block's fixed grid, so a footprint off it
+took more groups than the plan counted, and the listed figures were those of
+one workload rather than the worst case. The change of the walk was read
+against the requirements' rate and latency for footprints up to 3x4 wherever
+they lie, and against the lane banks, the issue slots and the chunk order.
+The fixes are in the RTL, the interface note (Tile lists, Latency and
+throughput), the plan (Pipeline, Append lane, Four-lane block) and the tests
+that each names. Run r34 is the layout of both blocks with the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - WF1
+     - A 3x4 footprint at x0 equal to 2 or 3 modulo 4 and odd y0 is six groups
+       of the fixed 4x2 grid, twelve walker cycles on ``binner``. A stream of
+       them reads 11.995 cycles a patch against 5.0 in the bench on the RTL
+       before the change, where the listed figure was the workload's 6.350
+       at any tile offset
+     - serious
+     - ``binner`` steps 4x2 windows from the footprint's corner. Any 4x2
+       window holds one tile of each lane, each lane works out its own tile
+       and registers its bank address at the end of G, so a 3x4 footprint is
+       two groups wherever it lies
+     - bench ``test=workload``: a second pass of 1,100 such footprints, with
+       ``patch_cycles`` the worse of it and the workload at any offset
+       (5.004 on ``binner`` in r34's sign-off, 11.995 on the RTL before the
+       change); ``make unit-walker`` (300 records off the grid in 1,495
+       cycles)
+   * - WF2
+     - The walker takes the next record only while the current footprint's
+       last group issues. The shortest patch, 3 points in one beat, comes two
+       cycles after a footprint's last beat, three sooner than the 16-point
+       patch that ``make latency`` sent behind it, so it waits longer: 25
+       cycles on ``binner`` and 19 to 20 on ``binner4``, against 18
+     - serious
+     - The walks of WF1 and WF3 make every 3x4 footprint two groups on
+       ``binner`` and four on ``binner4``
+     - ``make latency``: 3-point and 16-point patches behind footprints at
+       every offset, x modulo 4 and y modulo 2, in every lane and bank, 17
+       cycles at worst on ``binner`` and 18 on ``binner4`` (r34). The same
+       bench on the RTL before the change reads 25 and 20 cycles and fails
+   * - WF3
+     - On ``binner4`` a 3x4 footprint at odd y0 is three group rows, six
+       groups. Windows from the footprint's corner in x as well would put
+       tiles of both banks in one group whenever tx0 is odd, and the two
+       banks read on opposite parities
+     - serious
+     - ``binner4`` keeps the 2-wide group columns of its fixed grid, whose
+       bit 0 is the bank, and starts its group rows at the footprint's top
+       row, so a footprint up to 3x4 is four groups in two columns of
+       alternating banks. The dual-bank lane takes its row from the origin
+       row and compares only ``ty1``
+     - ``make unit-walker4`` (300 records off the grid in 1,495 cycles, issue
+       by bank parity checked), ``make unit-dual-lane`` (origin rows of both
+       parities, a group row above the footprint's top row fails the bench),
+       bench ``test=workload`` of ``binner4`` (5.191 off the grid in r34's
+       sign-off)
+   * - WF4
+     - The walk sets the order in which a patch's tiles take pool chunks, so
+       the L2 image of a stream changes with it
+     - minor
+     - The interface note gives the walk and the chunk order of both blocks
+       for a 3x4 footprint on the grid and off it. The reference package and
+       the Python model follow the same walk
+     - bench ``test=groups`` (both chunk orders, both blocks), the model's
+       group tests (``make model-test``); the committed cases regenerate
+       unchanged
+   * - WF5
+     - The lane's tile is now a sum of the origin and the lane's offset, on
+       the path from the group register to the read-issue gate and the bank
+       address
+     - minor
+     - The sum ends at a flop: the eight-lane lane registers the bank address
+       at the end of G, and the dual-bank lane's R stage registers it as
+       before
+     - timing of r34's sign-off at every corner (setup and hold met on both
+       blocks)

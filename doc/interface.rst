@@ -321,13 +321,16 @@ in a granule that holds 0xFFFFFFFF. Tiles outside the pass are not written.
 The flush walks the pass in the groups of the block, so a 64x32 pass flushes
 256 tiles in each lane of ``binner`` and 512 in each lane of ``binner4``.
 
-``binner4`` walks a footprint in the 2x2 groups of its fixed grid that the
-footprint touches. ``binner`` walks it in 4x2 windows that start at the
-footprint's own corner. Any 4x2 window, wherever it starts, holds one tile of
-each of the eight lanes, so lane ``l`` takes the tile of the window whose
-``tx % 4`` and ``ty % 2`` are its own. In both blocks group rows form the outer
-loop and group columns the inner one, and a lane whose tile lies outside the
-footprint does nothing for that group.
+Both blocks walk a footprint in group rows that start at its top row ``ty0``
+and step by two. ``binner`` walks each row in 4x2 windows that start at the
+footprint's left column ``tx0``. Any 4x2 window, wherever it starts, holds one
+tile of each of the eight lanes, so lane ``l`` takes the tile of the window
+whose ``tx % 4`` and ``ty % 2`` are its own. ``binner4`` walks each row in the
+2-wide columns of its fixed grid that the footprint touches, since a column's
+``tx[1]`` is the bank that sets the group's issue slot, and lane ``l`` takes
+the tile whose ``tx % 2`` and ``ty % 2`` are its own. In both blocks group rows
+form the outer loop and group columns the inner one, and a lane whose tile
+lies outside the footprint does nothing for that group.
 
 .. list-table::
    :header-rows: 1
@@ -343,12 +346,12 @@ footprint does nothing for that group.
      - ``(gx + (l % 4 - gx) mod 4, gy + (l / 4 - gy) mod 2)``
    * - ``binner4``
      - 2x2 tiles
-     - ``gy`` = ``ty0 >> 1`` to ``ty1 >> 1``, ``gx`` = ``tx0 >> 1`` to
-       ``tx1 >> 1``
-     - ``(2 * gx + l % 2, 2 * gy + l / 2)``
+     - ``gy`` = ``ty0``, ``ty0 + 2`` ... up to ``ty1``, ``gx`` = ``tx0 >> 1``
+       to ``tx1 >> 1``
+     - ``(2 * gx + l % 2, gy + (l / 2 - gy) mod 2)``
 
-The end-of-pass walk of ``binner`` starts at tile (0, 0), so its windows are
-those of the fixed 4x2 grid.
+The end-of-pass walk starts at tile (0, 0), so its groups are those of the
+fixed grid.
 
 Pool chunks are handed out in a fixed order on both blocks: groups in issue
 order (patches in stream order, see `Ordering`_), and within a group by lane
@@ -376,8 +379,8 @@ these tiles in turn:
        (3,3)
    * -
      - ``binner4``
-     - (2,1) (3,1), then (4,1), then (2,2) (3,2) (2,3) (3,3), then (4,2) (4,3),
-       then (2,4) (3,4), then (4,4)
+     - (2,2) (3,2) (2,1) (3,1), then (4,2) (4,1), then (2,4) (3,4) (2,3)
+       (3,3), then (4,4) (4,3)
 
 The lists hold the same entries in the same order on both blocks, and the
 records and each tile's first chunk are the same, but the two L2 images of
@@ -833,42 +836,54 @@ The walker issues groups at these rates.
      - up to four groups, in two group columns of alternating banks, issued
        within five cycles
 
-The groups of ``binner4`` lie on its fixed grid, so a 3x4 footprint off it
-takes up to six groups (two group columns and three group rows). Those of
-``binner`` start at the footprint, so any 3x4 footprint is two groups. On
-both blocks the walker is also held back by its lane-queue credits when many
-tiles of successive footprints reach their fourth append together, so that
-their granules come in bursts. Measured with an L2 that accepts every beat
-(bench runs and ``make latency``, ``binner4`` in run r32):
+Groups start at the footprint's top row on both blocks and at its left
+column on ``binner``, so a 3x4 footprint is two groups on ``binner`` and four
+on ``binner4`` wherever it lies. On both blocks the walker is also held back
+by its lane-queue credits when many tiles of successive footprints reach
+their fourth append together, so that their granules come in bursts.
+Measured with an L2 that accepts every beat (bench runs and ``make latency``
+of run r34):
 
 .. list-table::
    :header-rows: 1
 
-   * - Traffic, 16-point patches
+   * - Traffic, 16-point patches unless named
      - ``binner``
      - ``binner4``
    * - rated footprints (``test=rated``)
      - 5.004 cycles a patch, met
-     - 5.011 cycles a patch, met
-   * - footprints up to 3x4 at any tile offset (``test=workload``)
-     - 5.000 cycles a patch, met
-     - 5.613 cycles a patch, met
+     - 5.009 cycles a patch, met
+   * - footprints up to 3x4, the worse of the next two rows
+       (``patch_cycles``)
+     - 5.004 cycles a patch, met
+     - 5.191 cycles a patch, met
+   * - footprints up to 3x4 at any tile offset (``test=workload``, first pass)
+     - 5.000 cycles a patch
+     - 5.008 cycles a patch
+   * - every footprint 3x4 at x0 equal to 2 or 3 modulo 4 and y0 odd, off the
+       fixed grid the most (``test=workload``, second pass)
+     - 5.004 cycles a patch
+     - 5.191 cycles a patch
    * - rated footprints, one repeated; 16 side by side in turn; 16 spread in
        turn (``test=workload``, its three later passes)
-     - 5.025, 6.359 and 6.439 cycles a patch, **missed**
-     - 5.712, 6.605 and 6.520 cycles a patch, met
-   * - latency of a 1x1 patch five cycles behind a 3x4 footprint at tiles
-       x 2 to 4, y 1 to 4 (``make latency``)
+     - 5.028, 6.359 and 6.440 cycles a patch, **missed**
+     - 5.712, 6.605 and 6.532 cycles a patch, met
+   * - latency of the shortest patch (3 points) right behind a 3x4 footprint
+       at any offset, x modulo 4 and y modulo 2, in every lane
+       (``make latency``)
+     - at most 17 cycles, met
+     - at most 18 cycles, met
+   * - latency of a 16-point patch five cycles behind such a footprint
      - 14 cycles, met
-     - 16 cycles, met
+     - at most 15 cycles, met
    * - latency with the walker idle, and of rated patches back to back
      - at most 15 cycles, met
      - at most 15 cycles, met
 
-So ``binner`` meets both requirements for footprints at any tile offset
-whose granules do not come in bursts. Where they do, the patches behind wait
-in the bound FIFO and the stream is held back. ``binner4`` meets both for
-every stream measured.
+So ``binner`` meets both requirements for footprints up to 3x4 wherever they
+lie, as long as their granules do not come in bursts. Where they do, the
+patches behind wait in the bound FIFO and the stream is held back.
+``binner4`` meets both for every stream measured.
 
 The testbench measures the rate as ``patch_cycles`` at the output. A record's
 write is the cycle in which its beat is accepted on W. Over a run of at least

@@ -116,9 +116,10 @@ Four lanes
 * Tile (tx, ty) goes to lane ``tx%2 + 2*(ty%2)``, bank ``tx[1]`` of that
   lane, at bank address ``{ty[4:1], tx[5:2]}`` as at eight lanes.
   ``tile_place(tx, ty, lanes)`` returns the three.
-* Each footprint is walked in 2x2 groups, group rows (``ty >> 1``) outside
-  and group columns (``tx >> 1``) inside, lanes in number order inside a
-  group. The bank of a group, bit 0 of its column, is kept in ``Group.bank``.
+* Each footprint is walked in 2x2 groups, group rows (``ty0``, ``ty0 + 2``
+  ...) outside and the fixed grid's group columns (``tx >> 1``) inside, lanes
+  in number order inside a group (``group_walk``). The bank of a group, bit 0
+  of its column, is kept in ``Group.bank``.
 * Chunks go by group in issue order and then by lane within a group. A
   stream that links several tiles of one 4x2 group can therefore take its
   pool chunks in another order than at eight lanes. Of the committed cases

@@ -75,9 +75,11 @@ walker idle, unless bursts of granules hold it back (`Queue credits and lane
 queue depth`_). A patch that arrives while the walker still steps a larger
 footprint waits for it, because every list stays in patch order. Because
 the groups start at the footprint's corner, a 3x4 footprint is two groups
-wherever it lies, and the patch behind it finds the walker idle as well. On
-the fixed 4x2 grid of runs up to r33 such a footprint took up to six groups,
-and the patch behind read 22 cycles in r31's ``make latency``.
+wherever it lies (four on ``binner4``, `Tiles, banks and groups`_). The
+shortest patch, three points in one beat, has its last beat two cycles after
+such a footprint's and waits for the footprint's last group. ``make latency``
+sends it behind 3x4 footprints at every offset, x modulo 4 and y modulo 2, in
+each lane: 17 cycles at worst on ``binner`` and 18 on ``binner4``, against 18.
 
 Append lane
 -----------
@@ -126,9 +128,9 @@ Throughput and write bandwidth
 A 16-point patch is five beats. A footprint of up to 3x4 tiles is at most one
 window across and two down from its corner, so two groups, or four cycles,
 wherever it lies, and the stream sets the rate at five cycles. The bench's
-workload run, with footprints at any tile offset, reads 5.000 cycles a patch.
-On the fixed grid of runs up to r33 such a footprint took up to six groups,
-or twelve cycles, and r31's workload run read 6.350.
+workload run measures footprints at any tile offset and a stream whose every
+footprint is 3x4 and lies off the fixed 4x2 grid the most (x0 equal to 2 or 3
+modulo 4, y0 odd), and takes the worse of the two as ``patch_cycles``.
 
 The write channel carries, for each such patch with 12 appends:
 
@@ -149,8 +151,7 @@ identifier on ``binner``. For any other value ``binner`` stops elaboration
 with a message, so that no tool builds a third block by mistake. Each lane
 count has its own generate branches: ``g_lane`` of ``append_lane`` and
 ``g_dual_lane`` of ``dual_bank_lane`` in the top, and the group step and issue
-slot in the walker. The eight-lane walk from the footprint's corner therefore
-leaves the four-lane elaboration as it was.
+slot in the walker.
 
 Four-lane block
 ---------------
@@ -170,11 +171,20 @@ bank therefore holds the 256 tiles of one eight-lane bank, and the clear
 counter, the cleared pointer ``t << CHUNK_LOG2`` and the 64x32 pass carry
 over unchanged.
 
-The walker steps the 2x2 groups of the grid, group rows ``ty[4:1]`` outside
-and group columns ``tx[5:1]`` inside. Bit 0 of the group column is the bank,
-and its upper four bits are the bank address column, so the four tiles of a
-group fall in the four lanes, all in one bank. The bank travels with the group
-as ``group_bank``.
+The walker steps 2x2 groups, group rows outside and group columns inside.
+The group columns are those of the fixed grid, ``tx[5:1]``: bit 0 is the
+bank, and the upper four bits are the bank address column, so the tiles of a
+group all fall in one bank. The bank travels with the group as
+``group_bank``. The group rows start at the footprint's top row ``ty0`` and
+step by two, as on ``binner``. Any two neighbouring rows hold one tile of each
+lane's ``ty[0]``, so the lane whose ``ty[0]`` is the origin row's takes the
+origin row and the other takes the row below, ``gy + (LANE / 2 + gy) mod 2``.
+The lane compares the row with ``ty1`` only, and registers its bank address
+``{bank, ty[4:1], tx[5:2]}`` at the end of G as before. A footprint up to 3x4
+tiles is therefore two group columns and two group rows, four groups,
+wherever it lies. Columns cannot start at the footprint as well: a 2-wide
+window at an odd ``tx0`` would hold tiles of both banks, whose reads fall on
+opposite parities.
 
 A group for bank 0 has its ``group_valid`` only on even cycles and one for
 bank 1 only on odd cycles. Each bank then keeps the read and write parities of
@@ -182,8 +192,9 @@ an eight-lane bank, and a group can issue in the cycle after a group for the
 other bank. Neighbouring group columns alternate banks, so the four groups of
 a rated footprint (two group columns in one 4-wide tile column, two group
 rows) leave in four cycles, or five when the first must wait a cycle for its
-parity. With one group every two cycles, as at eight lanes, the same footprint
-would take eight cycles.
+parity. The same holds for any 3x4 footprint, since its two group columns
+also alternate banks. With one group every two cycles, as at eight lanes, the
+same footprint would take eight cycles.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -210,9 +221,11 @@ written its bank before this group reads it.
 
 The latency is that of ``binner``: 15 cycles from the last beat to the first
 bank write, plus up to one cycle to reach the bank's parity, so 16 against 18.
-A rated footprint's groups leave within five cycles of its record, so the
-next rated patch, five cycles later, finds the walker idle as at eight lanes,
-with the same exception for bursts of granules (below).
+A 3x4 footprint's groups leave within five cycles of its record, so the next
+16-point patch, five cycles later, finds the walker idle as at eight lanes,
+with the same exception for bursts of granules (below). A 3-point patch two
+cycles behind it waits for the footprint's last group and reads 18 cycles at
+worst in ``make latency``.
 
 Queue credits and lane queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,8 +283,8 @@ slack is one cycle in five, since with records waiting it needs four cycles
 for a rated patch at either lane count. Where many tiles of successive footprints reach their fourth
 append together, their granules come in bursts that hold the walker back at
 either lane count, more often at four lanes, where the requirement leaves no
-entry to wait. At eight lanes such streams miss the five-cycle rate (5.025 to
-6.439 cycles a patch in run r31's workload run, a listed miss); at four
+entry to wait. At eight lanes such streams miss the five-cycle rate (5.028 to
+6.440 cycles a patch in run r34's workload run, a listed miss); at four
 lanes they read 5.712 to 6.605, inside the eight cycles required there.
 
 Deeper queues do not mend it at a cost that fits. With 16 footprints side by
@@ -279,8 +292,9 @@ side, taken in turn, all 192 of their tiles reach a fourth append within the
 same 16 patches, and their granules, links and records need about 230 beats
 in the 80 cycles that the stream gives those patches. The backlog is then
 about 150 beats against 48 lane queue entries of 189 bits. A bench trial with
-14-entry queues (trial q14, runs/r33_rev2.rst) read 5.921 and 5.969 cycles a
-patch for the side-by-side and the spread streams, against 6.359 and 6.439.
+14-entry queues (trial q14, runs/r33_rev2.rst, on the walk of the fixed grid)
+read 5.921 and 5.969 cycles a patch for the side-by-side and the spread
+streams, against 6.359 and 6.439 with six entries.
 
 Pool headroom
 ~~~~~~~~~~~~~
@@ -391,7 +405,7 @@ before the tree is locked, and a trunk that still leaves its own windows after
 the trunk pass is routed again alone (the manufacturability rules below).
 Gated branches are not balanced by buffers, which would sit below the last
 level and make each leaf net a trunk; the registers' spread stays within
-80 ps (57.5 ps at SS and 39.3 ps at FF on r31's routed eight-lane block,
+80 ps (58.3 ps at SS and 44.0 ps at FF on r34's routed eight-lane block,
 ``make skew``).
 
 SRAM clock pins are taken off the tree builder's macro tree and hung on the
@@ -399,7 +413,7 @@ tree through a feed buffer at a node picked so that each macro is clocked
 about 50 ps at FF ahead of the registers that launch its inputs. The macro
 inputs need about 50 ps of hold, while the read path, a 218 ps clock-to-output
 into a register, has setup to spare. The cloned tree has fewer levels to pick
-from, and on the routed blocks of r31 and r32 the lead on the registers' mean
+from, and on the routed blocks of r34 the lead on the registers' mean
 came out as below (``make skew``). The ``lite_clk`` tree is balanced to the
 core tree's insertion delay within 40 ps.
 
@@ -415,13 +429,13 @@ miss:
      - SRAM lead on the registers' mean
      - Core skew, every sink
    * - ``binner`` SS / FF
-     - 57.5 / 39.3 ps
-     - 46.2 to 118.3 / 20.2 to 73.7 ps
-     - 147.8 / 95.4 ps, missed
+     - 58.3 / 44.0 ps
+     - 75.6 to 120.4 / 44.3 to 75.0 ps
+     - 147.7 / 98.9 ps, missed
    * - ``binner4`` SS / FF
-     - 52.4 / 38.8 ps
-     - 54.9 to 85.2 / 29.5 to 51.0 ps
-     - 114.9 / 75.9 ps, missed at SS
+     - 56.3 / 34.5 ps
+     - 60.1 to 88.4 / 33.6 to 53.0 ps
+     - 113.4 / 69.9 ps, missed at SS
 
 Timing budget at the slow corner (SS, 0.63 V, 100 C):
 

@@ -204,8 +204,9 @@ At eight lanes the walker issues a group only in cycles where the global
 parity is 0, so every lane reads its bank in one parity and writes it in the
 other. It steps 4x2 windows from the footprint's corner, ``gx`` from ``tx0``
 by 4 and ``gy`` from ``ty0`` by 2 up to the far corner, and a group carries
-its origin tile. At four lanes it steps 2x2 groups by group column
-``tx[5:1]``, and bit 0 of that column (``tx[1]``) selects the bank. A group for bank 0 is issued
+its origin tile. At four lanes it steps 2x2 groups, ``gy`` from ``ty0`` by 2
+and the group column ``tx[5:1]`` from ``tx0 >> 1`` by 1, and bit 0 of that
+column (``tx[1]``) selects the bank. A group for bank 0 is issued
 only on parity 0 and one for bank 1 only on parity 1, so each bank keeps the
 eight-lane parities and groups for alternating banks can come in consecutive
 cycles.
@@ -226,13 +227,15 @@ cycles.
      - 1
      - bank of the group (``tx[1]``) at four lanes, tied to 0 at eight
    * - ``group_col``, ``group_row``
-     - 6, 5 (5, 4 at four lanes)
+     - 6, 5 (5, 5 at four lanes)
      - origin tile ``gx``, ``gy``. At four lanes the group column
-       (``tx[5:1]``, bank in bit 0) and row (``ty[4:1]``)
+       (``tx[5:1]``, bank in bit 0) and the origin row ``gy``
    * - ``group_tx0``, ``group_tx1``, ``group_ty0``, ``group_ty1``
      - 6, 6, 5, 5
      - footprint, so each lane knows whether its tile is inside. Eight-lane
-       lanes take only ``group_tx1`` and ``group_ty1``
+       lanes take only ``group_tx1`` and ``group_ty1``, four-lane lanes
+       ``group_tx0``, ``group_tx1`` and ``group_ty1``; no lane reads
+       ``group_ty0``
    * - ``group_id``
      - 32
      - patch ID

@@ -99,11 +99,16 @@ Runs
    * - ``+test=workload``
      - 1,000 16-point patches back to back on a 32x16 pass, footprints up to
        3x4 tiles at any tile offset (3 wide three times in four, 4 high three
-       times in four), chunks of 8, L2 always ready; then three passes of
-       1,100 rated 3x4 patches on a 64x32 pass: one footprint repeated, 16
-       side by side taken in turn, 16 spread over the pass taken in turn
-     - ``FIGURE patch_cycles`` (the first pass) and ``FIGURE
-       footprints_patch_cycles`` (the worst footprint pass), each judged by a
+       times in four), chunks of 8, L2 always ready; then 1,100 16-point
+       patches on a 64x32 pass whose every footprint is 3x4 at x0 equal to 2
+       or 3 modulo 4 and y0 odd, off the fixed grid the most; then three
+       passes of 1,100 rated 3x4 patches on a 64x32 pass: one footprint
+       repeated, 16 side by side taken in turn, 16 spread over the pass taken
+       in turn
+     - ``FIGURE any_offset_patch_cycles`` and ``FIGURE
+       off_grid_patch_cycles`` (the first two passes), ``FIGURE
+       patch_cycles`` (the worse of the two) and ``FIGURE
+       footprints_patch_cycles`` (the worst footprint pass), the last two each judged by a
        sign-off goal (5.0 at eight lanes, 8.0 at four), and the exact image
        of every pass. The run prints a ``RATE MISSED`` line where a pass
        reads more than 2 x LANES / (n - 1) over the required rate or its
@@ -260,16 +265,18 @@ Where the interface note leaves a choice, the bench takes these readings.
 Results
 -------
 
-In the sign-off of runs r31 and r32 (from a clone of commit ``95e0009``)
-all twelve runs pass on both blocks. The eight-lane block misses its rate
-goals: ``patch_cycles`` 6.350 and ``footprints_patch_cycles`` 6.439 against
+In the sign-off of run r34 all twelve runs pass on both blocks. The
+eight-lane block misses its rate goals: ``patch_cycles`` 5.004 (5.000 at any
+offset, 5.004 off the grid) and ``footprints_patch_cycles`` 6.440 against
 5.0, listed in signoff/pending, with ``rated_patch_cycles`` 5.004. At four
-lanes they read 5.613, 6.605 and 5.011 against 8.0. Line and branch coverage
+lanes they read 5.191, 6.605 and 5.009 against 8.0. Line and branch coverage
 are 99.76% and 99.72% at eight lanes and 99.76% and 99.73% at four, and the
-mutant check catches 27 of 30 and 18 of 20, and 28 of 30 and 20 of 20. The
+mutant check catches 27 of 30 and 19 of 20, and 28 of 30 and 20 of 20. The
 uncovered lines are the two of pass control's default state branch. On the
 RTL before ``637f469`` the new ``ABORT`` case failed at its first step (no
-beat of the aborted pass taken by ``ABORT_DONE``). The table below is the
+beat of the aborted pass taken by ``ABORT_DONE``). On the RTL before
+``c5f5ccf`` the off-grid pass of the workload run reads 11.995 cycles a
+patch on the eight-lane block. The table below is the
 eight-lane bench as it stood before the ``groups`` run and the output-side
 figure.
 
@@ -318,32 +325,37 @@ In the workload the stream never stalled over 3,200 beats, and the write
 channel carried 2,596 writes. Back-pressure at this level is absorbed by the
 queues, so its figure equals the workload's.
 
-The mutant check caught 27 of 30 mutants over all modules and 18 of 20 in
-control logic at revision 1 (the ``test=slverr`` run included), and 27 of 30
-and 18 of 20 on the revision-2 sources (sign-off of r26 and of r29; r29 reads the same
-figures at revision 1). We read each survivor against the RTL
-and found no stimulus at the ports that can show it. This rests on
-reasoning, not on a proof, and the survivors stay listed here.
+The mutant check of run r34 caught 27 of 30 mutants over all modules and 19
+of 20 in control logic on ``binner`` at revision 1 and on the revision-2
+sources, and 28 of 30 and 20 of 20 on ``binner4``. We read each survivor
+against the RTL and found no stimulus at the ports that can show it, except
+where a survivor says otherwise below. This rests on reasoning, not on a
+proof, and the survivors stay listed here.
 
-* The tie-low net of revision bit 6, stuck at 0 at its buffer's input. Bit 6
-  reads its tie-low at revision 1 and at revision 2, so the mutant equals the
-  design. It came into the draw with the revision field, in place of a
-  mutant that the bench caught before.
+* ``binner``: the tie-low net of revision bit 6, stuck at 0 at its buffer's
+  input. Bit 6 reads its tie-low at revision 1 and at revision 2, so the
+  mutant equals the design.
+* ``binner``: bit 1 of a link target in a lane queue entry, stuck at 0. A
+  link target is a chunk number shifted left by ``CHUNK_LOG2``, at least 3,
+  so its three low bits are always 0.
+* ``binner``: the write enable of bank 1 stuck at 1. The extra write lands
+  on the address being read. Every read of an ordinary group is followed by
+  the group's own write of that address three cycles later, and a group that
+  reads in between takes the forwarded state. A flush read is not written
+  back, but the next pass clears the bank before any read.
+* ``binner``: a term of the walker's idle signal stuck at 1. Pass control
+  reads ``back_idle`` only in WAIT, after the walk of the end of the pass has
+  ended, and in ABORT, where ``walk_stop`` already forces the term.
+* ``binner4``: the tie-low net of revision bit 2, stuck at 0 at its buffer's
+  input, which equals the design as bit 6 does on ``binner``.
+* ``binner4``: ``abort_done_toggle`` held at 0 in pass control's
+  ``lite_rst_n`` branch. Not read against a stimulus yet; it survived in the
+  same draw of r32 too, and stays a listed weakness of the bench.
 
-* Bit 1 of a link target in a lane queue entry, stuck at 0. A link target is
-  a chunk number shifted left by ``CHUNK_LOG2``, at least 3, so its three low
-  bits are always 0.
-* The write enable of bank 1 stuck at 1. The extra write lands on the address
-  being read. Every read of an ordinary group is followed by the group's own
-  write of that address three cycles later, and a group that reads in between
-  takes the forwarded state. A flush read is not written back, but the next
-  pass clears the bank before any read.
-* ``g_ty <= g_ty1`` stuck at 1 in lane 3. Lanes 0 to 3 hold even tile rows,
-  and an issued group row always contains ``ty1`` or lies above it, so an even
-  row of a group never exceeds ``ty1``.
-* A term of the walker's idle signal stuck at 1. Pass control reads
-  ``back_idle`` only in WAIT, after the walk of the end of the pass has ended,
-  and in ABORT, where ``walk_stop`` already forces the term.
+The mutant ``g_ty <= g_ty1`` stuck at 1 in lane 3 of ``binner``, a survivor
+on the walk of the fixed grid, is caught since the groups start at the
+footprint: an odd origin row on a footprint's last row puts lane 3's tile
+below ``ty1``.
 
 The cross-check with the model found that the images of the ``random`` and
 ``fp16`` cases had been generated with the ``CHUNK_LOG2`` value as written (2
@@ -356,8 +368,9 @@ Not checked
 
 * The 18-cycle latency from the last beat to the first tile-state write is
   not visible at the ports. The bench does not measure it; ``make latency``
-  probes it inside both blocks, idle and with rated patches sent back to
-  back.
+  probes it inside both blocks, idle, with rated patches sent back to back,
+  and with a 3-point and a 16-point patch right behind 3x4 footprints at
+  every offset (x modulo 4, y modulo 2), in every lane and bank.
 * The workload run also fails when the walker falls more than 50 cycles
   (ten patches) behind the stream. That bound is the bench's own, not the
   specification's.

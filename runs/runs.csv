@@ -65,3 +65,6 @@ r31_rev2,2026-12-27,eco,,,,,43,,f6e9ff7 (metal ECO route ended with 43 violation
 r31_binner4,2026-12-27,signoff,37.9,0.0,4.9,0,0,7834.6,f6e9ff7 (spare check failed; superseded by r32)
 r32_binner4,2026-12-27,signoff,37.9,0.0,4.9,0,0,7834.6,aba8f8a (sign-off from 95e0009)
 r33_rev2,2026-12-27,signoff,30.1,0.0,4.9,0,0,10792.6,7d86b8e on r31's revision 1 (metal ECO, two held-route sessions)
+r34_binner,2026-12-27,signoff,28.9,0.0,5.0,0,0,10789.1,c5f5ccf (layout of adbed9d with the same stage inputs; sign-off from a clone beside the lock)
+r34_rev2,2026-12-27,signoff,10.1,0.0,3.8,0,0,10789.1,c5f5ccf on r34's revision 1 (metal ECO of adbed9d; two held-route sessions)
+r34_binner4,2026-12-27,signoff,12.2,0.0,5.0,0,0,7870.6,c5f5ccf (sign-off from a clone beside the lock)
