@@ -6,29 +6,30 @@ behind the hull-shader stage. It takes patches on a 256-bit AXI4-Stream from
 the west, writes tile lists and bound records to the GPU L2 on a 128-bit AXI4
 write master to the east, and is programmed over AXI4-Lite from the north. It
 runs at 850 MHz on ``clk`` and 425 MHz on ``lite_clk``, holds nine
-``fakeram_256x128`` SRAM macros and 60,253 cells in the core besides taps and
-fill (r31), and routes its
+``fakeram_256x128`` SRAM macros and 60,015 cells in the core besides taps and
+fill (r34), and routes its
 signals on M1 to M7. These notes give what the chip team needs to place,
 power, clock and time the block. The ports and their behaviour are specified
 in the interface note, and the floorplan and clocking in the plan.
 
-The views described here are those of run r31 (revision 1, from one clean
-checkout) and run r33 (revision 2, a metal-only change of r31's revision 1),
-which carry the RTL with which an ``ABORT`` in a pass's bank clear discards
-that pass's stream. The machine's sign-off command leaves both **open**: they
-pass every check but the rate goals, and the own checks miss the latency
-behind a footprint off the group grid and core skew with the SRAM clock pins
-(see the last section). Release 1.4 (run r29) was signed off, but on the RTL
-before the ``ABORT`` fix, so its views bin an aborted pass's stream in the
-next pass. Every figure below names the run that made it.
+The views described here are those of run r34 (revision 1, and revision 2
+as a metal-only change of it), whose walker starts each footprint's groups
+at the footprint itself, so that the rate and the latency hold for
+footprints off the fixed grid. The machine's sign-off command leaves both
+revisions **open**: they pass every check but two rate goals, one of them
+by 0.004 cycles a patch, and the own checks miss core skew with the SRAM
+clock pins (see the last section). Release 1.4 (run r29) was signed off, but
+on the RTL before the ``ABORT`` fix and the walk from the footprint, so its
+views bin an aborted pass's stream in the next pass. Every figure below
+names the run that made it.
 
 The four-lane block ``binner4`` has the same ports, pins, clocks, resets,
 supplies and budgets, and its own outline of 168.171 x 235.440 um with the
 same core margins and pin sides. ``make BLOCK=binner4 handoff`` writes its
-views, named ``binner4``, into ``build/binner4/handoff``. Run r32 built it
-from one clean checkout with the ``ABORT`` fix, and it has SIGNOFF PASS on
-that database; its own checks miss core skew at SS only (114.9 ps against
-80 ps, README). The figures below are the eight-lane block's.
+views, named ``binner4``, into ``build/binner4/handoff``. Run r34 built it
+from one clean checkout, and it has SIGNOFF PASS on that database; its own
+checks miss core skew at SS only (113.4 ps against 80 ps, README). The
+figures below are the eight-lane block's.
 
 Hand-off views
 --------------
@@ -203,17 +204,17 @@ within the rest.
      - Left for the chip grid
      - Run
    * - VDD
-     - 1.16% (8.1 mV)
-     - 1.84%
-     - r31 sign-off
+     - 1.34% (9.4 mV)
+     - 1.66%
+     - r34 sign-off
    * - VSS
-     - 1.41% (9.9 mV)
-     - 1.59%
-     - r31 sign-off
+     - 1.55% (10.8 mV)
+     - 1.45%
+     - r34 sign-off
 
 The drop analysis takes 3 mW for each SRAM macro, the specification's figure
-at full load. On the rated workload run at TT the block draws 60.12 mW, of
-which the clock 4.06 mW (r31 sign-off; r33 reads the same). The macros' share of it rests on the typical SRAM model.
+at full load. On the rated workload run at TT the block draws 60.19 mW, of
+which the clock 4.19 mW (r34 sign-off, both revisions). The macros' share of it rests on the typical SRAM model.
 
 SRAM model
 ----------
@@ -249,31 +250,31 @@ farthest of the registers on port paths from that mean.
      - Farthest port register from the mean, ``clk`` and ``lite_clk``
      - Run
    * - SS
-     - 297.7 ps
-     - 300.2 ps
-     - +2.5 ps
-     - 27.3 ps, 12.3 ps
-     - r31 sign-off and ``make skew``
+     - 300.4 ps
+     - 303.0 ps
+     - +2.6 ps
+     - 25.4 ps, 12.2 ps
+     - r34 sign-off and ``make skew``
    * - TT
-     - 220.0 ps
-     - 224.0 ps
-     - +4.0 ps
-     - 22.8 ps, 8.6 ps
-     - r31 sign-off
+     - 222.7 ps
+     - 226.1 ps
+     - +3.4 ps
+     - 18.9 ps, 8.3 ps
+     - r34 sign-off
    * - FF
-     - 177.5 ps
-     - 181.1 ps
-     - +3.6 ps
-     - 19.8 ps, 6.6 ps
-     - r31 sign-off and ``make skew``
+     - 180.2 ps
+     - 182.9 ps
+     - +2.7 ps
+     - 15.3 ps, 6.2 ps
+     - r34 sign-off and ``make skew``
 
-The registers' skew is 57.5 ps at SS and 39.3 ps at FF, and the worst clock
-slew at a register 50.2 ps at TT (r31 sign-off and ``make skew``). The tree
+The registers' skew is 58.3 ps at SS and 44.0 ps at FF, and the worst clock
+slew at a register 50.0 ps at TT (r34 sign-off and ``make skew``). The tree
 clocks the nine SRAM clock pins ahead of the registers on purpose, for the
 macros' input hold, and counted with them core skew misses the 80 ps target:
-147.8 ps at SS and 95.4 ps at FF, with the SRAMs 46.2 to 118.3 ps (SS) and
-20.2 to 73.7 ps (FF) ahead of the registers' mean (r31, ``make skew``;
-revision 2 in r33 reads within 0.1 ps of these).
+147.7 ps at SS and 98.9 ps at FF, with the SRAMs 75.6 to 120.4 ps (SS) and
+44.3 to 75.0 ps (FF) ahead of the registers' mean (r34, ``make skew``;
+revision 2 reads 147.4 and 99.0 ps).
 
 Resets
 ------
@@ -360,8 +361,8 @@ Scan
 ----
 
 The block has full scan with 48 chains from ``scan_in[i]`` to
-``scan_out[i]``: 47 chains of at most 359 ``clk`` flops and one chain of 190
-``lite_clk`` flops, spare flops included (r31). The chains invert, because
+``scan_out[i]``: 47 chains of at most 363 ``clk`` flops and one chain of 190
+``lite_clk`` flops, spare flops included (r34). The chains invert, because
 the scan flops have only an inverted output. ``scan_en`` high shifts and opens every clock
 gate. In the functional mode ``scan_en`` must be held low.
 
@@ -395,8 +396,8 @@ buses, the three valids, ``s_axil_rready``, ``s_axil_bready`` and
 metal change can load and reroute their nets within the slew limit; their
 input capacitance is that of the BUFx2 on the other inputs.
 
-Revision 2 is such a change, made in run r33 on r31's revision-1 database
-(runs/r33_rev2.rst; release 1.4 had it on r29's). Its views
+Revision 2 is such a change, made in run r34 on r34's revision-1 database
+(runs/r34_walk.rst; release 1.4 had it on r29's). Its views
 come from ``make signoff-rev2`` into build/binner_rev2/handoff, with the same
 names, pins, abstract outline, clock tree and layers V7 to M9 as revision 1.
 It uses 36 spare cells of ``spare_lite00`` (reads) and ``spare_lite01``
@@ -404,9 +405,9 @@ It uses 36 spare cells of ``spare_lite00`` (reads) and ``spare_lite01``
 bit and stays in its scan chain; ``s_axil_rresp[1]`` and ``s_axil_bresp[1]``
 are driven by those clusters' ``bufx4_0``, and the ports' revision-1 buffers
 stay in place with a tie on their input and no load. The other spare cells
-are still free for a later revision (runs/r33_edits.txt lists the used ones).
-Besides its changed nets, one net of revision 1, ``_14330_``, was routed
-again beside the tie-low of revision bit 0 and is 0.9 um shorter.
+are still free for a later revision (runs/r34_edits.txt lists the used ones).
+Besides its changed nets, one net of revision 1, ``_14536_``, shared a
+routing marker with a changed net and was routed again.
 
 Timing
 ------
@@ -425,64 +426,64 @@ same database.
      - Hold, hand-off views
      - Run
    * - func, SS, revision 1
-     - +30.4 ps
-     - +30.2 ps
-     - +19.6 ps
-     - +19.3 ps
-     - r31
+     - +28.9 ps
+     - +28.9 ps
+     - +16.6 ps
+     - +16.6 ps
+     - r34
    * - func, SS, revision 2
-     - +30.1 ps
-     - +31.1 ps
-     - +19.2 ps
-     - +19.5 ps
-     - r33
+     - +10.1 ps
+     - +10.1 ps
+     - +19.0 ps
+     - +19.0 ps
+     - r34
    * - func, FF, revision 1
-     - +203.6 ps
-     - +203.6 ps
-     - +4.9 ps
-     - +4.9 ps
-     - r31
+     - +207.4 ps
+     - +207.4 ps
+     - +5.0 ps
+     - +5.0 ps
+     - r34
    * - func, FF, revision 2
-     - +203.6 ps
-     - +203.6 ps
-     - +4.9 ps
-     - +4.9 ps
-     - r33
+     - +207.4 ps
+     - +207.4 ps
+     - +3.8 ps
+     - +3.8 ps
+     - r34
    * - shift, SS, revision 1
-     - +3533.6 ps
-     - +3533.6 ps
-     - +19.6 ps
-     - +19.3 ps
-     - r31
+     - +3603.0 ps
+     - +3603.0 ps
+     - +16.6 ps
+     - +16.6 ps
+     - r34
    * - shift, SS, revision 2
-     - +3535.3 ps
-     - +3535.3 ps
-     - +19.2 ps
-     - +19.5 ps
-     - r33
+     - +3572.7 ps
+     - +3572.7 ps
+     - +19.0 ps
+     - +19.0 ps
+     - r34
    * - shift, FF, revision 1
-     - +3698.6 ps
-     - +3698.6 ps
-     - +4.9 ps
-     - +4.9 ps
-     - r31
+     - +3741.0 ps
+     - +3741.0 ps
+     - +5.0 ps
+     - +5.0 ps
+     - r34
    * - shift, FF, revision 2
-     - +3709.6 ps
-     - +3709.6 ps
-     - +4.9 ps
-     - +4.9 ps
-     - r33
+     - +3721.9 ps
+     - +3721.9 ps
+     - +3.8 ps
+     - +3.8 ps
+     - r34
 
-The figures agree within 1.0 ps, inside the check's 5 ps tolerance. The worst
-setup path starts at the ``m_axi_wready`` port and ends at the enable of a
-clock gate of the write master, and the worst port-to-port path starts at
-``rst_n``; a port's budget counts from the register nearest the mean clock
+The figures agree within 0.05 ps, inside the check's 5 ps tolerance. The
+worst setup path at SS starts at the ``lite_rst_n`` port and ends at the
+enable of a clone of the pool registers' clock gate in pass control; in revision 2
+the reset buffers of the spare flops that it uses load that net too. The worst port-to-port path starts
+at ``rst_n``. A port's budget counts from the register nearest the mean clock
 arrival. Each timer picks that register on its own parasitics, and the
 registers near the mean differ in their arrival by a few picoseconds, which
 moves the slack of port paths with it: by 1.4 to 3.8 ps between timers in
-r17 and r18 (their records), by 0.9 ps in r23, by 0.1 ps or less in r27 and
-r29, and by up to 0.3 ps in r31 and 1.0 ps in r33, both on the setup and
-hold of port paths at SS.
+r17 and r18 (their records), by up to 1.0 ps in r31 and r33, and by less
+than 0.05 ps in r34.
 
 The timing models carry the block's clock insertion delay inside their arcs,
 and the chip's timer adds its own clock arrival at our clock pins. The model
@@ -492,21 +493,22 @@ and can be left unconnected in a netlist without supplies.
 What is open
 ------------
 
-The sign-offs of revision 1 (run r31) and of revision 2 made on its routed
-database (run r33) end SIGNOFF OPEN, with every check passed but the goals:
+The sign-offs of revision 1 and of revision 2 made on its routed database
+(run r34) end SIGNOFF OPEN, with every check passed but the goals:
 
-* The rate for footprints at any tile offset is 6.350 cycles a patch, and
-  for rated footprints that repeat or rotate up to 6.439, against 5.0 (the
-  walker steps fixed 4x2 groups, and bursts of granules fill the lane
-  queues).
-* A patch behind a 3x4 footprint off the group grid reaches its first bank
-  write in 22 cycles against 18 (``make latency``).
-* Core skew with the nine SRAM clock pins is 147.8 ps at SS against 80 ps
+* The rate for 16-point patches with footprints up to 3x4 reads 5.004
+  cycles a patch against 5.0: 5.000 at any tile offset, and 5.004 for a
+  stream whose every footprint lies off the fixed grid, where the walker
+  keeps the five-cycle pace and the last bound record waits four cycles
+  longer on W than the first. Rated footprints that repeat or rotate read
+  up to 6.440, because bursts of granules fill the lane queues.
+* Core skew with the nine SRAM clock pins is 147.7 ps at SS against 80 ps
   (``make skew``, above).
 
 Every other own check passes on both revisions. Each miss is listed in the
-README and in signoff/pending; the interface note states the rate and the
-latency for the footprints that meet them. The manufacturability rules read
+README and in signoff/pending; the interface note gives the rate and the
+latency of each stream. The latency behind a 3x4 footprint at any offset is
+17 cycles at worst, within 18 (``make latency``). The manufacturability rules read
 0 on both databases, and rule 3 on their abstracts too, with each via judged
 by its own M7 pad: the block's clock trunks run on M6 and M7 only, apart
 from via stacks within 0.5 um of their own pins, and every fourth M7 track
@@ -514,19 +516,22 @@ carries none of the block's metal.
 
 Worth knowing at the top:
 
-* Setup at SS is +30.4 ps on the ``m_axi_wready`` port path to the enable
-  of a clock gate of the write master (r31; +30.1 ps in r33; r23 read
-  +20.9 ps on an ``rst_n`` path to an ungated register). Ungated registers
+* Setup at SS is +28.9 ps on the ``lite_rst_n`` port path to the enable of
+  a clock gate of pass control (r34; +10.1 ps in revision 2, whose spare
+  flops' reset buffers load that net; r23 read +20.9 ps on an ``rst_n`` path to an
+  ungated register). Ungated registers
   are clocked a gate's delay ahead of the gated
   ones (the tree does not balance them with buffers below its last level),
   so a port path into one of them has that much less than its budget
   suggests.
-* Hold at FF is +4.9 ps (r31 and r33) on a scan input between two
-  registers, near the 5 ps that the block's own timing ECO aims for.
+* Hold at FF is +5.0 ps (r34, revision 1) on a scan input between two
+  registers, the 5 ps that the block's own timing ECO aims for. Revision 2
+  reads +3.8 ps at FF, on the path from ``entry_rx0[8]`` to a data input of
+  the FIFO macro.
 * Port budgets count from a register that each timer picks itself; a chip
   timer that picks another may read port paths a few picoseconds apart from
   the figures above.
-* The SRAM clocks lead the registers' mean by 20.2 to 73.7 ps at FF and by
-  46.2 to 118.3 ps at SS on the routed block (r31, ``make skew``; plan: about
+* The SRAM clocks lead the registers' mean by 44.3 to 75.0 ps at FF and by
+  75.6 to 120.4 ps at SS on the routed block (r34, ``make skew``; plan: about
   50 ps at FF). The block's own timing closes with that lead, and it is why
   core skew misses its target.

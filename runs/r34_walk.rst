@@ -31,8 +31,20 @@ Four-lane block; design review, Walk from the footprint).
   content and rebuilt no database. It wrote revision 1's GDS and hand-off
   views again from the same routed database, and synthesized the
   revision-2 sources again for the sign-off's equivalence check.
-* **Final sign-off**: ``signoff run`` of each configuration from a clone
-  beside the specification lock, on the same build folder (below).
+* **Final sign-off**: ``signoff run signoff/NAME.toml -j 8 --record`` of
+  each configuration from a clone of ``449feb9`` beside the specification
+  lock, on the same build folder: ``binner`` and ``binner4`` side by side
+  from 18:26 UTC, ended 18:48, then ``binner_rev2``, ended 19:08 UTC. They
+  ended::
+
+      SIGNOFF OPEN binner (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
+      SIGNOFF PASS binner4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+      SIGNOFF OPEN binner-rev2 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+  The open goals are ``bench_patch_cycles`` (5.004) and
+  ``bench_footprints_patch_cycles`` (6.440), both in signoff/pending.
+* **CI**: ``.ci/run`` on a clean clone of ``449feb9`` with an empty HOME
+  passed in 699 s.
 
 The in-run sign-offs, away from the lock, read ``SIGNOFF OPEN binner: 27
 passed; open: goals``, ``SIGNOFF OPEN binner-rev2: 27 passed; open: goals``

@@ -25,7 +25,7 @@ wires on M6 (blue) and M7 (red) of revision 1's routed database in run r34.
 ## Status
 
 The figures below come from run r34 (runs/r34_walk.rst) and from `signoff
-run` on its databases from a clone of commit `COMMIT_FINAL` beside the
+run` on its databases from a clone of commit `449feb9` beside the
 specification lock. The layouts carry the walk of commit `c5f5ccf`, in which
 groups start at the footprint's top row on both blocks and at its left
 column on `binner`, so that a 3x4 footprint is two groups on `binner` and
@@ -44,9 +44,9 @@ branch commit with the same rtl/, flow/, eco/ and constraints/), whose stage
 inputs equal those of `c5f5ccf`: the same synthesized netlist byte for byte
 and the same flow. `make signoff-eight SIGNOFF_ARGS=--record` of `c5f5ccf`
 then found every layout stage up to date. `signoff run signoff/binner.toml --record` on that database, from a
-clone of `COMMIT_FINAL` beside the specification lock, ended:
+clone of `449feb9` beside the specification lock, ended:
 
-    VERDICT_BINNER
+    SIGNOFF OPEN binner (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
 
 The open items are the two rate goals, which stand in signoff/pending. The
 own checks ended `OWN CHECKS FAILED: skew`, a listed miss, and every other
@@ -75,10 +75,10 @@ Missed, measured and listed:
 Revision 2 is laid out as a metal-only change of r34's revision 1 (`make
 -o ... handoff-rev2` of the same files, whose eco/ equals that of `c5f5ccf`,
 with revision 1's stage outputs held). `signoff run
-signoff/binner_rev2.toml --record` from a clone of `COMMIT_FINAL` beside the
+signoff/binner_rev2.toml --record` from a clone of `449feb9` beside the
 specification lock ended:
 
-    VERDICT_REV2
+    SIGNOFF OPEN binner-rev2 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
 
 Its open items are the same two rate goals, and its own checks miss core
 skew as revision 1 does (147.4 ps at SS and 99.0 ps at FF); every other own
@@ -128,9 +128,9 @@ half is `make rev2-source && make signoff-four SIGNOFF_ARGS=--record` of
 commit `c5f5ccf` in a clean clone at 8 threads: synthesis to GDS, the
 hand-off views, the sign-off run and the own checks. `signoff run
 signoff/binner4.toml --record` on its database, from a clone of
-`COMMIT_FINAL` beside the specification lock, ended:
+`449feb9` beside the specification lock, ended:
 
-    VERDICT_FOUR
+    SIGNOFF PASS binner4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 r34 passes every own check but `make skew`: 113.4 ps at SS against 80 ps,
 with the registers alone at 56.3 ps and the SRAMs 60.1 to 88.4 ps ahead of
