@@ -348,9 +348,16 @@ proof, and the survivors stay listed here.
   ended, and in ABORT, where ``walk_stop`` already forces the term.
 * ``binner4``: the tie-low net of revision bit 2, stuck at 0 at its buffer's
   input, which equals the design as bit 6 does on ``binner``.
-* ``binner4``: ``abort_done_toggle`` held at 0 in pass control's
-  ``lite_rst_n`` branch. Not read against a stimulus yet; it survived in the
-  same draw of r32 too, and stays a listed weakness of the bench.
+* ``binner4``: ``abort_done_toggle`` cleared while ``lite_rst_n`` is low and
+  ``rst_n`` high, where the design holds it (the hold path of its
+  ``lite_rst_n`` branch; the proof ran out of its conflict limit). The toggle
+  reaches the ports only through ``lite_regs``, which compares it with its
+  seen copy. That copy follows the toggle on every ``lite_clk`` edge while
+  ``rst_n`` is high, and the event is masked while ``lite_rst_n`` is low.
+  ``lite_rst_n`` lasts at least one ``lite_clk`` cycle, two ``clk`` edges,
+  so the copy has taken the cleared value before the reset ends, and no
+  event is raised; later flips are seen as edges in both, whatever the
+  toggle's level. It survived in the same draw of r32 too.
 
 The mutant ``g_ty <= g_ty1`` stuck at 1 in lane 3 of ``binner``, a survivor
 on the walk of the fixed grid, is caught since the groups start at the
