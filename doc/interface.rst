@@ -855,7 +855,8 @@ of run r34):
      - 5.009 cycles a patch, met
    * - footprints up to 3x4, the worse of the next two rows
        (``patch_cycles``)
-     - 5.004 cycles a patch, met
+     - 5.004 cycles a patch, within 2 x 8 / 1,099 of 5.0 (below); the
+       sign-off goal, at 5.0 itself, stays open
      - 5.191 cycles a patch, met
    * - footprints up to 3x4 at any tile offset (``test=workload``, first pass)
      - 5.000 cycles a patch
@@ -880,10 +881,12 @@ of run r34):
      - at most 15 cycles, met
      - at most 15 cycles, met
 
-So ``binner`` meets both requirements for footprints up to 3x4 wherever they
-lie, as long as their granules do not come in bursts. Where they do, the
-patches behind wait in the bound FIFO and the stream is held back.
-``binner4`` meets both for every stream measured.
+So ``binner`` meets the latency for footprints up to 3x4 wherever they lie,
+and keeps the rate for them as long as their granules do not come in bursts:
+on the stream off the grid its walker takes a record every 5.000 cycles, and
+the figure's 5.004 is the last record's longer wait on W. Where granules
+come in bursts, the patches behind wait in the bound FIFO and the stream is
+held back. ``binner4`` meets both for every stream measured.
 
 The testbench measures the rate as ``patch_cycles`` at the output. A record's
 write is the cycle in which its beat is accepted on W. Over a run of at least

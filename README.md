@@ -61,7 +61,8 @@ Missed, measured and listed:
   5.004. The walker takes that stream's records every 5.000 cycles; the
   figure is taken at the L2 writes of the first and last records, and the
   last one waited four cycles longer on W, behind granule writes
-  (runs/r34_walk.rst).
+  (runs/r34_walk.rst). The interface note's measure allows 2 x 8 / 1,099 for
+  that wait, but the goal compares the figure with 5.0 itself.
 * Rate for rated footprints that repeat or rotate, goal
   `bench_footprints_patch_cycles`: bursts of granules fill the six-entry lane
   queues, and the credits hold the walker back. The three streams read
@@ -99,7 +100,7 @@ next pass bins it as its own. No release rests on r34.
 | Core skew, SS / FF, every sink | 80 ps | **147.7 / 98.9 ps, missed**: registers 58.3 / 44.0 ps, the nine SRAM clock pins 75.6 to 120.4 / 44.3 to 75.0 ps ahead of the registers' mean | r34, `make skew` |
 | `lite_clk` insertion against `clk`, SS / FF | 40 ps | +2.6 / +2.7 ps | r34, `make skew` |
 | Clock slew at registers (TT) | 60 ps | 50.0 ps | r34 sign-off |
-| Throughput, 16-point patches, footprints up to 3x4: the worse of any tile offset and every footprint off the fixed grid | 5.0 cycles a patch | **5.004, missed** (any offset 5.000; off the grid 5.004, the last record's wait on W) | r34 bench `test=workload` |
+| Throughput, 16-point patches, footprints up to 3x4: the worse of any tile offset and every footprint off the fixed grid | 5.0 cycles a patch | **5.004, goal missed**: within 2 x 8 / 1,099 of 5.0, which the interface note's measure allows for the last record's wait on W, but the goal compares with 5.0 (any offset 5.000; off the grid 5.004) | r34 bench `test=workload` |
 | Throughput, rated footprints repeated or rotated | 5.0 cycles a patch | **5.028 / 6.359 / 6.440, missed** | r34 bench `test=workload` |
 | Throughput, rated footprints (one 4-wide column, two group rows) | 5.0 cycles a patch | 5.004 (within 2 x 8 / 999 of 5.0) | r34 bench `test=rated` |
 | Same traffic with L2 back-pressure | reported only | 5.046 | r34 bench `test=rated` |
