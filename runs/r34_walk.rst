@@ -43,6 +43,11 @@ Four-lane block; design review, Walk from the footprint).
 
   The open goals are ``bench_patch_cycles`` (5.004) and
   ``bench_footprints_patch_cycles`` (6.440), both in signoff/pending.
+* **Sign-off at 4a582c7**: ``signoff run`` of ``binner`` and ``binner4``
+  without ``--record`` from a clone of ``4a582c7`` beside the lock, on the
+  same build folder, 19:12 to 19:35 UTC: ``SIGNOFF OPEN binner (not signed
+  off): 29 passed; open: goals`` and ``SIGNOFF PASS binner4: 30 passed``,
+  the record item passing on both. ``binner_rev2`` was not run again.
 * **CI**: ``.ci/run`` on a clean clone of ``449feb9`` with an empty HOME
   passed in 699 s.
 

@@ -49,8 +49,9 @@ clone of `449feb9` beside the specification lock, ended:
     SIGNOFF OPEN binner (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
 
 The open items are the two rate goals, which stand in signoff/pending. The
-own checks ended `OWN CHECKS FAILED: skew`, a listed miss, and every other
-own check passed.
+same run from a clone of `4a582c7`, without `--record`, read 29 passed with
+the record item among them. The own checks ended `OWN CHECKS FAILED: skew`,
+a listed miss, and every other own check passed.
 
 Missed, measured and listed:
 
@@ -133,7 +134,9 @@ signoff/binner4.toml --record` on its database, from a clone of
 
     SIGNOFF PASS binner4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-r34 passes every own check but `make skew`: 113.4 ps at SS against 80 ps,
+From a clone of `4a582c7`, without `--record`, it read `SIGNOFF PASS
+binner4: 30 passed`, the record item included. r34 passes every own check
+but `make skew`: 113.4 ps at SS against 80 ps,
 with the registers alone at 56.3 ps and the SRAMs 60.1 to 88.4 ps ahead of
 their mean (69.9 ps at FF, within the limit). The rates and the latency are
 met for every stream measured, footprints off the grid included. Power and
